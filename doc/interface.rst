@@ -205,10 +205,14 @@ An idle unit reports zero timing and frequency. An error report carries the
 tag, kind 1 and the error code in bits 15:0, with every other field zero. A
 timeout report carries the tag and kind 2, with every other field zero.
 
-A binary angle of 65,536 is one turn. A timing estimate ``T`` is a delay of
-``T / 65536 * 12.8 us``, and a frequency estimate ``F`` is an offset of
+A binary angle of 65,536 is one turn. A timing estimate ``T`` is the phase
+slope across subcarriers, and a station that arrives ``d`` late has
+``T = -d / 12.8 us * 65536``, because a delay turns the phase of each higher
+subcarrier back. A frequency estimate ``F`` is an offset of
 ``F / 65536 / Tsym``, where ``Tsym`` is the HE-LTF symbol period with its
-guard interval (8 us for the 2x HE-LTF with a 1.6 us guard).
+guard interval (8 us for the 2x HE-LTF with a 1.6 us guard). STF_ARRIVAL is
+0 when no antenna found a plateau, and an idle unit still reports its power
+level.
 
 Register ring
 =============
@@ -345,10 +349,14 @@ Write to a read-only or unknown address         Refused with ``0x83``, no regist
                                                 pair, never inside a pass
 Too few tones                                   After ``timeout * 16`` cycles with no sample or tone
                                                 on any antenna, one timeout report, ``timeout`` set,
-                                                and the block returns to idle
+                                                and the block returns to idle. The count runs from
+                                                the descriptor transfer until every antenna has
+                                                delivered 1,992 tones, and stops during the passes
 No STF plateau on an antenna                    That antenna adds nothing to the coarse offset
 No STF plateau on any antenna                   Coarse frequency offset 0, ``stf_none`` set, and the
                                                 detection goes on
 Tones after the 1,992nd of a detection          Ignored until the next descriptor
-Samples or tones before a descriptor            Ignored
+Samples or tones before a descriptor            Ignored. The partitions are armed at most six cycles
+                                                after a descriptor transfer, so a source starts its
+                                                samples at least eight cycles after it
 =============================================== =====================================================
