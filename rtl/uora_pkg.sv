@@ -98,14 +98,14 @@ package uora_pkg;
     logic [11:0] timeout;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    stf_thr:    4'd12,
-    stf_run:    6'd32,
-    fscale:     5'd20,
-    stf_pmin:   16'h0040,
-    idle_thr:   16'h0100,
-    single_thr: 8'h9a,
-    timeout:    12'h100
+  localparam config_t CONFIG_DEFAULT = {
+    4'd12,
+    6'd32,
+    5'd20,
+    16'h0040,
+    16'h0100,
+    8'h9a,
+    12'h100
   };
 
   // --------------------------------------------------------------------------
