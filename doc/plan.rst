@@ -106,7 +106,12 @@ estimate ``T`` and a frequency estimate ``F``. For tone ``t`` with subcarrier
        s = R2 conj(R1)
        p = |R1|^2 + |R2|^2
 
-   and each part is reduced by ``floor(x / 2^13)`` before it is summed.
+   and each part is rounded to ``floor((x + 2^12) / 2^13)`` before it is
+   summed. Rounding rather than truncating matters for a weak unit, whose
+   terms are only a few tens of units, because truncation alone would pull
+   both angles low by up to a fifth of their value.
+   The sequencer sets ``range_first`` on the first tone of every range,
+   the unit's first tone included.
 6. Sums: ``unit_first`` loads the slot's sums ``D``, ``S`` and ``P`` with the
    tone's terms, and every other tone adds them. ``last`` sends the slot's
    sums as a lag beat and a power beat. Each sum fits in 32 bits, because a
@@ -126,16 +131,23 @@ the output is the register's bit 8, and the register shifts left with
 Angles
 ------
 
-The top finds angles and magnitudes with a vectoring CORDIC of 15 iterations
-on 38-bit values. For an input ``(X, Y)``:
+The top finds angles and magnitudes with a vectoring CORDIC of 15
+iterations. Its input is first normalized to 20 bits, because the angle
+needs no more and a 35-bit iteration cannot close two to a cycle. For an
+input ``(X, Y)`` of 35 bits:
 
-1. If ``X < 0``, set ``X = -X``, ``Y = -Y`` and start from ``z = 32768``,
+1. Normalize: ``U`` is the bitwise OR of ``X`` and ``Y``, each inverted
+   where it is negative, and ``L`` is the bit length of ``U``. With
+   ``s = max(L - 19, 0)``, set ``X = floor(X / 2^s)`` and
+   ``Y = floor(Y / 2^s)``, which then fit in 20 bits.
+2. If ``X < 0``, set ``X = -X``, ``Y = -Y`` and start from ``z = 32768``,
    else from ``z = 0``.
-2. For ``i = 0 .. 14``: if ``Y >= 0``, set ``X = X + floor(Y / 2^i)``,
+3. For ``i = 0 .. 14``: if ``Y >= 0``, set ``X = X + floor(Y / 2^i)``,
    ``Y = Y - floor(X / 2^i)`` (both from the old values) and
    ``z = z + A(i)``. Otherwise subtract and add the other way round and
-   ``z = z - A(i)``.
-3. The angle is ``z mod 65536`` and the magnitude is the final ``X``.
+   ``z = z - A(i)``. ``X`` and ``Y`` fit in 23 bits.
+4. The angle is ``z mod 65536`` and the magnitude is the final ``X``
+   times ``2^s``.
 
 ``A(i) = rnd(65536 atan(2^-i) / (2 pi))``, which gives 8192, 4836, 2555,
 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 and 1.
@@ -220,7 +232,8 @@ Correction turnaround
 
 The turnaround runs from a partition's last sum for a unit (C9) to that
 unit's correction in every partition's correction input register. The
-requirement bounds it at 18 cycles. The following table gives the plan of 12.
+requirement bounds it at 18 cycles. The following table gives the 16 cycles
+as built.
 
 ============================================================== ======
 Step                                                           Cycles
@@ -229,25 +242,32 @@ partition sum output register                                  1
 column combine of the north and south partitions               1
 pair combine (columns 0 and 1, columns 2 and 3)                1
 final combine at the spine centre                              1
-two CORDIC units in parallel, three iterations a cycle         5
+normalization                                                  1
+two CORDIC units in parallel, two iterations a cycle           8
 correction update and broadcast register at the centre         1
 column broadcast register, then partition correction register  2
-total                                                          12
+total                                                          16
 ============================================================== ======
+
+The plan had three CORDIC iterations a cycle and a turnaround of 12. One
+iteration on ASAP7 at the slow corner takes about 845 ps unsized on 38-bit
+values, so three a cycle cannot close. Normalized 20-bit values and two
+iterations a cycle fit the clock and keep the turnaround within the bound.
 
 With the last command of unit A at C0 in cycle 0 and a 26-tone unit B
 following, B's commands occupy cycles 1 to 26, A's last sum is at C9 in cycle
-9 and its correction in the partitions in cycle 21. A's next first command
-enters C0 in cycle 27 and reaches C3 in cycle 30, nine cycles after its
+9 and its correction in the partitions in cycle 25. A's next first command
+enters C0 in cycle 27 and reaches C3 in cycle 30, five cycles after its
 correction. At the 18-cycle bound the correction would arrive in cycle 27,
-still in time, so no bubble is needed for any pair.
+still in time, so no bubble is needed for any pair. A lone unit waits for
+its own correction between passes.
 
 Detection time
 ==============
 
 Three passes over 996 tones take 2,988 command cycles. The slowest
 allocation is the 996-tone unit alone, which waits twice for its own
-correction (18 cycles at the bound, 12 as built) and adds about 35 cycles of
+correction (18 cycles at the bound, 16 as built) and adds about 35 cycles of
 start and report latency, for about 3,060 cycles against the bound of 3,200
 from the last HE-LTF tone to the last report. At ``CYCLES_PER_TONE = 2`` the
 same count gives about 6,050 cycles against 6,300. The testbench measures
@@ -291,3 +311,52 @@ port. The capture writes before the passes start and never meets a pass read.
 The IR-drop analysis charges 3.0 mW to each 256x64 and 2.0 mW to each
 128x64. The SRAM Liberty views are typical only, so every timing and power
 figure that rests on them is an estimate.
+
+Port budgets
+============
+
+Every partition port but the test ports is registered inside the partition,
+and every path between the top and a partition starts and ends at a top
+register in the spine beside that partition. A port path therefore has one
+register at each end, and the two levels share its usable cycle of 1,141 ps,
+which is the 1,176 ps period less the 35 ps setup uncertainty. Each level is
+given its estimated need, and the rest of the cycle is split equally between
+them. The budgets count from the mean clock arrival at each level's registers,
+and every minimum port delay is zero, so each level meets hold on its own.
+
+The needs are taken from the LVT SS Liberty with the 5% late derate. A scan
+flop has 50 ps from clock to output and 28 ps of setup, a BUFx4 stage takes
+35 ps, and up to 100 um of wire between a partition pin and the spine adds
+10 ps. A 32-bit Kogge-Stone adder mapped to the same library without sizing
+takes 480 ps. The sum outputs pass through the column combine adder in the
+spine before they reach the column register, so their budget leaves room for
+that add and its wire. The port delay is the top's need and its share of the
+spare, rounded down to 10 ps. The budgets are derived in the following table,
+in ps.
+
+============================================================ === ========= ==== ===== ==========
+Ports                                                        Dir Partition Top  Spare Port delay
+                                                                 need      need each  (max)
+============================================================ === ========= ==== ===== ==========
+``smp_``, ``tone_``, ``cmd_``, ``cor_``, ``cfg_``, ``rst_n`` in  77        100  482   580
+``sum_``                                                     out 100       545  248   790
+============================================================ === ========= ==== ===== ==========
+
+The partition thus keeps 561 ps for an input path from its pin to its input
+register and 351 ps for a sum path from its output register to its pin.
+
+The scan ports are not registered and run from the die edge to the partition.
+In the functional mode they are quiet, since ``scan_en`` is low, but they
+stay timed. The top gives each scan port half the period of its clock
+(588 ps on ``clk``), and its wiring from the south edge to a partition pin
+takes about 200 ps, so ``scan_in`` and ``scan_out`` of the partition have
+790 ps each way. In the shift mode the top has 2.5 ns on every port, and
+0.5 ns is added for its wiring, so every partition port has 3.0 ns.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes and have
+no budget.
+
+The top's own feed paths are checked the same way. The south row's feeds
+reach their spine registers over about 200 um of unbuffered M7, which adds
+about 30 ps. With the BUFx4 driver on that wire and the register's setup, a
+feed needs about 105 ps after its 530 ps input delay and keeps about 500 ps of
+slack.

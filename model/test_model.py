@@ -148,7 +148,7 @@ def test_cordic():
 
 def test_width_checks():
     with pytest.raises(model.WidthError):
-        model.cordic(2 ** 37, 0)
+        model.cordic(2 ** 35, 0)
     with pytest.raises(model.WidthError):
         model.check_signed(2 ** 31, model.SUM_WIDTH, "sum")
     model.check_signed(-2 ** 31, model.SUM_WIDTH, "sum")

@@ -38,7 +38,8 @@ TERM_WIDTH    = 21
 TERM_ROUND    = 1 << 12
 SUM_WIDTH     = 32
 COMBINE_WIDTH = 35
-CORDIC_WIDTH  = 38
+NORMAL_WIDTH  = 20
+CORDIC_WIDTH  = 23
 
 
 class WidthError(AssertionError):
@@ -360,9 +361,18 @@ def stf_search(samples, config):
 # -----------------------------------------------------------------------------
 
 def cordic(x, y):
-    """Vectoring CORDIC, returns (angle, magnitude)."""
-    check_signed(x, CORDIC_WIDTH, "CORDIC X")
-    check_signed(y, CORDIC_WIDTH, "CORDIC Y")
+    """Vectoring CORDIC on a normalised input, returns (angle, magnitude)."""
+    check_signed(x, COMBINE_WIDTH, "CORDIC input X")
+    check_signed(y, COMBINE_WIDTH, "CORDIC input Y")
+
+    # normalise to 20 bits
+    spread = (x if x >= 0 else ~x) | (y if y >= 0 else ~y)
+    shift = max(0, spread.bit_length() - (NORMAL_WIDTH - 1))
+    x >>= shift
+    y >>= shift
+    check_signed(x, NORMAL_WIDTH, "normalised X")
+    check_signed(y, NORMAL_WIDTH, "normalised Y")
+
     z = 0
     if x < 0:
         x, y, z = -x, -y, HALF_TURN
@@ -376,7 +386,7 @@ def cordic(x, y):
         check_signed(x, CORDIC_WIDTH, "CORDIC X")
         check_signed(y, CORDIC_WIDTH, "CORDIC Y")
 
-    return z & ANGLE_MASK, x
+    return z & ANGLE_MASK, x << shift
 
 
 def coarse_frequency(stf_results, config):
