@@ -193,8 +193,8 @@ A pass issues one tone command every ``CYCLES_PER_TONE`` cycles, range by
 range in rising tone order. The sequencer inserts bubbles where a unit's
 correction from its previous pass is not yet in the broadcast register. A
 command and the correction it needs travel the same two broadcast registers,
-so the correction is in the partition's slot register two cycles before the
-command reaches stage C3.
+so the correction is in the partition's slot register by the cycle in which
+the command sits in C1 and the phase product reads the slot.
 
 The sequencer reserves two report FIFO entries when it starts a pair (one for
 a lone unit) and releases one with each report read. It starts a pair only
@@ -217,9 +217,8 @@ Stage    Work
 ======== ====================================================================
 C0       command input register
 C1       word address, SRAM select and enable
-C2       SRAM read of both symbols
-C3       half-word select, LTF sign, P-matrix sign, phase product and slot
-         correction
+C2       SRAM read of both symbols, phase product and slot correction
+C3       half-word select, LTF sign and P-matrix sign
 C4       sine and cosine tables
 C5, C6   rotation of both symbols
 C7, C8   delay-lag, symbol-lag and power products
@@ -257,9 +256,10 @@ iterations a cycle fit the clock and keep the turnaround within the bound.
 With the last command of unit A at C0 in cycle 0 and a 26-tone unit B
 following, B's commands occupy cycles 1 to 26, A's last sum is at C9 in cycle
 9 and its correction in the partitions in cycle 25. A's next first command
-enters C0 in cycle 27 and reaches C3 in cycle 30, five cycles after its
-correction. At the 18-cycle bound the correction would arrive in cycle 27,
-still in time, so no bubble is needed for any pair. A lone unit waits for
+enters C0 in cycle 27 and reads its slot for the phase product in cycle 28,
+three cycles after its correction. At the 18-cycle bound the correction
+would arrive in cycle 27 and be in the slot register in cycle 28, still in
+time, so no bubble is needed for any pair. A lone unit waits for
 its own correction between passes.
 
 Detection time

@@ -115,40 +115,47 @@ module ant_pass (
   end
 
   // --------------------------------------------------------------------------
-  // C2 SRAM read
+  // C2 SRAM read, phase and slot correction
   // --------------------------------------------------------------------------
 
-  logic              c2_half;
-  logic              c2_bank;
-  logic signed [9:0] c2_subcarrier;
-  logic              c2_ltf_negative;
-
-  always_ff @(posedge clk) begin
-    c2_half         <= c1_half;
-    c2_bank         <= c1_bank;
-    c2_subcarrier   <= c1_subcarrier;
-    c2_ltf_negative <= c1_ltf_negative;
-  end
-
-  // --------------------------------------------------------------------------
-  // C3 half-word select and phase
-  // --------------------------------------------------------------------------
-
-  logic [63:0]        symbol1_word;
-  logic [63:0]        symbol2_word;
+  // The phase is formed while the SRAMs are read, so the table lookup gets a
+  // stage of its own. Synthesis pulls the table address register into the
+  // table and registers its output instead.
   logic [15:0]        timing;
   logic [15:0]        freq;
   logic signed [25:0] phase_product;
   logic [15:0]        phase1;
   logic [15:0]        phase2;
 
-  assign symbol1_word  = c2_bank ? ltf_rdata[1] : ltf_rdata[0];
-  assign symbol2_word  = c2_bank ? ltf_rdata[3] : ltf_rdata[2];
-  assign timing        = slot_timing[stage_slot[2]];
-  assign freq          = slot_freq[stage_slot[2]];
-  assign phase_product = $signed(timing) * c2_subcarrier;
+  assign timing        = slot_timing[stage_slot[1]];
+  assign freq          = slot_freq[stage_slot[1]];
+  assign phase_product = $signed(timing) * c1_subcarrier;
   assign phase1        = phase_product[15:0];
   assign phase2        = phase1 + freq;
+
+  logic       c2_half;
+  logic       c2_bank;
+  logic       c2_ltf_negative;
+  logic [9:0] c2_index1;
+  logic [9:0] c2_index2;
+
+  always_ff @(posedge clk) begin
+    c2_half         <= c1_half;
+    c2_bank         <= c1_bank;
+    c2_ltf_negative <= c1_ltf_negative;
+    c2_index1       <= phase1[15:6];
+    c2_index2       <= phase2[15:6];
+  end
+
+  // --------------------------------------------------------------------------
+  // C3 half-word select
+  // --------------------------------------------------------------------------
+
+  logic [63:0] symbol1_word;
+  logic [63:0] symbol2_word;
+
+  assign symbol1_word = c2_bank ? ltf_rdata[1] : ltf_rdata[0];
+  assign symbol2_word = c2_bank ? ltf_rdata[3] : ltf_rdata[2];
 
   logic [31:0] c3_y1;
   logic [31:0] c3_y2;
@@ -159,8 +166,8 @@ module ant_pass (
   always_ff @(posedge clk) begin
     c3_y1           <= c2_half ? symbol1_word[63:32] : symbol1_word[31:0];
     c3_y2           <= c2_half ? symbol2_word[63:32] : symbol2_word[31:0];
-    c3_index1       <= phase1[15:6];
-    c3_index2       <= phase2[15:6];
+    c3_index1       <= c2_index1;
+    c3_index2       <= c2_index2;
     c3_ltf_negative <= c2_ltf_negative;
   end
 
@@ -440,25 +447,44 @@ module ant_pass (
   // C8 terms
   // --------------------------------------------------------------------------
 
-  logic signed [35:0] delay1_real;
-  logic signed [35:0] delay1_imag;
-  logic signed [35:0] delay1_cross;
-  logic signed [35:0] delay2_real;
-  logic signed [35:0] delay2_imag;
-  logic signed [35:0] delay2_cross;
-  logic signed [35:0] symbol_real;
-  logic signed [35:0] symbol_imag;
-  logic signed [35:0] symbol_cross;
+  // High halves at their weight, as plain wiring
+  logic signed [35:0] delay1_real_upper;
+  logic signed [35:0] delay1_imag_upper;
+  logic signed [35:0] delay1_cross_upper;
+  logic signed [35:0] delay2_real_upper;
+  logic signed [35:0] delay2_imag_upper;
+  logic signed [35:0] delay2_cross_upper;
+  logic signed [35:0] symbol_real_upper;
+  logic signed [35:0] symbol_imag_upper;
+  logic signed [35:0] symbol_cross_upper;
+  logic signed [35:0] delay1_real_lower;
+  logic signed [35:0] delay1_imag_lower;
+  logic signed [35:0] delay1_cross_lower;
+  logic signed [35:0] delay2_real_lower;
+  logic signed [35:0] delay2_imag_lower;
+  logic signed [35:0] delay2_cross_lower;
+  logic signed [35:0] symbol_real_lower;
+  logic signed [35:0] symbol_imag_lower;
+  logic signed [35:0] symbol_cross_lower;
 
-  assign delay1_real  = (36'(c7_delay1_real_high) <<< 9) + 36'(c7_delay1_real_low);
-  assign delay1_imag  = (36'(c7_delay1_imag_high) <<< 9) + 36'(c7_delay1_imag_low);
-  assign delay1_cross = (36'(c7_delay1_cross_high) <<< 9) + 36'(c7_delay1_cross_low);
-  assign delay2_real  = (36'(c7_delay2_real_high) <<< 9) + 36'(c7_delay2_real_low);
-  assign delay2_imag  = (36'(c7_delay2_imag_high) <<< 9) + 36'(c7_delay2_imag_low);
-  assign delay2_cross = (36'(c7_delay2_cross_high) <<< 9) + 36'(c7_delay2_cross_low);
-  assign symbol_real  = (36'(c7_symbol_real_high) <<< 9) + 36'(c7_symbol_real_low);
-  assign symbol_imag  = (36'(c7_symbol_imag_high) <<< 9) + 36'(c7_symbol_imag_low);
-  assign symbol_cross = (36'(c7_symbol_cross_high) <<< 9) + 36'(c7_symbol_cross_low);
+  assign delay1_real_upper  = 36'($signed({c7_delay1_real_high, 9'b0}));
+  assign delay1_imag_upper  = 36'($signed({c7_delay1_imag_high, 9'b0}));
+  assign delay1_cross_upper = 36'($signed({c7_delay1_cross_high, 9'b0}));
+  assign delay2_real_upper  = 36'($signed({c7_delay2_real_high, 9'b0}));
+  assign delay2_imag_upper  = 36'($signed({c7_delay2_imag_high, 9'b0}));
+  assign delay2_cross_upper = 36'($signed({c7_delay2_cross_high, 9'b0}));
+  assign symbol_real_upper  = 36'($signed({c7_symbol_real_high, 9'b0}));
+  assign symbol_imag_upper  = 36'($signed({c7_symbol_imag_high, 9'b0}));
+  assign symbol_cross_upper = 36'($signed({c7_symbol_cross_high, 9'b0}));
+  assign delay1_real_lower  = 36'(c7_delay1_real_low);
+  assign delay1_imag_lower  = 36'(c7_delay1_imag_low);
+  assign delay1_cross_lower = 36'(c7_delay1_cross_low);
+  assign delay2_real_lower  = 36'(c7_delay2_real_low);
+  assign delay2_imag_lower  = 36'(c7_delay2_imag_low);
+  assign delay2_cross_lower = 36'(c7_delay2_cross_low);
+  assign symbol_real_lower  = 36'(c7_symbol_real_low);
+  assign symbol_imag_lower  = 36'(c7_symbol_imag_low);
+  assign symbol_cross_lower = 36'(c7_symbol_cross_low);
 
   logic signed [35:0] d_re_full;
   logic signed [35:0] d_im_full;
@@ -466,13 +492,20 @@ module ant_pass (
   logic signed [35:0] s_im_full;
   logic signed [35:0] p_full;
 
-  // Adding half of 2^13 before the shift rounds each term to nearest.
+  // Adding half of 2^13 before the shift rounds each term to nearest. Every
+  // term is one sum over the split products, so synthesis builds a single
+  // carry-save tree with one carry-propagate adder for it.
   localparam logic signed [35:0] TERM_ROUND = 36'sd4096;
 
-  assign d_re_full = delay1_real + delay1_imag + delay2_real + delay2_imag + TERM_ROUND;
-  assign d_im_full = delay1_cross - delay1_real + delay1_imag + delay2_cross - delay2_real + delay2_imag + TERM_ROUND;
-  assign s_re_full = symbol_real + symbol_imag + TERM_ROUND;
-  assign s_im_full = symbol_cross - symbol_real + symbol_imag + TERM_ROUND;
+  assign d_re_full = delay1_real_upper + delay1_real_lower + delay1_imag_upper + delay1_imag_lower
+                   + delay2_real_upper + delay2_real_lower + delay2_imag_upper + delay2_imag_lower + TERM_ROUND;
+  assign d_im_full = delay1_cross_upper + delay1_cross_lower - delay1_real_upper - delay1_real_lower
+                   + delay1_imag_upper + delay1_imag_lower
+                   + delay2_cross_upper + delay2_cross_lower - delay2_real_upper - delay2_real_lower
+                   + delay2_imag_upper + delay2_imag_lower + TERM_ROUND;
+  assign s_re_full = symbol_real_upper + symbol_real_lower + symbol_imag_upper + symbol_imag_lower + TERM_ROUND;
+  assign s_im_full = symbol_cross_upper + symbol_cross_lower - symbol_real_upper - symbol_real_lower
+                   + symbol_imag_upper + symbol_imag_lower + TERM_ROUND;
   assign p_full    = 36'(c7_p1_low) + 36'(c7_p1_high) + 36'(c7_p2_low) + 36'(c7_p2_high) + TERM_ROUND;
 
   logic signed [21:0] c8_d_re;
@@ -504,20 +537,30 @@ module ant_pass (
   logic [1:0][31:0] sum_s_im_slot;
   logic [1:0][31:0] sum_p_slot;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[8]) begin
-      if (stage_unit_first[8]) begin
-        sum_d_re_slot[stage_slot[8]] <= 32'(c8_d_re);
-        sum_d_im_slot[stage_slot[8]] <= 32'(c8_d_im);
-        sum_s_re_slot[stage_slot[8]] <= 32'(c8_s_re);
-        sum_s_im_slot[stage_slot[8]] <= 32'(c8_s_im);
-        sum_p_slot[stage_slot[8]]    <= 32'(c8_p);
-      end else begin
-        sum_d_re_slot[stage_slot[8]] <= sum_d_re_slot[stage_slot[8]] + 32'(c8_d_re);
-        sum_d_im_slot[stage_slot[8]] <= sum_d_im_slot[stage_slot[8]] + 32'(c8_d_im);
-        sum_s_re_slot[stage_slot[8]] <= sum_s_re_slot[stage_slot[8]] + 32'(c8_s_re);
-        sum_s_im_slot[stage_slot[8]] <= sum_s_im_slot[stage_slot[8]] + 32'(c8_s_im);
-        sum_p_slot[stage_slot[8]]    <= sum_p_slot[stage_slot[8]] + 32'(c8_p);
+  // Each slot has its own adders, so the slot select drives only the write
+  // enables and never sits in front of a carry chain.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic        write;
+    logic [31:0] d_re_base;
+    logic [31:0] d_im_base;
+    logic [31:0] s_re_base;
+    logic [31:0] s_im_base;
+    logic [31:0] p_base;
+
+    assign write     = stage_valid[8] && stage_slot[8] == slot;
+    assign d_re_base = stage_unit_first[8] ? '0 : sum_d_re_slot[slot];
+    assign d_im_base = stage_unit_first[8] ? '0 : sum_d_im_slot[slot];
+    assign s_re_base = stage_unit_first[8] ? '0 : sum_s_re_slot[slot];
+    assign s_im_base = stage_unit_first[8] ? '0 : sum_s_im_slot[slot];
+    assign p_base    = stage_unit_first[8] ? '0 : sum_p_slot[slot];
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        sum_d_re_slot[slot] <= d_re_base + 32'(c8_d_re);
+        sum_d_im_slot[slot] <= d_im_base + 32'(c8_d_im);
+        sum_s_re_slot[slot] <= s_re_base + 32'(c8_s_re);
+        sum_s_im_slot[slot] <= s_im_base + 32'(c8_s_im);
+        sum_p_slot[slot]    <= p_base + 32'(c8_p);
       end
     end
   end

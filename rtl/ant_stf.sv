@@ -160,9 +160,12 @@ module ant_stf (
 
   // One product a conj(b) a cycle, in the order |x(n)|^2, x(n) conj(x(n-128)),
   // x(n-128) conj(x(n-256)) and |x(n-128)|^2. Each takes ar br, ai bi and
-  // (ar + ai)(br - bi) from registered operands.
+  // (ar + ai)(br - bi) from registered operands. The last two are subtracted
+  // from the sums, so their first operand is negated here and every product
+  // is then added.
   logic [27:0] operand_a;
   logic [27:0] operand_b;
+  logic        operand_negate;
 
   always_comb begin
     operand_a = lag_sample;
@@ -179,30 +182,38 @@ module ant_stf (
     end
   end
 
-  logic signed [13:0] real_a;
+  assign operand_negate = step[3] | step[4];
+
+  logic signed [14:0] real_a_signed;
+  logic signed [14:0] imag_a_signed;
+
+  assign real_a_signed = operand_negate ? -15'($signed(operand_a[13:0])) : 15'($signed(operand_a[13:0]));
+  assign imag_a_signed = operand_negate ? -15'($signed(operand_a[27:14])) : 15'($signed(operand_a[27:14]));
+
+  logic signed [14:0] real_a;
   logic signed [13:0] real_b;
-  logic signed [13:0] imag_a;
+  logic signed [14:0] imag_a;
   logic signed [13:0] imag_b;
-  logic signed [14:0] cross_a;
+  logic signed [15:0] cross_a;
   logic signed [14:0] cross_b;
 
   always_ff @(posedge clk) begin
-    real_a  <= operand_a[13:0];
+    real_a  <= real_a_signed;
     real_b  <= operand_b[13:0];
-    imag_a  <= operand_a[27:14];
+    imag_a  <= imag_a_signed;
     imag_b  <= operand_b[27:14];
-    cross_a <= 15'($signed(operand_a[13:0])) + 15'($signed(operand_a[27:14]));
+    cross_a <= 16'(real_a_signed) + 16'(imag_a_signed);
     cross_b <= 15'($signed(operand_b[13:0])) - 15'($signed(operand_b[27:14]));
   end
 
-  logic signed [20:0] real_low;
-  logic signed [20:0] real_high;
-  logic signed [20:0] imag_low;
-  logic signed [20:0] imag_high;
-  logic signed [21:0] cross_low;
-  logic signed [22:0] cross_high;
+  logic signed [21:0] real_low;
+  logic signed [21:0] real_high;
+  logic signed [21:0] imag_low;
+  logic signed [21:0] imag_high;
+  logic signed [22:0] cross_low;
+  logic signed [23:0] cross_high;
 
-  ant_product #(.A_WIDTH(14), .B_WIDTH(14), .LOW_BITS(7)) u_real (
+  ant_product #(.A_WIDTH(15), .B_WIDTH(14), .LOW_BITS(7)) u_real (
     .clk          (clk),
     .a            (real_a),
     .b            (real_b),
@@ -210,7 +221,7 @@ module ant_stf (
     .high_product (real_high)
   );
 
-  ant_product #(.A_WIDTH(14), .B_WIDTH(14), .LOW_BITS(7)) u_imag (
+  ant_product #(.A_WIDTH(15), .B_WIDTH(14), .LOW_BITS(7)) u_imag (
     .clk          (clk),
     .a            (imag_a),
     .b            (imag_b),
@@ -218,7 +229,7 @@ module ant_stf (
     .high_product (imag_high)
   );
 
-  ant_product #(.A_WIDTH(15), .B_WIDTH(15), .LOW_BITS(7)) u_cross (
+  ant_product #(.A_WIDTH(16), .B_WIDTH(15), .LOW_BITS(7)) u_cross (
     .clk          (clk),
     .a            (cross_a),
     .b            (cross_b),
@@ -226,17 +237,20 @@ module ant_stf (
     .high_product (cross_high)
   );
 
-  logic signed [35:0] real_product;
-  logic signed [35:0] imag_product;
-  logic signed [35:0] cross_product;
-  logic signed [35:0] product_re;
-  logic signed [35:0] product_im;
+  // High halves at their weight, as plain wiring
+  logic signed [35:0] real_upper;
+  logic signed [35:0] imag_upper;
+  logic signed [35:0] cross_upper;
+  logic signed [35:0] real_lower;
+  logic signed [35:0] imag_lower;
+  logic signed [35:0] cross_lower;
 
-  assign real_product  = (36'(real_high) <<< 7) + 36'(real_low);
-  assign imag_product  = (36'(imag_high) <<< 7) + 36'(imag_low);
-  assign cross_product = (36'(cross_high) <<< 7) + 36'(cross_low);
-  assign product_re    = real_product + imag_product;
-  assign product_im    = cross_product - real_product + imag_product;
+  assign real_upper  = 36'($signed({real_high, 7'b0}));
+  assign imag_upper  = 36'($signed({imag_high, 7'b0}));
+  assign cross_upper = 36'($signed({cross_high, 7'b0}));
+  assign real_lower  = 36'(real_low);
+  assign imag_lower  = 36'(imag_low);
+  assign cross_lower = 36'(cross_low);
 
   // --------------------------------------------------------------------------
   // Running sums
@@ -247,22 +261,27 @@ module ant_stf (
   logic signed [35:0] power_sum;
   logic [11:0]        index_hold;
 
+  // Each sum takes the split products in one carry-save tree, with a single
+  // carry-propagate adder, rather than recombining the products first.
+  always_ff @(posedge clk) begin
+    if (arm) begin
+      power_sum <= '0;
+    end else if (step[3] || step[6]) begin
+      power_sum <= power_sum + real_upper + real_lower + imag_upper + imag_lower;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (arm) begin
       corr_sum_re <= '0;
       corr_sum_im <= '0;
-      power_sum   <= '0;
-    end else if (step[3]) begin
-      power_sum <= power_sum + product_re;
-    end else if (step[4]) begin
-      corr_sum_re <= corr_sum_re + product_re;
-      corr_sum_im <= corr_sum_im + product_im;
-    end else if (step[5]) begin
-      corr_sum_re <= corr_sum_re - product_re;
-      corr_sum_im <= corr_sum_im - product_im;
-    end else if (step[6]) begin
-      power_sum <= power_sum - product_re;
+    end else if (step[4] || step[5]) begin
+      corr_sum_re <= corr_sum_re + real_upper + real_lower + imag_upper + imag_lower;
+      corr_sum_im <= corr_sum_im + cross_upper + cross_lower - real_upper - real_lower + imag_upper + imag_lower;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (step[4]) begin
       index_hold <= sample_index;
     end
@@ -272,21 +291,28 @@ module ant_stf (
   // Plateau test
   // --------------------------------------------------------------------------
 
-  logic [35:0] corr_abs_re;
-  logic [35:0] corr_abs_im;
+  logic [35:0] corr_flip_re;
+  logic [35:0] corr_flip_im;
   logic [35:0] power_magnitude;
   logic [36:0] level;
   logic [39:0] threshold;
   logic        power_ok;
 
-  assign corr_abs_re = corr_sum_re[35] ? 36'(-corr_sum_re) : 36'(corr_sum_re);
-  assign corr_abs_im = corr_sum_im[35] ? 36'(-corr_sum_im) : 36'(corr_sum_im);
+  // Magnitudes as one's complement plus the sign bit, so that both
+  // negations and the sum share one adder
+  assign corr_flip_re    = corr_sum_re ^ {36{corr_sum_re[35]}};
+  assign corr_flip_im    = corr_sum_im ^ {36{corr_sum_im[35]}};
   assign power_magnitude = power_sum;
 
+  // The threshold product is written as four shifted terms, which maps to
+  // one adder tree instead of a general multiplier.
   always_ff @(posedge clk) begin
     if (step[7]) begin
-      level     <= 37'(corr_abs_re) + 37'(corr_abs_im);
-      threshold <= stf_thr * power_magnitude;
+      level     <= 37'(corr_flip_re) + 37'(corr_flip_im) + 37'(corr_sum_re[35]) + 37'(corr_sum_im[35]);
+      threshold <= 40'(power_magnitude & {36{stf_thr[0]}})
+                 + 40'({power_magnitude & {36{stf_thr[1]}}, 1'b0})
+                 + 40'({power_magnitude & {36{stf_thr[2]}}, 2'b0})
+                 + 40'({power_magnitude & {36{stf_thr[3]}}, 3'b0});
       power_ok  <= power_sum[35:12] >= 24'(stf_pmin);
     end
   end
