@@ -57,7 +57,8 @@
       "+test=stalls +seed=2",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -287,17 +287,23 @@ Reset
 =====
 
 Both resets are sampled by three-stage synchronizers in their own clock
-domain, for assertion as well as release, and every register with a reset
-clears at the clock edge where the synchronizer's output asserts. The top
-passes the core reset to each partition through one more register. The
-minimum reset lengths are listed in the following table.
+domain, for assertion as well as release, and the synchronizer's output is
+registered once more before it reaches the logic. Every register with a
+reset therefore clears at the 5th clock edge that samples its reset low. The
+partitions clear one edge later, at the 6th ``clk`` edge, because the top
+passes the core reset to each of them through one more register. The port
+controls ``trig_ready``, ``rpt_valid`` and ``ring_out`` clear from the
+synchronizer's output itself, at the 4th edge, so no transfer completes at the
+edge where the logic behind the port clears. The minimum reset lengths are
+listed in the following table.
 
 ================ ========================== ==================================
 Reset            Minimum low time           Reason
 ================ ========================== ==================================
-``rst_n``        6 ``clk`` cycles           3 synchronizer stages, 1 partition
-                                            register, 2 cycles of margin
-``ring_rst_n``   6 ``ring_clk`` cycles      3 synchronizer stages, 1 output
+``rst_n``        6 ``clk`` cycles           3 synchronizer stages, 1 reset
+                                            register, 1 partition register,
+                                            1 cycle of margin
+``ring_rst_n``   6 ``ring_clk`` cycles      3 synchronizer stages, 1 reset
                                             register, 2 cycles of margin
 ================ ========================== ==================================
 
@@ -307,22 +313,22 @@ gives the ports during a reset and in the first cycles after it.
 ================ ============================================ ==============================================
 Port             During ``rst_n`` reset                       After ``rst_n`` rises
 ================ ============================================ ==============================================
-``trig_ready``   Low from the edge where the reset acts       Low until a configuration transfer completes,
+``trig_ready``   Low from the 4th edge                        Low until a configuration transfer completes,
                                                               at least 4 and typically about 30 cycles
-``rpt_valid``    Low from the edge where the reset acts;      Low until the next report
-                 the report FIFO is emptied
-samples, tones   Ignored from the edge where the reset acts   Ignored until a descriptor arms the partitions
+``rpt_valid``    Low from the 4th edge, and the report FIFO   Low until the next report
+                 is emptied at the 5th
+samples, tones   Ignored from the 5th edge                    Ignored until a descriptor arms the partitions
 ``ring_out``     Unaffected                                   Unaffected
 ================ ============================================ ==============================================
 
-A ring reset sets ``ring_out`` to idle from the ``ring_clk`` edge where it
-acts, returns every register to its reset value, and drops any frame in
+A ring reset holds ``ring_out`` at the idle code from the 4th ``ring_clk``
+edge, returns every register to its reset value, and drops any frame in
 progress. After ``ring_rst_n`` rises the node ignores every byte up to the
-next header, so a frame started in the first three cycles after the release
-is lost but never taken for another. The host must wait four ``ring_clk``
-cycles after the release before it starts a frame. The core keeps its last
-configuration and working set through a ring reset, and receives the reset
-values with the next transfer.
+next header. Counting the ``ring_clk`` edges that sample ``ring_rst_n`` high
+from 1, a frame whose header is sampled at the 1st to 4th edge is lost but
+never taken for another, and a frame whose header is sampled at the 5th edge
+or later is taken. The core keeps its last configuration and working set
+through a ring reset, and receives the reset values with the next transfer.
 
 Requests that meet
 ==================

@@ -8,6 +8,7 @@ module top_column
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pin_rst_n,
 
   // Centre command, correction and working set
   input  logic                 cmd_valid,
@@ -157,9 +158,9 @@ module top_column
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (pin_rst_n && rst_n)
       assert (south_sum_valid == north_sum_valid);
-    if (rst_n && north_sum_valid)
+    if (pin_rst_n && rst_n && north_sum_valid)
       assert (south_sum_beat == north_sum_beat && south_sum_slot == north_sum_slot);
   end
 

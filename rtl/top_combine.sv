@@ -8,6 +8,7 @@ module top_combine
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  pin_rst_n,
 
   // Column combine registers
   input  logic [3:0]            col_valid,
@@ -121,9 +122,9 @@ module top_combine
 
   always_ff @(posedge clk) begin
     for (int column = 1; column < 4; column++) begin
-      if (rst_n)
+      if (pin_rst_n && rst_n)
         assert (col_valid[column] == col_valid[0]);
-      if (rst_n && col_valid[0])
+      if (pin_rst_n && rst_n && col_valid[0])
         assert (col_beat[column] == col_beat[0] && col_slot[column] == col_slot[0]);
     end
   end

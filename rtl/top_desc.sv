@@ -8,6 +8,7 @@ module top_desc
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
 
   // Descriptor port
   input  logic [63:0] trig_data,
@@ -41,12 +42,17 @@ module top_desc
   assign take = trig_valid && trig_ready;
 
   always_ff @(posedge clk) begin
+    if (!early_rst_n)
+      trig_ready <= 1'b0;
+    else
+      trig_ready <= open_next && cfg_valid;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trig_ready     <= 1'b0;
       decode_pending <= 1'b0;
       decode_done    <= 1'b0;
     end else begin
-      trig_ready     <= open_next && cfg_valid;
       decode_pending <= take;
       decode_done    <= decode_pending;
     end

@@ -8,6 +8,8 @@ module top_report
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
+  input  logic        pin_rst_n,
 
   // Writers
   input  logic        unit_valid,
@@ -72,13 +74,17 @@ module top_report
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count     <= '0;
+    if (!rst_n)
+      count <= '0;
+    else
+      count <= count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!early_rst_n)
       rpt_valid <= 1'b0;
-    end else begin
-      count     <= count_next;
+    else
       rpt_valid <= count_next != '0;
-    end
   end
 
   assign rpt_data = entry[0];
@@ -103,12 +109,14 @@ module top_report
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks also wait for rst_n at the pin, because the synchronized
+  // reset holds any value until a reset has passed through it.
   always_ff @(posedge clk) begin
-    if (rst_n && write)
+    if (pin_rst_n && rst_n && write)
       assert (count < 4'(REPORT_DEPTH) || pop);
-    if (rst_n)
+    if (pin_rst_n && rst_n)
       assert (committed <= 4'(REPORT_DEPTH) && count <= committed);
-    if (rst_n)
+    if (pin_rst_n && rst_n)
       assert (32'(unit_valid) + 32'(error_write) + 32'(timeout_write) <= 1);
   end
 

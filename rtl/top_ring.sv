@@ -10,6 +10,7 @@ module top_ring
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        early_rst_n,
   input  logic [7:0]  ring_in,
   output logic [7:0]  ring_out,
 
@@ -43,8 +44,13 @@ module top_ring
   // Input register
   // --------------------------------------------------------------------------
 
+  // The register holds the idle code in reset. A header sampled in the last
+  // cycle of the reset would otherwise be parsed at the first edge after it.
   always_ff @(posedge ring_clk) begin
-    in_byte <= ring_in;
+    if (!ring_rst_n)
+      in_byte <= RING_IDLE;
+    else
+      in_byte <= ring_in;
   end
 
   // --------------------------------------------------------------------------
@@ -130,7 +136,7 @@ module top_ring
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n)
+    if (!early_rst_n)
       ring_out <= RING_IDLE;
     else
       ring_out <= out_next;

@@ -8,6 +8,7 @@ module top_seq
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            pin_rst_n,
 
   // Descriptor
   input  logic            take,
@@ -388,11 +389,12 @@ module top_seq
   // --------------------------------------------------------------------------
 
   // Every tone command of a pass follows the slot's correction for that
-  // pass into the broadcast register.
+  // pass into the broadcast register. The checks wait for rst_n at the pin
+  // as well, since the synchronized reset starts from any value.
   always_ff @(posedge clk) begin
-    if (rst_n && issue)
+    if (pin_rst_n && rst_n && issue)
       assert (busy[slot] && passes[slot] == pass);
-    if (rst_n && state == S_DECODE && decode_done && error_code == '0)
+    if (pin_rst_n && rst_n && state == S_DECODE && decode_done && error_code == '0)
       assert (unit_total <= 7'(MAX_UNITS));
   end
 

@@ -63,18 +63,22 @@ module uora_top
   // --------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic core_early_rst_n;
   logic ring_core_rst_n;
+  logic ring_early_rst_n;
 
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .rst_n_out   (core_rst_n),
+    .rst_n_early (core_early_rst_n)
   );
 
   reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_core_rst_n)
+    .clk         (ring_clk),
+    .rst_n_in    (ring_rst_n),
+    .rst_n_out   (ring_core_rst_n),
+    .rst_n_early (ring_early_rst_n)
   );
 
   // --------------------------------------------------------------------------
@@ -299,16 +303,17 @@ module uora_top
   top_ring #(
     .RING_NODE (RING_NODE)
   ) u_ring (
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_core_rst_n),
-    .ring_in    (ring_in),
-    .ring_out   (ring_out),
-    .address    (reg_address),
-    .read_data  (reg_read_data),
-    .known      (reg_known),
-    .writable   (reg_writable),
-    .write      (reg_write),
-    .write_data (reg_write_data)
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_core_rst_n),
+    .early_rst_n (ring_early_rst_n),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .address     (reg_address),
+    .read_data   (reg_read_data),
+    .known       (reg_known),
+    .writable    (reg_writable),
+    .write       (reg_write),
+    .write_data  (reg_write_data)
   );
 
   top_regs u_regs (
@@ -377,6 +382,7 @@ module uora_top
   top_desc u_desc (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .early_rst_n (core_early_rst_n),
     .trig_data   (trig_data),
     .trig_valid  (trig_valid),
     .trig_ready  (trig_ready),
@@ -418,6 +424,7 @@ module uora_top
   top_seq u_seq (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .pin_rst_n       (rst_n),
     .take            (take),
     .decode_done     (decode_done),
     .error_code      (error_code),
@@ -491,6 +498,7 @@ module uora_top
   top_column u_column0 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .pin_rst_n           (rst_n),
     .cmd_valid           (cmd_valid),
     .cmd_kind            (cmd_kind),
     .cmd_tone            (cmd_tone),
@@ -540,6 +548,7 @@ module uora_top
   top_column u_column1 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .pin_rst_n           (rst_n),
     .cmd_valid           (cmd_valid),
     .cmd_kind            (cmd_kind),
     .cmd_tone            (cmd_tone),
@@ -589,6 +598,7 @@ module uora_top
   top_column u_column2 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .pin_rst_n           (rst_n),
     .cmd_valid           (cmd_valid),
     .cmd_kind            (cmd_kind),
     .cmd_tone            (cmd_tone),
@@ -638,6 +648,7 @@ module uora_top
   top_column u_column3 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .pin_rst_n           (rst_n),
     .cmd_valid           (cmd_valid),
     .cmd_kind            (cmd_kind),
     .cmd_tone            (cmd_tone),
@@ -970,6 +981,7 @@ module uora_top
   top_combine u_combine (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .pin_rst_n   (rst_n),
     .col_valid   (col_valid),
     .col_beat    (col_beat),
     .col_slot    (col_slot),
@@ -1080,6 +1092,8 @@ module uora_top
   top_report u_report (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .early_rst_n   (core_early_rst_n),
+    .pin_rst_n     (rst_n),
     .unit_valid    (unit_report_valid),
     .unit_data     (unit_report_data),
     .error_write   (error_write),
@@ -1117,7 +1131,8 @@ module uora_top
           check_sum_cycle[slot] <= check_cycle - 32'd2;
         end else if (ant_cor_valid[0] && ant_cor_slot[0] == 1'(slot) && check_waiting[slot]) begin
           check_waiting[slot] <= 1'b0;
-          assert (check_cycle + 32'd1 - check_sum_cycle[slot] <= 32'd18);
+          if (rst_n)
+            assert (check_cycle + 32'd1 - check_sum_cycle[slot] <= 32'd18);
         end
       end
     end

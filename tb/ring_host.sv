@@ -16,6 +16,8 @@ module ring_host (
   // Codes and sizes
   // --------------------------------------------------------------------------
 
+  localparam int         RESET_EDGE = 5;
+
   localparam logic [7:0] IDLE    = 8'h80;
   localparam logic [7:0] END     = 8'h81;
   localparam logic [7:0] ACK     = 8'h82;
@@ -141,8 +143,8 @@ module ring_host (
     // node parse of the byte sampled now
     // The node may still act on a byte while its reset is in the synchronizer.
     sent_byte[slot] = in_byte;
-    settled[slot]   = high_count >= 4 || (low_count > 0 && low_count < 4);
-    fuzzy[slot]     = !(high_count >= 4);
+    settled[slot]   = high_count >= RESET_EDGE || (low_count > 0 && low_count < RESET_EDGE);
+    fuzzy[slot]     = !(high_count >= RESET_EDGE);
     role[slot]      = PLAIN;
     if (!settled[slot]) begin
       position = 0;
@@ -168,7 +170,7 @@ module ring_host (
     seen_byte[slot] = ring_out;
     if (judge && edges > LATENCY) begin
       source = int'((edges - LATENCY) % DEPTH);
-      if (low_count >= 4) begin
+      if (low_count >= RESET_EDGE) begin
         if (ring_out != IDLE)
           fail($sformatf("ring_out %02h while ring_rst_n has been low for %0d edges, idle expected", ring_out, low_count));
       end else if (low_count > 0 || fuzzy[source]) begin

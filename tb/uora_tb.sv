@@ -17,6 +17,7 @@ module uora_tb;
   localparam int EXPECT_WORDS = 1 << 12;
   localparam int FIFO_DEPTH   = 8;
   localparam int DETECT_LIMIT = 3200;
+  localparam int RESET_EDGE   = 5;
 
   localparam int KIND_UNIT    = 0;
   localparam int KIND_ERROR   = 1;
@@ -374,7 +375,7 @@ module uora_tb;
     last_trig_valid = trig_valid;
 
     // ports in and after reset
-    if (judge_core && core_low >= 4) begin
+    if (judge_core && core_low >= RESET_EDGE) begin
       if (trig_ready)
         fail($sformatf("trig_ready high with rst_n sampled low for %0d cycles", core_low));
       if (rpt_valid)
@@ -453,7 +454,7 @@ module uora_tb;
     end
 
     // reset acted, FIFO emptied
-    if (core_low == 4) begin
+    if (core_low == RESET_EDGE) begin
       foreach (expect_serial[i])
         aborted_of[expect_serial[i]] = 1'b1;
       expect_queue  = {};
@@ -612,7 +613,7 @@ module uora_tb;
     trig_valid <= 1'b1;
     do
       @(core_tick);
-    while (taken_count == taken_before && core_low < 4);
+    while (taken_count == taken_before && core_low < RESET_EDGE);
     taken = taken_count != taken_before;
     trig_valid <= 1'b0;
     if (!taken) begin
