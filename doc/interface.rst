@@ -59,8 +59,10 @@ Port                         Dir   Width   Function
 ============================ ===== ======= =====================================================
 ``clk``                      in    1       Core clock
 ``rst_n``                    in    1       Synchronous reset, active low, registered in the top
-``smp_data``, ``smp_valid``  in    28, 1   Sample feed
-``tone_data``, ``tone_valid`` in   32, 1   Tone feed
+``smp_data``                 in    28      Sample feed
+``smp_valid``                in    1       Sample qualifier
+``tone_data``                in    32      Tone feed
+``tone_valid``               in    1       Tone qualifier
 ``cmd_valid``                in    1       Command qualifier
 ``cmd_kind``                 in    2       0 tone, 1 arm, 2 STF request
 ``cmd_tone``                 in    10      Tone index t, 0 to 995

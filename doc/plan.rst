@@ -1,6 +1,6 @@
-===============================
+================================
 Imatra-UORA design specification
-===============================
+================================
 
 .. sectnum::
 
@@ -295,12 +295,12 @@ Memories
 Every SRAM sits in a partition behind a wrapper, as the following table
 lists. The kit's 128x64 ships only a stub, so the project writes its model.
 
-============== ================== ===== ============== ==============================
-Wrapper        Macro              Count Size (um)      Content
-============== ================== ===== ============== ==============================
-``sram_256x64`` ``fakeram_256x64`` 4    16.72 x 42.0   HE-LTF 1 (0, 1), HE-LTF 2 (2, 3)
-``sram_128x64`` ``fakeram7_128x64`` 1   16.72 x 21.6   sample history, two samples a word
-============== ================== ===== ============== ==============================
+================= =================== ===== ============== ==================================
+Wrapper           Macro               Count Size (um)      Content
+================= =================== ===== ============== ==================================
+``sram_256x64``   ``fakeram_256x64``  4     16.72 x 42.0   HE-LTF 1 (0, 1), HE-LTF 2 (2, 3)
+``sram_128x64``   ``fakeram7_128x64`` 1     16.72 x 21.6   sample history, two samples a word
+================= =================== ===== ============== ==================================
 
 The sample history keeps the last 256 samples. Sample ``n`` lies in word
 ``(n mod 256) div 2``, the even sample in bits 27:0 and the odd one in bits

@@ -1,0 +1,114 @@
+==============================
+Imatra-UORA design review
+==============================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the partition boundary and the corners, the clock, reset and power plans, and
+the design's own hazards. Findings R1 to R12 come from the first review and
+S1 to S4 from a second review of the same plan. The following table gives
+each failing case, its severity, the fix that the specification now carries,
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered ``trig_ready``, ``rpt_valid`` or ring output stays active for a cycle after the reset acts, so a transfer completes into logic that is being cleared
+     - high
+     - Fully synchronous resets, with the port controls cleared one edge before the logic behind them (see S3)
+     - Bench runs ``core_reset``, ``ring_reset`` and ``reset_sweep``
+   * - R2
+     - After a core reset the core runs on default thresholds, and a ring reset mid-detection changes the thresholds of later units
+     - high
+     - ``trig_ready`` stays low until a configuration transfer completes, and the configuration is copied into a working set at each descriptor
+     - Bench runs ``core_reset`` and ``ring_reset``
+   * - R3
+     - The report FIFO check ignores reports still in flight, so a stalled ``rpt_ready`` loses a report or stalls a pass
+     - high
+     - Entries are reserved when a pair starts and released with each read
+     - Bench run ``stalls``, two seeds
+   * - R4
+     - Registered test controls load chain data and shift themselves
+     - high
+     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are never registered
+     - Scan shift simulation through every chain (not built yet)
+   * - R5
+     - Two status events within one ring period flip a toggle twice and are lost
+     - medium
+     - Request and acknowledge on both crossings, pending events merged into sticky bits
+     - Bench run ``errors``
+   * - R6
+     - A unit split by null tones biases the timing slope by 1.28 when the gap is removed
+     - high
+     - Up to two tone ranges a unit, phase from the subcarrier index, ``range_first`` on each range
+     - Model tests on RU 18, 65 and 67, bench runs ``units`` and ``wide``
+   * - R7
+     - HE-LTF 2 arrives negated by the P matrix, so the frequency estimate is off by half a turn
+     - high
+     - The sign of HE-LTF 2 is removed with the LTF sign
+     - Model offset tests, and every bench run that checks report frequencies
+   * - R8
+     - The loop timeline was off by one cycle
+     - low
+     - A stage-by-cycle timeline in the specification
+     - RTL assertions on correction arrival and turnaround, exercised by every bench run
+   * - R9
+     - The cell estimate and the outline disagree
+     - medium
+     - Three-multiplier complex products, cell counts at both rates, outline re-derived at 52%
+     - First synthesis record (run r01)
+   * - R10
+     - Three top chains cannot hold the top's flops
+     - medium
+     - Five ``clk`` chains and one ``ring_clk`` chain at the top
+     - Chain report of the scan insertion
+   * - R11
+     - A placement at -59 ps cannot lead to sign-off
+     - medium
+     - -59 ps is the exit of the trial placement only, later stages use their measured margins
+     - Per-stage margin script from the first full pass (not built yet)
+   * - R12
+     - The top's M8 grid cannot reach the partitions' M6 pins
+     - medium
+     - M7 stripes over every partition join its M6 pins to M8
+     - ``signoff`` grid and ir checks at both levels (not run yet)
+   * - S1
+     - With no STF plateau the STF phase has no end, and antennas that find their plateaus at different samples never meet in the adder tree
+     - high
+     - One STF request to all partitions in one cycle once every antenna has delivered its first tone, each result with a found flag
+     - Bench run ``errors``, case ``no_plateau``
+   * - S2
+     - A single ``first`` flag restarts the sums in the middle of a split unit, so the centre unit reports half its power
+     - high
+     - ``unit_first`` loads the sums and ``range_first`` only stops the delay-lag product
+     - Bench run ``units``, case ``centre_26``, whose weak station reads idle on half its power
+   * - S3
+     - An asynchronously forced port output reaches the MAC or the next ring node at any time in its cycle
+     - high
+     - Reset assertion is synchronized too, and the port controls are flops cleared one edge before the logic behind them
+     - Bench runs ``core_reset``, ``ring_reset`` and ``reset_sweep``
+   * - S4
+     - A ring frame cut by a reset leaves payload that a node can decode as a header
+     - high
+     - Control codes have bit 7 set and payload never does, a node ignores bytes up to a header, and a write executes only when its frame is whole
+     - Bench run ``ring_reset``
+
+Notes
+=====
+
+R6 named the 484-tone units as split by null tones. In an 80 MHz channel the
+484-tone units are contiguous and the 996-tone unit is the one split at the
+direct-current tones, so the tests cover RU 18 and RU 67 as split units and
+RU 65 and 66 as single ranges.
