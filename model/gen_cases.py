@@ -32,6 +32,7 @@ IDLE_MARGIN        = 0.8
 ACTIVE_MARGIN      = 1.25
 SINGLE_MARGIN      = 1.1
 COLLIDED_MARGIN    = 0.9
+NEAR_FULL_SCALE    = 0.85 * 32767
 
 # Letters of a unit plan and the class each gives at the default registers.
 # V is a weak station placed between IDLE_THR and twice IDLE_THR.
@@ -100,6 +101,18 @@ def weak_amplitude(gains, antenna_gain, ratio, idle_thr=0x0100):
     noise = model.ANTENNAS * 4 * TONE_NOISE ** 2 / 8192
     link = sum((g * a) ** 2 for g, a in zip(gains, antenna_gain))
     return math.sqrt((ratio * idle_thr - noise) * 8192 / (2 * link))
+
+
+def set_sum_level(trigger, unit, level=None):
+    # Symbol-lag sum of a unit is about its tones times the sum over antennas of
+    # |h|^2 / 2^13. The amplitude is capped so that no tone clips.
+    station = next(s for s in trigger.stations if s.unit == unit)
+    link = [g * a for g, a in zip(station.gains, trigger.antenna_gain)]
+    amplitude = NEAR_FULL_SCALE / max(link)
+    if level is not None:
+        tones = model.ru_size(trigger.units[unit])
+        amplitude = min(amplitude, math.sqrt(2 ** level * 8192 / (tones * sum(g * g for g in link))))
+    station.amplitude = amplitude
 
 
 def stations_for(rng, unit, letter, antenna_gain, timing=None, freq=None):
@@ -323,6 +336,34 @@ def case_ru_996():
     return [make_trigger("ru_996/0", a=(67, 1), plan="S", offsets={0: (-600, 20000)})]
 
 
+def case_levels():
+    # Symbol-lag sums from near IDLE_THR up to near full-scale tones, so the
+    # CORDIC normalization takes every shift from 0 to the largest the tones allow.
+    rng = random.Random("levels/plan")
+    letters = list("IIWV" + "S" * 14)
+    rng.shuffle(letters)
+    narrow = [14 + 9 * i / 13 for i in range(14)]
+    rng.shuffle(narrow)
+    spread = make_trigger("levels/0", a=(0, 18), b=(45, 8), plan="".join(letters) + "S" * 8)
+    for unit in (unit for unit, letter in enumerate(letters) if letter == "S"):
+        set_sum_level(spread, unit, narrow.pop())
+    for index in range(8):
+        set_sum_level(spread, 18 + index, 23 + 2 * index / 7)
+
+    crowd = make_trigger("levels/1", a=(0, 37), plan="S" * 37)
+    for unit in range(37):
+        set_sum_level(crowd, unit, 22.1 + 0.8 * unit / 36)
+
+    large = make_trigger("levels/2", a=(61, 2), b=(66, 1), plan="SSS")
+    set_sum_level(large, 0, 25.5)
+    set_sum_level(large, 1)
+    set_sum_level(large, 2)
+
+    full = make_trigger("levels/3", a=(67, 1), plan="S")
+    set_sum_level(full, 0)
+    return [spread, crowd, large, full]
+
+
 def case_odd_counts():
     return [
         make_trigger("odd_counts/0", a=(37, 5), plan="SICSW"),
@@ -377,6 +418,7 @@ CASES = {
     "centre_26":  case_centre_26,
     "ru_484":     case_ru_484,
     "ru_996":     case_ru_996,
+    "levels":     case_levels,
     "odd_counts": case_odd_counts,
     "malformed":  case_malformed,
     "no_plateau": case_no_plateau,

@@ -246,6 +246,12 @@ module uora_tb;
   bit          traffic_done;
   int          traffic_reads;
 
+  bit          watch_on;
+  bit          watch_done;
+  logic [15:0] watch_first;
+  int          watch_reads;
+  int          watch_changes;
+
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_MANUAL = 2;
@@ -1053,6 +1059,62 @@ module uora_tb;
   task automatic test_wide();
     run_case("ru_484");
     run_case("ru_996");
+    run_case("levels");
+  endtask
+
+  // The other group is left unused with an RU that would itself be refused.
+  task automatic edge_probe(int group, int ru, int count, logic [15:0] code,
+                            inout logic [7:0] tag, output int serial);
+    logic [63:0] word;
+    trigger_t    t;
+
+    if (group == 0)
+      word = descriptor(ru, count, 85, 0, tag);
+    else
+      word = descriptor(85, 0, ru, count, tag);
+    if (code == 16'd0)
+      t = own_trigger(word, timeout_report(tag), KIND_TIMEOUT);
+    else
+      t = own_trigger(word, error_report(tag, code), KIND_ERROR);
+    offer(t, serial);
+    tag++;
+  endtask
+
+  // A valid descriptor with no samples or tones ends in a timeout report, so
+  // TIMEOUT is cut short to keep each probe to about a hundred cycles.
+  task automatic test_class_edges();
+    int          first [6];
+    int          last  [6];
+    int          serial;
+    logic [7:0]  tag;
+
+    first = '{0, 37, 53, 61, 65, 67};
+    last  = '{36, 52, 60, 64, 66, 67};
+    write_setting(5, PROBE_TIMEOUT);
+    ring.wait_cycles(SETTLE);
+    tag = 8'h40;
+
+    // each group alone
+    for (int group = 0; group < 2; group++) begin
+      for (int c = 0; c < 6; c++) begin
+        edge_probe(group, first[c], last[c] - first[c] + 1, 16'd0, tag, serial);
+        edge_probe(group, first[c], last[c] - first[c] + 2, 16'd2, tag, serial);
+        edge_probe(group, last[c], 1, 16'd0, tag, serial);
+        edge_probe(group, last[c], 2, 16'd2, tag, serial);
+      end
+      edge_probe(group, 68, 1, 16'd2, tag, serial);
+      edge_probe(group, 127, 1, 16'd2, tag, serial);
+    end
+
+    // both groups, one class apart
+    offer(own_trigger(descriptor(36, 1, 37, 1, 8'h90), timeout_report(8'h90), KIND_TIMEOUT), serial);
+    offer(own_trigger(descriptor(60, 1, 0, 19, 8'h91), timeout_report(8'h91), KIND_TIMEOUT), serial);
+    offer(own_trigger(descriptor(0, 1, 52, 2, 8'h92), error_report(8'h92, 16'd2), KIND_ERROR), serial);
+    offer(own_trigger(descriptor(60, 2, 0, 1, 8'h93), error_report(8'h93, 16'd2), KIND_ERROR), serial);
+    wait_reports(serial);
+
+    write_setting(5, reset_value(5));
+    clear_status();
   endtask
 
   task automatic test_errors();
@@ -1077,6 +1139,8 @@ module uora_tb;
       fail($sformatf("STATUS %04h after a burst of malformed descriptors", value));
     ring.write_reg(REG_STATUS, 16'h000f);
     ring.expect_reg(REG_STATUS, 16'h0000, "(after clearing the burst)");
+
+    test_class_edges();
   endtask
 
   task automatic test_registers();
@@ -1172,12 +1236,90 @@ module uora_tb;
     ensure_config(t);
   endtask
 
+  task automatic watch_found();
+    logic [15:0] value;
+    logic [15:0] previous;
+
+    watch_done = 1'b0;
+    previous   = watch_first;
+    while (watch_on) begin
+      ring.read_reg(REG_STF_FOUND, value);
+      watch_reads++;
+      if (value != watch_first && value != 16'h0033 && value != 16'h00cc)
+        fail($sformatf("STF_FOUND read as %04h while it changed between %04h, 0033 and 00cc",
+                       value, watch_first));
+      if (value != previous)
+        watch_changes++;
+      previous = value;
+    end
+    watch_done = 1'b1;
+  endtask
+
+  // STF_FOUND is read back to back while short detections move it between two
+  // antenna sets. With stf_thr, stf_run and STF_PMIN at zero one sample finds a
+  // plateau, and with no tones after the first the detection ends in a timeout.
+  task automatic test_read_during_update();
+    trigger_t    t;
+    int          serial;
+    logic [7:0]  mask;
+    logic [7:0]  tag;
+
+    write_setting(1, 16'h5000);
+    write_setting(2, 16'h0000);
+    write_setting(5, PROBE_TIMEOUT);
+    ring.wait_cycles(SETTLE);
+    ring.read_reg(REG_STF_FOUND, watch_first);
+    watch_on      = 1'b1;
+    watch_reads   = 0;
+    watch_changes = 0;
+    fork
+      watch_found();
+    join_none
+
+    for (int i = 0; i < 64; i++) begin
+      mask = i % 2 ? 8'hcc : 8'h33;
+      tag  = 8'(8'ha0 + i);
+
+      // spread the updates over the read frames
+      wait_core((i * 13) % 80);
+      t = own_trigger(descriptor(37, 1, 0, 0, tag), timeout_report(tag), KIND_TIMEOUT);
+      offer(t, serial);
+
+      wait_until_cycle(take_cycle_of[serial] + 8);
+      for (int a = 0; a < ANTENNAS; a++)
+        smp_data[a] <= 28'(32'h00100400 + a);
+      smp_valid <= mask;
+      @(core_tick);
+      smp_valid <= '0;
+      wait_core(3);
+      tone_valid <= '1;
+      @(core_tick);
+      tone_valid <= '0;
+      wait_reports(serial);
+    end
+
+    watch_on = 1'b0;
+    while (!watch_done)
+      ring.wait_cycles(1);
+    $display("STF_FOUND read %0d times during updates, %0d changes seen", watch_reads, watch_changes);
+    if (watch_changes < 32)
+      fail($sformatf("only %0d changes of STF_FOUND seen over 64 updates", watch_changes));
+    ring.wait_cycles(SETTLE);
+    ring.expect_reg(REG_STF_FOUND, 16'h00cc, "(after the last update)");
+
+    write_setting(1, reset_value(1));
+    write_setting(2, reset_value(2));
+    write_setting(5, reset_value(5));
+    clear_status();
+  endtask
+
   task automatic test_config();
     ring.random_fill = 1'b1;
     verify_clear     = 1'b1;
     test_registers();
     run_case("config");
     test_write_during_detection();
+    test_read_during_update();
   endtask
 
   task automatic stall_script(int seed);
