@@ -7,8 +7,7 @@ CHECK_DIR     ?= $(BUILD)/checks
 SIGNOFF       ?= signoff
 PYTHON        ?= python3
 
-# mutants joins the list once the bench passes on the RTL.
-SIGNOFF_ONLY  ?= lock,design,bench
+SIGNOFF_ONLY  ?= lock,design,bench,coverage,mutants
 
 PLACE_ANT     ?= place-ant
 PLACED_ANT    ?= $(BUILD)/uora_ant/3_place.odb
