@@ -5,6 +5,7 @@
 # =============================================================================
 
 import cmath
+import copy
 import math
 import random
 import sys
@@ -83,6 +84,8 @@ class Trigger:
     n_tones:       int = model.SYMBOL_TONES
     stf_start:     list = field(default_factory=list)
     antenna_gain:  list = field(default_factory=lambda: [1.0] * model.ANTENNAS)
+    stf_level:     float = STF_LEVEL
+    sample_noise:  float = SAMPLE_NOISE
 
 
 def link_gains(rng, fade_chance=0.1):
@@ -113,6 +116,42 @@ def set_sum_level(trigger, unit, level=None):
         tones = model.ru_size(trigger.units[unit])
         amplitude = min(amplitude, math.sqrt(2 ** level * 8192 / (tones * sum(g * g for g in link))))
     station.amplitude = amplitude
+
+
+def unit_power(trigger, unit):
+    samples, tones = build_trigger(trigger)
+    stf = [model.stf_search(row, trigger.config) for row in samples]
+    coarse = model.coarse_frequency(stf, trigger.config)
+    z_tones = [model.strip_signs(row) for row in tones]
+    return model.run_unit(unit, trigger.units[unit], z_tones, coarse, trigger.config).power
+
+
+def set_power_edge(trigger, unit, antenna, above):
+    # Bisects one antenna's link gain until the unit's third-pass power sum
+    # sits next to a power of two, on the side asked for.
+    station = next(s for s in trigger.stations if s.unit == unit)
+    low, high = 0.0, 2.0
+    station.gains[antenna] = low
+    power_low = unit_power(trigger, unit)
+    station.gains[antenna] = high
+    power_high = unit_power(trigger, unit)
+    edge = 1 << (power_high.bit_length() - 1)
+    if power_low >= edge:
+        raise ValueError(f"{trigger.seed}: unit {unit} power does not cross a power of two")
+
+    while power_high - power_low > 1 and high - low > 1e-12:
+        middle = (low + high) / 2
+        station.gains[antenna] = middle
+        power = unit_power(trigger, unit)
+        if power >= edge:
+            high, power_high = middle, power
+        else:
+            low, power_low = middle, power
+
+    station.gains[antenna] = high if above else low
+    distance = power_high - edge if above else edge - power_low
+    if distance > 8:
+        raise ValueError(f"{trigger.seed}: unit {unit} power lands {distance} from {edge:#x}")
 
 
 def stations_for(rng, unit, letter, antenna_gain, timing=None, freq=None):
@@ -186,7 +225,7 @@ def build_samples(trigger, rng):
     rows = [[] for _ in range(model.ANTENNAS)]
 
     for antenna in range(model.ANTENNAS):
-        x = [complex(rng.gauss(0, SAMPLE_NOISE), rng.gauss(0, SAMPLE_NOISE))
+        x = [complex(rng.gauss(0, trigger.sample_noise), rng.gauss(0, trigger.sample_noise))
              for _ in range(trigger.n_samples)]
         start = trigger.stf_start[antenna]
 
@@ -194,7 +233,7 @@ def build_samples(trigger, rng):
         # of the band. A common waveform would beat between stations within one window.
         for index, station in enumerate(trigger.stations):
             waveform = stf_waveform(index)
-            level = STF_LEVEL * station.amplitude / math.sqrt(total)
+            level = trigger.stf_level * station.amplitude / math.sqrt(total)
             coefficient = (level * station.gains[antenna] * trigger.antenna_gain[antenna]
                            * cmath.exp(1j * station.phases[antenna]))
             step = 2 * math.pi * station.freq / (SYMBOL_SAMPLES * 65536)
@@ -245,11 +284,11 @@ def build_trigger(trigger):
 def intended_found(trigger):
     mask = 0
     total = sum(station.amplitude ** 2 for station in trigger.stations)
-    noise = 2 * SAMPLE_NOISE ** 2
+    noise = 2 * trigger.sample_noise ** 2
     floor = trigger.config.stf_pmin * 4096 / STF_PERIOD
 
     for antenna in range(model.ANTENNAS):
-        signal = sum((STF_LEVEL * station.amplitude / math.sqrt(total)
+        signal = sum((trigger.stf_level * station.amplitude / math.sqrt(total)
                       * station.gains[antenna] * trigger.antenna_gain[antenna]) ** 2
                      for station in trigger.stations)
         if signal >= 4 * noise and signal >= 2 * floor:
@@ -364,6 +403,44 @@ def case_levels():
     return [spread, crowd, large, full]
 
 
+def case_level_edges():
+    # Unit 0 clips on antenna 0 and has a timing slope, so its rotated values
+    # pass the 16-bit tone range. Each unit's power sum is then placed next to
+    # a power of two, where a change of a few units moves the level field.
+    trigger = make_trigger("level_edges/0", a=(65, 2), plan="SS",
+                           offsets={0: (1200, 300), 1: (-700, -2500)})
+    strong = trigger.stations[0]
+    strong.amplitude = 40000
+    strong.gains = [1.2] + [0.06] * (model.ANTENNAS - 1)
+    strong.phases[0] = math.pi / 2
+    set_power_edge(trigger, 0, 7, above=True)
+    set_power_edge(trigger, 1, 7, above=False)
+    return [trigger]
+
+
+def case_stf_edges():
+    # STF near full scale, where |Re c| + |Im c| passes 2^31
+    strong = make_trigger("stf_edges/0", a=(61, 2), plan="SI", offsets={0: (400, 3000)})
+    strong.stations[0].gains[0] = 1.3
+    strong.stf_level = 4500 / 1.3
+
+    # A weak STF with little noise and no offset, earliest on antenna 0. Its
+    # parts stay near +-100, so the arrival depends on the exact sums. The raised
+    # STF_PMIN leaves every antenna below the power floor.
+    weak = make_trigger("stf_edges/1", a=(37, 2), plan="SI", offsets={0: (-300, 0)},
+                        config=model.Config(stf_pmin=0x1000), write_config=True)
+    weak.stations[0].gains[0] = 1.0
+    weak.stations[0].phases[0] = 0.0
+    weak.stf_level = 100 * math.sqrt(2)
+    weak.sample_noise = 1.0
+    weak.stf_start[0] = min(weak.stf_start) - 5
+
+    # same signal, found again with the default STF_PMIN
+    found = copy.deepcopy(weak)
+    found.config = model.Config()
+    return [strong, weak, found]
+
+
 def case_odd_counts():
     return [
         make_trigger("odd_counts/0", a=(37, 5), plan="SICSW"),
@@ -413,18 +490,20 @@ def case_short():
 
 
 CASES = {
-    "workload":   case_workload,
-    "mix_26":     case_mix_26,
-    "centre_26":  case_centre_26,
-    "ru_484":     case_ru_484,
-    "ru_996":     case_ru_996,
-    "levels":     case_levels,
-    "odd_counts": case_odd_counts,
-    "malformed":  case_malformed,
-    "no_plateau": case_no_plateau,
-    "few_tones":  case_few_tones,
-    "config":     case_config,
-    "short":      case_short,
+    "workload":    case_workload,
+    "mix_26":      case_mix_26,
+    "centre_26":   case_centre_26,
+    "ru_484":      case_ru_484,
+    "ru_996":      case_ru_996,
+    "levels":      case_levels,
+    "level_edges": case_level_edges,
+    "odd_counts":  case_odd_counts,
+    "malformed":   case_malformed,
+    "no_plateau":  case_no_plateau,
+    "few_tones":   case_few_tones,
+    "config":      case_config,
+    "short":       case_short,
+    "stf_edges":   case_stf_edges,
 }
 
 

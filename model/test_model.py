@@ -235,7 +235,7 @@ def test_no_plateau():
 # Case files
 # -----------------------------------------------------------------------------
 
-@pytest.mark.parametrize("name", ["short", "malformed", "config"])
+@pytest.mark.parametrize("name", ["short", "malformed", "config", "stf_edges"])
 def test_case_files(name):
     stim_text, expect_text, _ = gen_cases.render_case(name)
     stim_path = gen_cases.CASE_DIR / f"{name}.stim.hex"

@@ -1060,6 +1060,7 @@ module uora_tb;
     run_case("ru_484");
     run_case("ru_996");
     run_case("levels");
+    run_case("level_edges");
   endtask
 
   // The other group is left unused with an RU that would itself be refused.
@@ -1318,6 +1319,7 @@ module uora_tb;
     verify_clear     = 1'b1;
     test_registers();
     run_case("config");
+    run_case("stf_edges");
     test_write_during_detection();
     test_read_during_update();
   endtask
