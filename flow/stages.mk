@@ -1,0 +1,67 @@
+# ============================================================================
+# stages.mk
+# Floorplan, placement and clock tree stages per block
+# ============================================================================
+
+STAGE_LIBS := flow/lib/physical.tcl flow/lib/tech.tcl $(TECH_TCL)
+SCAN_FILES := $(sort $(wildcard flow/scan/*.tcl))
+
+# The partition's placed abstract stands in for u_ant0 to u_ant7 at the top.
+ANT_ABSTRACT := $(BUILD)/uora_ant/3_place.lef
+
+.PHONY: floorplan-ant place-ant cts-ant floorplan-top place-top cts-top
+
+floorplan-ant: $(BUILD)/uora_ant/2_floorplan.odb
+place-ant:     $(BUILD)/uora_ant/3_place.odb
+cts-ant:       $(BUILD)/uora_ant/4_cts.odb
+floorplan-top: $(BUILD)/uora_top/2_floorplan.odb
+place-top:     $(BUILD)/uora_top/3_place.odb
+cts-top:       $(BUILD)/uora_top/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Stage recipe
+# ----------------------------------------------------------------------------
+
+# $(1) block, $(2) stage script, $(3) log name, $(4) extra environment
+define run_stage
+	mkdir -p $(BUILD)/$(1)/logs
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_TCL=$(TECH_TCL) QT_QPA_PLATFORM=offscreen $(4) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/stages/$(2).tcl \
+	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	@grep -h '^$(3):' $(BUILD)/$(1)/logs/$(3).log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one block
+# ----------------------------------------------------------------------------
+
+# $(1) block, $(2) extra floorplan inputs, $(3) extra environment
+define stage_rules
+$(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) | $(TECH_TCL)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) constraints/$(1).func.sdc \
+	  flow/stages/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
+	  $(STAGE_LIBS) $(SCAN_FILES)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	$(call run_stage,$(1),floorplan,2_floorplan,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
+
+$(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/2_floorplan.odb
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
+	  $(BUILD)/$(1)/$(SYNTH_NAME)/synchronizers.txt flow/stages/place.tcl flow/$(1)/setup.tcl \
+	  $(STAGE_LIBS) $(SCAN_FILES)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
+	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
+
+$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
+	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
+	$(call run_stage,$(1),cts,4_cts,$(3))
+endef
+
+$(eval $(call stage_rules,uora_ant,,))
+$(eval $(call stage_rules,uora_top,$(ANT_ABSTRACT),BLOCK_LEFS=$(ANT_ABSTRACT)))
+
+$(ANT_ABSTRACT): $(BUILD)/uora_ant/3_place.odb

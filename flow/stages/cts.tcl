@@ -1,0 +1,48 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, then setup and hold repair on it
+# ============================================================================
+
+source flow/lib/physical.tcl
+open_block 3_place.odb
+source flow/$block/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+repair_clock_inverters
+source flow/$block/clock.tcl
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# Port delays count from the built tree's mean arrival, so the constraints
+# are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc [env_or SDC constraints/$block.func.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $build/reports/4_cts.skew.rpt
+report_clock_latency > $build/reports/4_cts.latency.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+global_connect
+write_db $build/4_cts.odb
+report_stage 4_cts
+save_layout_image $build/reports/4_cts.png

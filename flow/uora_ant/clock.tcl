@@ -1,0 +1,85 @@
+# ============================================================================
+# clock.tcl
+# Antenna partition clock tree, SRAMs on the register tree
+# ============================================================================
+
+# Clock nets below this node that drive no clock buffer of the tree.
+proc leaf_clock_nets {net} {
+  set leaves {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst getMaster] ni $::clock_tree_masters} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr buffers
+        lappend leaves {*}[leaf_clock_nets [$output getNet]]
+      }
+    }
+  }
+  if {$buffers == 0} {
+    return [list $net]
+  }
+  return $leaves
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the flops, which costs hold buffers on every SRAM input.
+# Their clock pins are cut before the tree is built and joined afterwards to
+# the nearest leaf of the same clock.
+set sram_clocks {}
+foreach master $tech(macros) {
+  foreach sram [instances_of $master] {
+    set pin [$sram findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+tech_set_rc {} $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins back on the tree
+# ----------------------------------------------------------------------------
+
+set clock_tree_masters {}
+foreach cell [concat $clock_buffer $clock_root_buffer] {
+  lappend clock_tree_masters [[ord::get_db] findMaster $cell]
+}
+
+foreach entry $sram_clocks {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found x y
+  set best {}
+  set best_distance inf
+  foreach leaf [leaf_clock_nets $root] {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    set best $root
+  }
+  $pin connect $best
+  puts "[[$pin getInst] getName]/clk on [$best getName], [format %.1f [um $best_distance]] um from its driver"
+}

@@ -1,0 +1,62 @@
+# ============================================================================
+# setup.tcl
+# Antenna partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline in um, on the site and row grid
+set die_width           111.672
+set die_height          190.08
+set core_margin           1.08
+
+# Macro origins on the site grid in x, and in y on a common multiple of the
+# row height and the M4 pitch, so that the SRAMs' M4 pins land on tracks
+set macro_step_x          0.054
+set macro_step_y          2.16
+set macro_halo            2.0
+
+# Gap between the sample-history SRAM and the north core edge
+set history_clearance     8.64
+
+# Pin groups on the north edge, west to east, from and to in um
+set pin_layer M5
+set pin_groups {
+  {{smp_*}                        2.0  12.0}
+  {{cfg_*}                       13.0  21.0}
+  {{tone_*}                      22.0  34.0}
+  {{cmd_*}                       35.0  42.0}
+  {{rst_n}                       43.5  43.5}
+  {{cor_*}                       45.0  54.0}
+  {{clk}                         55.836 55.836}
+  {{sum_valid sum_beat* sum_slot sum_data*}
+                                 57.5 103.5}
+  {{scan_en test_mode scan_in* scan_out*}
+                                104.5 109.5}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.60
+set place_routability     1
+set place_timing_driven   1
+set scan_port_edge        north
+set setup_margin          0.0
+set repair_passes         3
+set write_abstract        1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# M5 holds the clock trunks, so clock wires are estimated on it
+set clock_wire_layer      M5
+set clock_buffer          BUFx12f_ASAP7_75t_L
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_cluster_size    20
+set clock_cluster_diameter 40
+set hold_margin           6.0

@@ -1,0 +1,95 @@
+# ============================================================================
+# setup.tcl
+# Top-level settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Rows, spine and margins in um. The die and the row positions follow from
+# the partition's abstract below.
+set edge_margin           6.0
+set spine_height         32.0
+set channel_min          10.0
+set keepout_size         45.0
+set keepout_halo          2.0
+set core_margin           1.08
+set macro_halo            2.0
+set die_aspect            1.25
+
+# Partition origins lie on the site grid and on the M5 tracks in x, and on
+# the row grid in y
+set partition_step_x      0.432
+set partition_step_y      0.27
+
+# Density of the registers in their placement regions
+set region_density        0.5
+
+# Pin layers by die edge
+set pin_layer_vertical    M7
+set pin_layer_horizontal  M6
+
+# ----------------------------------------------------------------------------
+# Die from the partition
+# ----------------------------------------------------------------------------
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+set partition [[ord::get_db] findMaster uora_ant]
+if {$partition eq "NULL"} {
+  error "no uora_ant abstract loaded"
+}
+set partition_width  [um [$partition getWidth]]
+set partition_height [um [$partition getHeight]]
+
+# Both rows advance by the same pitch, which also fixes the channel
+set partition_pitch [snap_up [expr {$partition_width + $channel_min}] $partition_step_x]
+set channel         [expr {$partition_pitch - $partition_width}]
+
+set south_row_y [snap_up $edge_margin $partition_step_y]
+set spine_y0    [expr {$south_row_y + $partition_height}]
+set spine_y1    [expr {$spine_y0 + $spine_height}]
+set north_row_y $spine_y1
+set die_height  [snap_up [expr {$north_row_y + $partition_height + $edge_margin}] $partition_step_y]
+set die_width   [snap_up [expr {$die_aspect * $die_height}] $partition_step_x]
+
+set north_row_x [snap_up $edge_margin $partition_step_x]
+set south_row_x [snap_up [expr {$keepout_size + $keepout_halo}] $partition_step_x]
+
+set south_row_end [expr {$south_row_x + 3 * $partition_pitch + $partition_width}]
+if {$south_row_end > $die_width - $core_margin} {
+  error "south row ends at $south_row_end um, beyond the $die_width um die"
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.35
+
+# The placer's congestion estimate counts nearly every net that crosses a
+# partition as overflow, since only M7 is free there, and its routability
+# loop then diverges. Its timing mode repairs the whole netlist twice on
+# the side, which takes ten minutes a time here because of the long nets
+# around the partitions, so the top is placed for wire length and repaired
+# afterwards.
+set place_routability     0
+set place_timing_driven   0
+set scan_port_edge        south
+set setup_margin          0.0
+set repair_passes         3
+set write_abstract        0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer      M5
+set clock_buffer          BUFx12f_ASAP7_75t_L
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_cluster_size    20
+set clock_cluster_diameter 40
+set hold_margin           0.0
