@@ -111,3 +111,4 @@ $(eval $(call synth_rules,uora_top))
 
 -include flow/stages.mk
 -include flow/checks.mk
+-include flow/xprop.mk

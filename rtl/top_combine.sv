@@ -53,8 +53,7 @@ module top_combine
 
     always_comb begin
       for (int lane = 0; lane < 4; lane++)
-        lane_sum[lane] = {col_lanes[WEST][lane][33], col_lanes[WEST][lane]}
-                       + {col_lanes[EAST][lane][33], col_lanes[EAST][lane]};
+        lane_sum[lane] = 35'(signed'(col_lanes[WEST][lane])) + 35'(signed'(col_lanes[EAST][lane]));
     end
 
     assign take_west = col_any[WEST] && (!col_any[EAST] || col_arrival[WEST] <= col_arrival[EAST]);

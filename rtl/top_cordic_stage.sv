@@ -17,11 +17,27 @@ module top_cordic_stage #(
   output logic [15:0]      z_out
 );
 
-  localparam logic [15:0] ATAN [15] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651,
-    16'd326,  16'd163,  16'd81,   16'd41,   16'd20,
-    16'd10,   16'd5,    16'd3,    16'd1,    16'd1
-  };
+  // Arctangent of 2^-i, binary angle
+  function automatic logic [15:0] atan(int index);
+    case (index)
+      0 : return 16'd8192;
+      1 : return 16'd4836;
+      2 : return 16'd2555;
+      3 : return 16'd1297;
+      4 : return 16'd651;
+      5 : return 16'd326;
+      6 : return 16'd163;
+      7 : return 16'd81;
+      8 : return 16'd41;
+      9 : return 16'd20;
+      10: return 16'd10;
+      11: return 16'd5;
+      12: return 16'd3;
+      13: return 16'd1;
+      14: return 16'd1;
+      default: return 16'd0;
+    endcase
+  endfunction
 
   logic signed [WIDTH-1:0] x_next;
   logic signed [WIDTH-1:0] y_next;
@@ -42,11 +58,11 @@ module top_cordic_stage #(
       if (!y[WIDTH-1]) begin
         x_next = x + (y >>> (FIRST + step));
         y_next = y - (x >>> (FIRST + step));
-        z_next = z + ATAN[FIRST + step];
+        z_next = z + atan(FIRST + step);
       end else begin
         x_next = x - (y >>> (FIRST + step));
         y_next = y + (x >>> (FIRST + step));
-        z_next = z - ATAN[FIRST + step];
+        z_next = z - atan(FIRST + step);
       end
       x = x_next;
       y = y_next;

@@ -57,15 +57,19 @@ module top_regs
       status_clear = write_data[STATUS_EVENTS-1:0];
   end
 
+  config_t defaults;
+
+  assign defaults = CONFIG_DEFAULT;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      stf_thr     <= CONFIG_DEFAULT.stf_thr;
-      stf_run     <= CONFIG_DEFAULT.stf_run;
-      fscale      <= CONFIG_DEFAULT.fscale;
-      stf_pmin    <= CONFIG_DEFAULT.stf_pmin;
-      idle_thr    <= CONFIG_DEFAULT.idle_thr;
-      single_thr  <= CONFIG_DEFAULT.single_thr;
-      timeout     <= CONFIG_DEFAULT.timeout;
+      stf_thr     <= defaults.stf_thr;
+      stf_run     <= defaults.stf_run;
+      fscale      <= defaults.fscale;
+      stf_pmin    <= defaults.stf_pmin;
+      idle_thr    <= defaults.idle_thr;
+      single_thr  <= defaults.single_thr;
+      timeout     <= defaults.timeout;
       status      <= '0;
       stf_found   <= '0;
       stf_arrival <= '0;

@@ -26,18 +26,53 @@ module top_ru_table
   // Lower edges of the units below the centre, in subcarriers
   // --------------------------------------------------------------------------
 
-  localparam int LOW_26 [18] = '{
-    -499, -473, -445, -419, -392, -365, -339, -311, -285,
-    -257, -231, -203, -177, -150, -123,  -97,  -69,  -43
-  };
+  function automatic int low_26(int index);
+    case (index)
+      0 : return  -499;
+      1 : return  -473;
+      2 : return  -445;
+      3 : return  -419;
+      4 : return  -392;
+      5 : return  -365;
+      6 : return  -339;
+      7 : return  -311;
+      8 : return  -285;
+      9 : return  -257;
+      10: return  -231;
+      11: return  -203;
+      12: return  -177;
+      13: return  -150;
+      14: return  -123;
+      15: return   -97;
+      16: return   -69;
+      17: return   -43;
+      default: return 0;
+    endcase
+  endfunction
 
-  localparam int LOW_52 [8] = '{
-    -499, -445, -365, -311, -257, -203, -123,  -69
-  };
+  function automatic int low_52(int index);
+    case (index)
+      0 : return  -499;
+      1 : return  -445;
+      2 : return  -365;
+      3 : return  -311;
+      4 : return  -257;
+      5 : return  -203;
+      6 : return  -123;
+      7 : return   -69;
+      default: return 0;
+    endcase
+  endfunction
 
-  localparam int LOW_106 [4] = '{
-    -499, -365, -257, -123
-  };
+  function automatic int low_106(int index);
+    case (index)
+      0 : return  -499;
+      1 : return  -365;
+      2 : return  -257;
+      3 : return  -123;
+      default: return 0;
+    endcase
+  endfunction
 
   // --------------------------------------------------------------------------
   // Table construction
@@ -71,10 +106,10 @@ module top_ru_table
 
   // A mirrored unit covers the negated range, and tone 995 - t is the
   // mirror of tone t.
-  function automatic entry_t mirror(logic [9:0] base_first, logic [9:0] base_last);
+  function automatic entry_t mirror(int low, int high);
     entry_t entry;
-    entry.first0     = 10'd995 - base_last;
-    entry.last0      = 10'd995 - base_first;
+    entry.first0     = 10'd995 - tone(high);
+    entry.last0      = 10'd995 - tone(low);
     entry.first1     = '0;
     entry.last1      = '0;
     entry.two_ranges = 1'b0;
@@ -85,18 +120,18 @@ module top_ru_table
     entry_t [127:0] table_out;
     table_out = '0;
     for (int r = 0; r < 18; r++)
-      table_out[r] = one_range(LOW_26[r], LOW_26[r] + 25);
+      table_out[r] = one_range(low_26(r), low_26(r) + 25);
     table_out[18] = two_range(-16, -4, 4, 16);
     for (int r = 19; r <= 36; r++)
-      table_out[r] = mirror(table_out[36 - r].first0, table_out[36 - r].last0);
+      table_out[r] = mirror(low_26(36 - r), low_26(36 - r) + 25);
     for (int r = 37; r <= 44; r++)
-      table_out[r] = one_range(LOW_52[r - 37], LOW_52[r - 37] + 51);
+      table_out[r] = one_range(low_52(r - 37), low_52(r - 37) + 51);
     for (int r = 45; r <= 52; r++)
-      table_out[r] = mirror(table_out[89 - r].first0, table_out[89 - r].last0);
+      table_out[r] = mirror(low_52(52 - r), low_52(52 - r) + 51);
     for (int r = 53; r <= 56; r++)
-      table_out[r] = one_range(LOW_106[r - 53], LOW_106[r - 53] + 105);
+      table_out[r] = one_range(low_106(r - 53), low_106(r - 53) + 105);
     for (int r = 57; r <= 60; r++)
-      table_out[r] = mirror(table_out[113 - r].first0, table_out[113 - r].last0);
+      table_out[r] = mirror(low_106(60 - r), low_106(60 - r) + 105);
     table_out[61] = one_range(-500, -259);
     table_out[62] = one_range(-258, -17);
     table_out[63] = one_range(17, 258);
@@ -107,16 +142,22 @@ module top_ru_table
     return table_out;
   endfunction
 
-  localparam entry_t [127:0] TABLE = build();
+  // Kept as one flat vector because Icarus cannot index a parameter that is
+  // an array of structures.
+  localparam int ENTRY_BITS = $bits(entry_t);
+  localparam logic [128*ENTRY_BITS-1:0] TABLE = build();
 
   // --------------------------------------------------------------------------
   // Lookup
   // --------------------------------------------------------------------------
 
-  assign first0     = TABLE[ru].first0;
-  assign last0      = TABLE[ru].last0;
-  assign first1     = TABLE[ru].first1;
-  assign last1      = TABLE[ru].last1;
-  assign two_ranges = TABLE[ru].two_ranges;
+  entry_t entry;
+
+  assign entry      = TABLE[ru*ENTRY_BITS +: ENTRY_BITS];
+  assign first0     = entry.first0;
+  assign last0      = entry.last0;
+  assign first1     = entry.first1;
+  assign last1      = entry.last1;
+  assign two_ranges = entry.two_ranges;
 
 endmodule

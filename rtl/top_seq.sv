@@ -288,8 +288,10 @@ module top_seq
         if (take)
           state_next = S_DECODE;
       S_DECODE:
-        if (decode_done)
-          state_next = (error_code != '0) ? S_ERROR : S_ARM;
+        if (decode_done && error_code != '0)
+          state_next = S_ERROR;
+        else if (decode_done)
+          state_next = S_ARM;
       S_ERROR:
         if (report_free != '0)
           state_next = S_IDLE;
