@@ -18,7 +18,7 @@ SYNTH_TOP     ?= $(BUILD)/uora_top/synth/synth.v
 # Two lanes run side by side: the partition's flow with the checks on its
 # placed database, and the checks that need only the sources or a netlist.
 CI_PLACE_LANE  := ci-place-ant ci-check-place ci-check-place-bad ci-floorplan ci-early-ant
-CI_SOURCE_LANE := ci-model ci-floorplan-bad ci-signoff-ant ci-signoff-top ci-synth-top ci-early-top
+CI_SOURCE_LANE := ci-model ci-xprop ci-xprop-bad ci-floorplan-bad ci-signoff-ant ci-signoff-top ci-synth-top ci-early-top
 CI_STEPS       := $(CI_PLACE_LANE) $(CI_SOURCE_LANE)
 
 .PHONY: ci ci-lane $(CI_STEPS) check-place-bad check-floorplan-bad
@@ -60,7 +60,13 @@ ci-lane:
 # ----------------------------------------------------------------------------
 
 ci-model:
-	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+ci-xprop:
+	$(MAKE) --no-print-directory xprop
+
+ci-xprop-bad:
+	$(MAKE) --no-print-directory xprop-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off on the sources
