@@ -31,6 +31,15 @@ define run_stage
 	@grep -h '^$(3):' $(BUILD)/$(1)/logs/$(3).log || true
 endef
 
+# A picture is no check, so a failed one leaves the stage's database
+# standing and only says so.
+# $(1) block, $(2) stage
+define run_image
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_TCL=$(TECH_TCL) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/stages/image.tcl \
+	  > $(BUILD)/$(1)/logs/$(2).image.log 2>&1 || echo "$(2): layout image failed, see $(BUILD)/$(1)/logs/$(2).image.log"
+endef
+
 # ----------------------------------------------------------------------------
 # Stages of one block
 # ----------------------------------------------------------------------------
@@ -52,6 +61,7 @@ $(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/2_floorplan.odb
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
+	$(call run_image,$(1),3_place)
 
 $(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb
 	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \

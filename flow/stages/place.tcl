@@ -81,7 +81,6 @@ estimate_parasitics -placement
 global_connect
 write_db $build/3_place.odb
 report_stage 3_place
-save_layout_image $build/reports/3_place.png
 
 if {$write_abstract} {
   write_abstract_lef -bloat_occupied_layers $build/3_place.lef
@@ -89,7 +88,5 @@ if {$write_abstract} {
 
 # Global routing only to read the congestion, after the database is
 # written. Its usage table goes to the log.
-if {[catch {global_route -allow_congestion -verbose \
-      -congestion_report_file $build/reports/3_place.congestion.rpt} message]} {
-  puts "3_place: congestion estimate failed: $message"
-}
+global_route -allow_congestion -verbose -congestion_iterations 10 \
+  -congestion_report_file $build/reports/3_place.congestion.rpt
