@@ -1,0 +1,24 @@
+==================
+Imatra-UORA runs
+==================
+
+Every run that decided something is listed in the following table, with a
+record of its own beside this file. Slack is the worst setup slack at the SS
+corner with 5% derates, 35 ps of uncertainty and ideal clocks. Hold, overflow
+and DRC figures appear once a run reaches the stage that gives them.
+
+====== ============ ============== ============ ========== ========= ============ ========= =====================
+Run    Level        Stage reached  WNS (ps)     TNS (ps)   Hold (ps) Overflow     DRC       Cell area (um2)
+====== ============ ============== ============ ========== ========= ============ ========= =====================
+r01    uora_ant     synthesis      -86.3        -1,407.3   n/a       n/a          n/a       6,864.4
+r01    uora_top     synthesis      +94.7        0          n/a       n/a          n/a       4,946.9
+r01    uora_ant     synthesis      +65.7        0          n/a       n/a          n/a       7,145.3 (retimed RTL)
+r02    uora_ant     placement      +1.7         0          not run   0 (estimate) not run   7,448.0 (51.94%)
+====== ============ ============== ============ ========== ========= ============ ========= =====================
+
+The overflow of r02 comes from a global route run on the placed database
+only to read congestion. The layout pictures are in ``img/``.
+
+A clean clone at c22de97 ran ``.ci/run`` with an empty ``HOME`` and
+``CI=true`` in about 26 minutes and ended ``13 passed, 0 failed``. The
+partition's placement in that run gave the same figures as r02.

@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_ant placed](runs/img/uora_ant_place.png)
+![uora_ant placed, run r02](runs/img/uora_ant_place.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -20,28 +20,33 @@ what covers each.
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size, the
-partition is placed, and the RTL passes its testbench. Routing, the top's
-placement with the partition's timing view, and every sign-off check after
-placement are still open. The following table gives each target against the
-measured figure, with the run and commit that gave it.
+partition is placed and meets the trial-placement target, the RTL passes its
+testbench, coverage and mutants, and CI is green. The top's trial placement
+misses its target, and the clock tree, routing, the partition's timing view
+and every sign-off check after placement are still open. The following table
+gives each target against the measured figure, with the run and commit that
+gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed slow-corner setup slack | -59 ps or better at the trial placement | partition -10.4 ps (before the RTL retiming) | r02, 4026d45 netlist of ff3a1eb |
-| Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, a84a9d1 |
-| Correction turnaround | 18 cycles | 16 cycles (by construction, RTL assertion) | bench, a84a9d1 |
-| Partition cells | 28,000 planned | 61,092 synthesized | r01, 4026d45 |
-| Top cells | 14,000 planned | 38,623 synthesized | r01, ff3a1eb |
-| SLVT share of cells | 32% a level | partition 13.0% placed | r02 |
-| Partition utilization | 52% | 49.5% placed | r02 |
-| Channels between partitions | 12 um | not measured yet | |
+| Partition, placed slow-corner setup slack | -59 ps or better at the trial placement | +1.7 ps, TNS 0 | r02, c22de97 |
+| Top, placed slow-corner setup slack | -59 ps or better at the trial placement | -460.6 ps, missed (spine at 79% of its free area) | r03, trial floorplan |
+| Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, a15eb84 |
+| Correction turnaround | 18 cycles | 16 cycles, by construction and RTL assertion | bench, a15eb84 |
+| Partition cells | 28,000 planned | 61,092 synthesized, 61,642 placed | r01, r02 |
+| Top cells | 14,000 planned | 38,623 synthesized | r01 |
+| SLVT share of cells | 32% a level | partition 7.8%, top 14.4% placed | r02, r03 |
+| Partition utilization | 52% | 51.94% placed | r02 |
+| Channels between partitions | 12 um | 10 um by the floorplan script, not measured on a layout | r03 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | not run | |
 | Setup and hold, every mode and corner, extracted | met | not run | |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not run | |
-| Bench, coverage | all runs pass, 90% | 12 of 12 runs pass, coverage passes | signoff `--only bench,coverage`, a84a9d1 |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, coverage and mutants pass at both levels | CI, c22de97 |
 
 The figures that rest on the SRAMs' typical-only Liberty views are
-estimates. Open items stand in `signoff/pending` and `tb/pending`.
+estimates. The cell estimates of the specification are not met. The
+partition's multipliers are split across stages to meet the clock, and the
+top's two pipelined CORDICs are about 45% of its cells (run r01).
 
 ## Layout of the repository
 
@@ -69,7 +74,8 @@ SIGNOFF PASS counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, `signoff --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with its checks, `signoff --early` on both levels |
+| `make ci` | the test command that `.ci/run` calls: model tests, the four-state reset check, `signoff --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with its checks, `signoff --early` on both levels; it ends with a line `N passed, N failed` |
+| `make xprop` | four-state Icarus simulation from unknown state; `make xprop-bad` shows it failing on a broken copy |
 | `make tech` | technology set-up under `build/tech/` from the installed kit |
 | `make synth-ant synth-top` | netlists under `build/<block>/synth/` |
 | `make place-ant place-top` | floorplan and placement databases under `build/<block>/` |
