@@ -280,8 +280,8 @@ The ring side republishes the six configuration registers continuously. Each
 transfer holds the data, raises a request, waits for the core's acknowledge,
 drops the request and waits for the acknowledge to fall. The core keeps the
 last configuration received. It copies that configuration into a working set
-when it takes a descriptor, so a register write during a detection takes
-effect at the next trigger. Status crosses back by the same handshake. Events
+in the cycle after it takes a descriptor, so a register write during a
+detection takes effect at the next trigger. Status crosses back by the same handshake. Events
 that occur during a transfer are kept as pending bits in the core and sent
 with the next one, so no event is lost.
 

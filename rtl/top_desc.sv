@@ -32,39 +32,52 @@ module top_desc
   output logic [6:0]  unit_total
 );
 
-  logic [5:0] b_count;
-  logic       decode_pending;
+  logic [5:0]  b_count;
+  logic        taken;
+  logic        decode_pending;
+  logic [39:0] intake;
 
   // --------------------------------------------------------------------------
   // Intake
   // --------------------------------------------------------------------------
 
+  // The port lands in a plain register, and the fields and the working set
+  // are loaded from it a cycle later, so the 590 ps input path ends at the
+  // first flops. trig_ready falls in the cycle after a take without going
+  // through the sequencer's next state.
   assign take = trig_valid && trig_ready;
 
   always_ff @(posedge clk) begin
     if (!early_rst_n)
       trig_ready <= 1'b0;
     else
-      trig_ready <= open_next && cfg_valid;
+      trig_ready <= open_next && cfg_valid && !take;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken          <= 1'b0;
       decode_pending <= 1'b0;
       decode_done    <= 1'b0;
     end else begin
-      decode_pending <= take;
+      taken          <= take;
+      decode_pending <= taken;
       decode_done    <= decode_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      a_ru     <= trig_data[6:0];
-      a_count  <= trig_data[12:7];
-      b_ru     <= trig_data[19:13];
-      b_count  <= trig_data[25:20];
-      tag      <= trig_data[39:32];
+    if (take)
+      intake <= trig_data[39:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      a_ru     <= intake[6:0];
+      a_count  <= intake[12:7];
+      b_ru     <= intake[19:13];
+      b_count  <= intake[25:20];
+      tag      <= intake[39:32];
       work_cfg <= cfg_core;
     end
   end
@@ -72,7 +85,7 @@ module top_desc
   assign unit_total = 7'(a_count) + 7'(b_count);
 
   logic unused_reserved;
-  assign unused_reserved = ^{trig_data[63:40], trig_data[31:26]};
+  assign unused_reserved = ^{trig_data[63:40], intake[31:26]};
 
   // --------------------------------------------------------------------------
   // Group hulls

@@ -340,7 +340,12 @@ module top_seq
       start <= state == S_DECODE && state_next == S_ARM;
   end
 
-  assign open_next     = state_next == S_IDLE;
+  // Written without take, so the descriptor port's input path ends at
+  // trig_ready through the intake's own gating only.
+  assign open_next     = state == S_IDLE
+                      || (state == S_ERROR && report_free != '0)
+                      || (state == S_TIMEOUT && report_free != '0)
+                      || (state == S_DRAIN && written_next == unit_total);
   assign error_write   = state == S_ERROR && report_free != '0;
   assign timeout_write = state == S_TIMEOUT && report_free != '0;
   assign done_event    = state == S_DRAIN && state_next == S_IDLE;
