@@ -14,6 +14,7 @@ r01    uora_ant     synthesis      -86.3        -1,407.3   n/a       n/a        
 r01    uora_top     synthesis      +94.7        0          n/a       n/a          n/a       4,946.9
 r01    uora_ant     synthesis      +65.7        0          n/a       n/a          n/a       7,145.3 (retimed RTL)
 r02    uora_ant     placement      +1.7         0          not run   0 (estimate) not run   7,448.0 (51.94%)
+r03    uora_top     placement      -460.6       -169,924.5 not run   not run      not run   5,859.9 (78.9%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02 comes from a global route run on the placed database

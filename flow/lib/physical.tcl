@@ -240,7 +240,7 @@ proc report_stage {stage} {
   set handle [open $path a]
   puts $handle "\nWorst setup paths"
   close $handle
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $path
   set handle [open $path a]
   puts $handle "\nWorst hold path"

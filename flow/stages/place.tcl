@@ -33,6 +33,9 @@ if {$place_timing_driven} {
 if {$place_routability} {
   lappend modes -routability_driven
 }
+if {$place_from_centre} {
+  lappend modes -skip_initial_place
+}
 global_placement {*}$modes -density $place_density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------

@@ -47,9 +47,13 @@ foreach master $tech(macros) {
 # ----------------------------------------------------------------------------
 
 tech_set_rc {} $clock_wire_layer
+
+# The builder stops with CTS-0118 on its dummy load cell although the kit
+# has that cell, so dummy loads are left out.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+  -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins back on the tree

@@ -44,6 +44,7 @@ set pin_groups {
 set place_density         0.60
 set place_routability     1
 set place_timing_driven   1
+set place_from_centre     0
 set scan_port_edge        north
 set setup_margin          0.0
 set repair_passes         3

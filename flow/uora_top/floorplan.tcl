@@ -171,10 +171,42 @@ proc pair_patterns {pair} {
   return [lmap pattern $patterns {string cat $pattern *}]
 }
 
-# Each region holds its registers at region_density around an anchor,
-# growing along the long side of its frame. The placer keeps other cells
-# out of a region, so the boxes are kept to what the registers need and the
-# logic between them is placed around them.
+# A region takes its registers by name and, where it has room, the logic
+# that feeds them back to the previous registers, because the placer keeps
+# every cell that is not a member out of a region's box. Without its logic
+# a unit is stretched around the box on long wires.
+proc fanin_cone {registers claimed} {
+  set cone {}
+  set seen [dict create]
+  set queue $registers
+  while {[llength $queue] > 0} {
+    set inst  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set name   [$source getName]
+        if {[dict exists $seen $name] || [dict exists $claimed $name]
+            || [[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL"} {
+          continue
+        }
+        dict set seen $name 1
+        lappend cone $source
+        lappend queue $source
+      }
+    }
+  }
+  return $cone
+}
+
+# Each region holds its cells at region_density around an anchor, growing
+# along the long side of its frame.
 proc fit_box {frame anchor area} {
   lassign $frame x0 y0 x1 y1
   lassign $anchor ax ay
@@ -201,52 +233,64 @@ for {set column 0} {$column < 4} {incr column} {
   set south_x [expr {$south_row_x + $column * $partition_pitch}]
   set midline [expr {($north_x + $south_x + $partition_width) / 2.0}]
   lappend midlines $midline
-  lappend regions [list column$column $spine_frame [list $midline $spine_mid] [column_patterns $column]]
+  lappend regions [list column$column $spine_frame [list $midline $spine_mid] [column_patterns $column] 1]
 }
 foreach pair {0 1} {
   set midline [expr {([lindex $midlines [expr {2 * $pair}]] + [lindex $midlines [expr {2 * $pair + 1}]]) / 2.0}]
-  lappend regions [list pair$pair $spine_frame [list $midline $spine_mid] [pair_patterns $pair]]
+  lappend regions [list pair$pair $spine_frame [list $midline $spine_mid] [pair_patterns $pair] 1]
 }
+
+# The centre's logic, two CORDIC units and most of the top's cells, needs
+# more than the spine between columns 1 and 2, so only its registers are
+# held there and its logic is placed around them.
 lappend regions [list centre $spine_frame [list [expr {$die_width / 2.0}] $spine_mid] \
   {u_seq.* u_angle.* u_correct.* u_class.* u_combine.* fin_* angle_* magnitude_s* cmd_* cor_*
-   final_* slot_* start* stf_done*}]
+   final_* slot_* start* stf_done*} 0]
 
 # Ring node and register file above the keep-out by the west edge, beside
 # the ring pins
 set ring_frame [list $core_margin [expr {$keepout + $macro_halo}] \
   [expr {$south_row_x - $macro_halo}] [expr {$spine_y0 - 1.0}]]
 lappend regions [list ring $ring_frame [list 0 [expr {($keepout + $spine_y0) / 2.0}]] \
-  {u_ring.* u_regs.* u_ring_reset.* ring_* reg_* cfg_hold* status_*}]
+  {u_ring.* u_regs.* u_ring_reset.* ring_* reg_* cfg_hold* status_*} 1]
 
 # Descriptor and report units in the north-east strip, from the spine up
 set north_row_end [expr {$north_row_x + 3 * $partition_pitch + $partition_width}]
 set mac_frame [list [expr {$north_row_end + $macro_halo}] [expr {$spine_y1 + 1.0}] $core_x1 $core_y1]
 lappend regions [list mac $mac_frame [list $core_x1 $spine_y1] \
-  {u_desc.* u_report.* rpt_* trig_* tag* a_ru* b_ru* a_count* unit_total* decode_done* error_code*}]
+  {u_desc.* u_report.* rpt_* trig_* tag* a_ru* b_ru* a_count* unit_total* decode_done* error_code*} 1]
 
 set claimed [dict create]
 foreach entry $regions {
-  lassign $entry name frame anchor patterns
+  lassign $entry name frame anchor patterns with_logic
 
-  set members {}
-  set area 0.0
+  set registers {}
   foreach inst [$db_block getInsts] {
-    set inst_name [string map {\\ {}} [$inst getName]]
-    if {[dict exists $claimed $inst_name] || [[$inst getMaster] isBlock]} {
+    if {[dict exists $claimed [$inst getName]] || [[$inst getMaster] isBlock]} {
       continue
     }
+    set plain_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        lappend members $inst
-        dict set claimed $inst_name $name
-        set master [$inst getMaster]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      if {[string match $pattern $plain_name]} {
+        lappend registers $inst
+        dict set claimed [$inst getName] $name
         break
       }
     }
   }
-  if {[llength $members] == 0} {
+  if {[llength $registers] == 0} {
     error "region $name matched no instance"
+  }
+  set logic {}
+  if {$with_logic} {
+    set logic [fanin_cone $registers $claimed]
+  }
+  set members [concat $registers $logic]
+  set area 0.0
+  foreach inst $members {
+    dict set claimed [$inst getName] $name
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 
   set box [fit_box $frame $anchor [expr {$area / $region_density}]]
@@ -258,6 +302,6 @@ foreach entry $regions {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "region %-8s %5d cells, %6.1f um2, in %.1f %.1f %.1f %.1f" \
-    $name [llength $members] $area $x0 $y0 $x1 $y1]
+  puts [format "region %-8s %5d registers, %5d logic cells, %7.1f um2, in %.1f %.1f %.1f %.1f" \
+    $name [llength $registers] [llength $logic] $area $x0 $y0 $x1 $y1]
 }

@@ -78,6 +78,11 @@ set place_density         0.35
 # afterwards.
 set place_routability     0
 set place_timing_driven   0
+
+# The wire-length start puts the pin and feed logic over the partitions,
+# where the placer finds no way out and diverges (GPL-0305). Cells start at
+# the die centre instead, which lies in the spine.
+set place_from_centre     1
 set scan_port_edge        south
 set setup_margin          0.0
 set repair_passes         3
