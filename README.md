@@ -30,11 +30,11 @@ gave it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better at the trial placement | +1.7 ps, TNS 0 | r02, c22de97 |
-| Top, placed slow-corner setup slack | -59 ps or better at the trial placement | -460.6 ps, missed (spine at 79% of its free area) | r03, trial floorplan |
+| Top, placed slow-corner setup slack | -59 ps or better at the trial placement | -460.6 ps, missed (descriptor input path, since fixed in RTL but not re-placed, and CORDIC stages in a spine at 79% of its free area) | r03 |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, a15eb84 |
 | Correction turnaround | 18 cycles | 16 cycles, by construction and RTL assertion | bench, a15eb84 |
 | Partition cells | 28,000 planned | 61,092 synthesized, 61,642 placed | r01, r02 |
-| Top cells | 14,000 planned | 38,623 synthesized | r01 |
+| Top cells | 14,000 planned | 39,304 synthesized, +159.9 ps | r03 text, b937e35 |
 | SLVT share of cells | 32% a level | partition 7.8%, top 14.4% placed | r02, r03 |
 | Partition utilization | 52% | 51.94% placed | r02 |
 | Channels between partitions | 12 um | 10 um by the floorplan script, not measured on a layout | r03 |
