@@ -20,6 +20,7 @@ r03    uora_top     placement      -460.6       -169,924.5 not run   not run    
 The overflow of r02 comes from a global route run on the placed database
 only to read congestion. The layout pictures are in ``img/``.
 
-A clean clone at c22de97 ran ``.ci/run`` with an empty ``HOME`` and
-``CI=true`` in about 26 minutes and ended ``13 passed, 0 failed``. The
-partition's placement in that run gave the same figures as r02.
+Clean clones at c22de97 and 38c568e ran ``.ci/run`` with an empty ``HOME``
+and ``CI=true`` in about 26 and 38 minutes and each ended
+``13 passed, 0 failed``. The partition's placement in both gave the same
+figures as r02.
