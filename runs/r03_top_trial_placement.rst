@@ -50,3 +50,17 @@ Not run: the top's placement after the RTL fix, the clock tree, routing and
 every sign-off check of the top.
 
 The placed top is pictured in ``img/uora_top_place_trial.png``.
+
+Two further faults were found in this run. Synthesis merged the four column
+broadcast registers into one copy that drives all eight partitions, so the
+per-column registers of the plan do not exist in the netlist and need a keep
+attribute. The centre units' fan-in comes to about 25,000 cells
+(3,369 um2), more than the spine between columns 1 and 2 holds, which makes
+the spine's height a question for the plan rather than for the placer. A
+second top run, whose regions also took their logic cones, reached -729 ps
+and stopped at its time limit without a database.
+
+A clock-tree trial on the r02 partition gave +2.2 ps setup slack, worst hold
++5.5 ps and 135 ps of insertion at the flops, but SRAM ``u_ltf2`` sees 378 to
+395 ps because the nearest leaf of its clock is 93 um away. That SRAM needs a
+balanced branch of its own before the tree stage is used.
