@@ -107,6 +107,21 @@ foreach module [split [tee -q -s result.string select -list-mod =*] \n] {
 close $handle
 
 # ----------------------------------------------------------------------------
+# Kept registers
+# ----------------------------------------------------------------------------
+
+# Each column has its own broadcast and partition reset registers, placed
+# beside its two partitions. Flat synthesis would merge the four equal
+# copies into one that drives the whole die, so their cells are kept.
+set kept_registers [dict create uora_top {top_column}]
+if {[dict exists $kept_registers $block]} {
+  yosys proc
+  foreach module [dict get $kept_registers $block] {
+    yosys setattr -set keep 1 "${module}*/t:\$dff"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
