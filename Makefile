@@ -15,6 +15,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 YOSYS        ?= yosys
 STA          ?= sta
+PYTHON_EXE   ?= python3
 
 export TMPDIR := /tmp
 
@@ -46,6 +47,9 @@ KIT_FILES := $(sort $(wildcard \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_*.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_[SF][SF]_nldm_*.lib* \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
@@ -112,3 +116,5 @@ $(eval $(call synth_rules,uora_top))
 -include flow/stages.mk
 -include flow/checks.mk
 -include flow/xprop.mk
+-include flow/scan_sim.mk
+-include flow/signoff.mk

@@ -6,17 +6,31 @@
 STAGE_LIBS := flow/lib/physical.tcl flow/lib/tech.tcl $(TECH_TCL)
 SCAN_FILES := $(sort $(wildcard flow/scan/*.tcl))
 
-# The partition's placed abstract stands in for u_ant0 to u_ant7 at the top.
-ANT_ABSTRACT := $(BUILD)/uora_ant/3_place.lef
+# The routed partition's views stand in for u_ant0 to u_ant7 at the top.
+ANT_VIEWS    := $(BUILD)/uora_ant/views
+ANT_ABSTRACT := $(ANT_VIEWS)/uora_ant.lef
+ANT_LIBS     := $(ANT_VIEWS)/uora_ant_slow.lib $(ANT_VIEWS)/uora_ant_fast.lib
+ANT_GDS      := $(ANT_VIEWS)/uora_ant.gds
+TOP_ENV      := BLOCK_LEFS=$(ANT_ABSTRACT) BLOCK_LIBS="SS $(word 1,$(ANT_LIBS)) FF $(word 2,$(ANT_LIBS))"
 
-.PHONY: floorplan-ant place-ant cts-ant floorplan-top place-top cts-top
+.PHONY: floorplan-ant place-ant cts-ant grt-ant route-ant final-ant gds-ant views-ant
+.PHONY: floorplan-top place-top cts-top grt-top route-top final-top gds-top
 
 floorplan-ant: $(BUILD)/uora_ant/2_floorplan.odb
 place-ant:     $(BUILD)/uora_ant/3_place.odb
 cts-ant:       $(BUILD)/uora_ant/4_cts.odb
+grt-ant:       $(BUILD)/uora_ant/5_1_grt.odb
+route-ant:     $(BUILD)/uora_ant/5_2_route.odb
+final-ant:     $(BUILD)/uora_ant/6_final.odb
+gds-ant:       $(BUILD)/uora_ant/6_final.gds
+views-ant:     $(ANT_LIBS) $(ANT_VIEWS)/uora_ant_typical.lib $(ANT_GDS)
 floorplan-top: $(BUILD)/uora_top/2_floorplan.odb
 place-top:     $(BUILD)/uora_top/3_place.odb
 cts-top:       $(BUILD)/uora_top/4_cts.odb
+grt-top:       $(BUILD)/uora_top/5_1_grt.odb
+route-top:     $(BUILD)/uora_top/5_2_route.odb
+final-top:     $(BUILD)/uora_top/6_final.odb
+gds-top:       $(BUILD)/uora_top/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Stage recipe
@@ -69,9 +83,50 @@ $(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call run_stage,$(1),cts,4_cts,$(3))
+	$(call run_image,$(1),4_cts)
+
+$(BUILD)/$(1)/grt.sha: FORCE $(BUILD)/$(1)/4_cts.odb
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/4_cts.odb constraints/$(1).func.sdc \
+	  flow/stages/grt.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.sha
+	$(call run_stage,$(1),grt,5_1_grt,$(3))
+
+$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/5_1_grt.odb
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_1_grt.odb constraints/$(1).func.sdc \
+	  flow/stages/route.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.sha
+	$(call run_stage,$(1),route,5_2_route,$(3))
+
+$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_2_route.odb
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_2_route.odb constraints/$(1).func.sdc \
+	  flow/stages/finish.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.sha
+	$(call run_stage,$(1),finish,6_final,$(3))
+	$(call run_image,$(1),6_final)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/stages/stream.py $(4)
+	$(PYTHON_EXE) flow/stages/stream.py --def $$< --top $(1) --out $$@ --tech $(TECH_KLAYOUT) \
+	  $$(addprefix --lef ,$(TECH_LEFS) $(5)) $$(addprefix --gds ,$(TECH_GDS) $(4)) \
+	  --allow-empty 'fakeram.*' > $(BUILD)/$(1)/logs/6_final.stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/6_final.stream.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/6_final.stream.log
 endef
 
-$(eval $(call stage_rules,uora_ant,,))
-$(eval $(call stage_rules,uora_top,$(ANT_ABSTRACT),BLOCK_LEFS=$(ANT_ABSTRACT)))
+$(eval $(call stage_rules,uora_ant,,,,))
+$(eval $(call stage_rules,uora_top,$(ANT_ABSTRACT) $(ANT_LIBS),$(TOP_ENV),$(ANT_GDS),$(ANT_ABSTRACT)))
 
-$(ANT_ABSTRACT): $(BUILD)/uora_ant/3_place.odb
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# One corner a session, see flow/stages/views.tcl
+$(ANT_VIEWS)/uora_ant_%.lib: $(BUILD)/uora_ant/6_final.odb flow/stages/views.tcl
+	$(call run_stage,uora_ant,views,views_$*,VIEW_CORNER=$*)
+
+$(ANT_ABSTRACT): $(ANT_VIEWS)/uora_ant_slow.lib
+
+$(ANT_GDS): $(BUILD)/uora_ant/6_final.gds
+	cp $< $@

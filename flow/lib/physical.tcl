@@ -56,6 +56,11 @@ proc open_block {input} {
     }
   }
 
+  # Hardened blocks by corner, given as pairs such as "SS slow.lib FF fast.lib"
+  foreach {corner lib} [env_or BLOCK_LIBS ""] {
+    read_liberty -corner $corner $lib
+  }
+
   read_sdc [env_or SDC constraints/$block.func.sdc]
   tech_set_rc
   if {[file extension $input] ne ".v"} {
@@ -70,6 +75,16 @@ proc run_scan_script {path args} {
     set $name $value
   }
   source $path
+}
+
+# Detailed placement within the block's displacement limit, in um, where
+# its settings give one.
+proc legalize {} {
+  if {[info exists ::legal_displacement]} {
+    detailed_placement -max_displacement $::legal_displacement
+  } else {
+    detailed_placement
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -247,7 +262,7 @@ proc report_stage {stage} {
   close $handle
   report_checks -path_delay min -digits 1 >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
-  report_worst_endpoints 200 $build/reports/$stage.endpoints.rpt
+  report_worst_endpoints 1000 $build/reports/$stage.endpoints.rpt
 
   puts "$stage: WNS $wns ps, TNS $tns ps, utilization [dict get $figures util_pct]%,\
     $cells cells, SLVT [dict get $figures slvt_pct]%"

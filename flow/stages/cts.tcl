@@ -15,7 +15,7 @@ repair_clock_inverters
 source flow/$block/clock.tcl
 
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+legalize
 
 # Port delays count from the built tree's mean arrival, so the constraints
 # are read again once the tree exists.
@@ -30,10 +30,10 @@ report_clock_latency > $build/reports/4_cts.latency.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $margin_cts -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

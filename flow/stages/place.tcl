@@ -54,7 +54,7 @@ estimate_parasitics -placement
 repair_design
 
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # A repair pass can stop with violations left (RSZ-0062) that a further
@@ -62,12 +62,12 @@ estimate_parasitics -placement
 # slack improves.
 set previous -inf
 for {set pass 1} {$pass <= $repair_passes} {incr pass} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  detailed_placement
+  repair_timing -setup -setup_margin $margin_place -repair_tns 100 -verbose
+  legalize
   estimate_parasitics -placement
   set worst [sta::worst_slack -max]
   puts "3_place: repair pass $pass, worst slack $worst ps"
-  if {$worst >= $setup_margin || $worst < $previous + 1.0} {
+  if {$worst >= $margin_place || $worst < $previous + 1.0} {
     break
   }
   set previous $worst

@@ -42,6 +42,12 @@ set cell_lefs {}
 foreach vt $vts {
   lappend cell_lefs [require_file $lef_dir/asap7sc7p5t_28_[dict get $vt_tag $vt]_1x_220121a.lef]
 }
+set cell_gds {}
+foreach vt $vts {
+  lappend cell_gds [require_file $platform/gds/asap7sc7p5t_28_[dict get $vt_tag $vt]_220121a.gds]
+}
+set klayout_tech [require_file $platform/KLayout/asap7.lyt]
+
 set macro_lefs {}
 set macro_libs {}
 foreach macro $macros {
@@ -70,7 +76,7 @@ foreach lib [$db getLibs] {
 # The kit ships two identical FF views of SIMPLE RVT, and the first by name
 # is used. Compressed views are expanded under build/, so that every tool
 # reads the same plain files.
-set kit_files [concat $tech_lef $cell_lefs $macro_lefs $macro_libs]
+set kit_files [concat $tech_lef $cell_lefs $cell_gds $klayout_tech $macro_lefs $macro_libs]
 set liberty [dict create]
 foreach corner $corners {
   foreach vt $vts {
@@ -314,6 +320,8 @@ lappend lines [row tech(tracks) [require_file $platform/openRoad/make_tracks.tcl
 lappend lines [row tech(rcx_rules) $rules_file]
 lappend lines [row tech(lef) $tech_lef] ""
 lappend lines [wrap tech(cell_lefs) $cell_lefs] ""
+lappend lines [wrap tech(cell_gds) $cell_gds] ""
+lappend lines [row tech(klayout_tech) $klayout_tech] ""
 
 lappend lines "# $thin" "# Macros" "# $thin" ""
 lappend lines [row tech(macros) $macros]
@@ -410,6 +418,8 @@ puts $handle [format "%-20s = %s" TECH_KIT_SHA1 $kit_sha1]
 puts $handle [format "%-20s = %s" TECH_PRIMARY_VT $primary_vt]
 puts $handle [format "%-20s = %s" TECH_LEFS [concat $tech_lef $cell_lefs $macro_lefs]]
 puts $handle [format "%-20s = %s" TECH_MACRO_LIBS $macro_libs]
+puts $handle [format "%-20s = %s" TECH_GDS $cell_gds]
+puts $handle [format "%-20s = %s" TECH_KLAYOUT $klayout_tech]
 foreach corner $corners {
   set files {}
   foreach vt $vts {

@@ -46,7 +46,7 @@ set place_routability     1
 set place_timing_driven   1
 set place_from_centre     0
 set scan_port_edge        north
-set setup_margin          0.0
+set margin_place          0.0
 set repair_passes         3
 set write_abstract        1
 
@@ -60,4 +60,18 @@ set clock_buffer          BUFx12f_ASAP7_75t_L
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    20
 set clock_cluster_diameter 40
+set margin_cts            0.0
+
+# Hold inside a partition reads a few ps worse in flat timing than alone,
+# so the partition repairs hold with that much to spare
 set hold_margin           6.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment      0.25
+set margin_grt            0.0
+set antenna_margin        15
+set antenna_rounds        3
+set route_iterations      64

@@ -1,0 +1,38 @@
+# ============================================================================
+# finish.tcl
+# Fill, extraction and the final database and netlist
+# ============================================================================
+
+source flow/lib/physical.tcl
+open_block 5_2_route.odb
+source flow/$block/setup.tcl
+
+set ::clock_tree_built 1
+read_sdc [env_or SDC constraints/$block.func.sdc]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $tech(filler_cells)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(rcx_rules)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [concat $tech(filler_cells) $tech(tap_cell)] $build/6_final.v
+write_spef $build/6_final.spef
+write_sdc -no_timestamp $build/6_final.sdc
+report_stage 6_final

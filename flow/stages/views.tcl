@@ -1,0 +1,94 @@
+# ============================================================================
+# views.tcl
+# Abstract and timing views of a hardened block
+# ============================================================================
+
+# One corner a session, because with several corners loaded the fast view
+# gets the slow corner's clock-to-output and hides hold misses at the top.
+
+source flow/lib/physical.tcl
+set block  [env_or BLOCK ""]
+set build  [env_or BUILD_DIR build/$block]
+set source [env_or VIEW_SOURCE 6_final]
+set corner [env_or VIEW_CORNER slow]
+set views  $build/views
+file mkdir $views
+source [env_or TECH_TCL build/tech/tech.tcl]
+source flow/lib/tech.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+# The kit set-up holds SS and FF. The typical view, which power analysis
+# reads, takes the kit's TT Liberty where it lies.
+switch $corner {
+  slow    { set libraries [concat {*}[lmap vt $tech(vts) {set tech(liberty,SS,$vt)}]] }
+  fast    { set libraries [concat {*}[lmap vt $tech(vts) {set tech(liberty,FF,$vt)}]] }
+  typical {
+    set libraries {}
+    foreach vt $tech(vts) {
+      foreach kind {AO INVBUF OA SIMPLE SEQ} {
+        set found [lsort [glob -nocomplain $tech(platform)/lib/NLDM/asap7sc7p5t_${kind}_${vt}_TT_nldm_*.lib*]]
+        if {[llength $found] == 0} {
+          error "no TT Liberty for $kind $vt"
+        }
+        lappend libraries [lindex $found end]
+      }
+    }
+  }
+  default { error "unknown corner $corner" }
+}
+
+read_db $build/$source.odb
+define_corners $corner
+foreach lib $libraries {
+  read_liberty $lib
+}
+foreach macro $tech(macros) {
+  read_liberty $tech(macro_lib,$macro)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints without driving cells
+# ----------------------------------------------------------------------------
+
+# The model would count the driving cell of the clock port into every arc,
+# so its lines are dropped from a copy of the functional constraints.
+set sdc [env_or SDC constraints/$block.func.sdc]
+set handle [open $sdc]
+set lines [split [read $handle] \n]
+close $handle
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+if {[llength $kept] == [llength $lines]} {
+  error "$sdc sets no driving cell, so the copy would equal it"
+}
+set copy $views/${block}_views.sdc
+set handle [open $copy w]
+puts $handle [join $kept \n]
+close $handle
+
+set ::clock_tree_built 1
+read_sdc $copy
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {[file exists $build/$source.spef]} {
+  read_spef $build/$source.spef
+} else {
+  tech_set_rc
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name ${block}_$corner $views/${block}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$block.lef
+}
+puts "views: $block $corner from $source"
