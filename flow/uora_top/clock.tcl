@@ -3,8 +3,8 @@
 # Top clock trees for clk and ring_clk
 # ============================================================================
 
-# The partitions are read as abstracts without timing, so the tree is not
-# yet balanced against their own insertion delay.
+# The partitions' Liberty gives their own insertion delay as clock tree
+# paths, which the builder balances against the top's registers.
 tech_set_rc {} $clock_wire_layer
 
 # The builder stops with CTS-0118 on its dummy load cell although the kit

@@ -205,8 +205,8 @@ proc fanin_cone {registers claimed} {
   return $cone
 }
 
-# Each region holds its cells at region_density around an anchor, growing
-# along the long side of its frame.
+# Each region holds its cells at a density around an anchor, growing along
+# the long side of its frame.
 proc fit_box {frame anchor area} {
   lassign $frame x0 y0 x1 y1
   lassign $anchor ax ay
@@ -233,36 +233,39 @@ for {set column 0} {$column < 4} {incr column} {
   set south_x [expr {$south_row_x + $column * $partition_pitch}]
   set midline [expr {($north_x + $south_x + $partition_width) / 2.0}]
   lappend midlines $midline
-  lappend regions [list column$column $spine_frame [list $midline $spine_mid] [column_patterns $column] 1]
+  lappend regions [list column$column $spine_frame [list $midline $spine_mid] [column_patterns $column] \
+    $region_density]
 }
 foreach pair {0 1} {
   set midline [expr {([lindex $midlines [expr {2 * $pair}]] + [lindex $midlines [expr {2 * $pair + 1}]]) / 2.0}]
-  lappend regions [list pair$pair $spine_frame [list $midline $spine_mid] [pair_patterns $pair] 1]
+  lappend regions [list pair$pair $spine_frame [list $midline $spine_mid] [pair_patterns $pair] \
+    $region_density]
 }
 
-# The centre's logic, two CORDIC units and most of the top's cells, needs
-# more than the spine between columns 1 and 2, so only its registers are
-# held there and its logic is placed around them.
-lappend regions [list centre $spine_frame [list [expr {$die_width / 2.0}] $spine_mid] \
+# The loop's centre units, with both CORDICs and most of the top's cells,
+# sit with their logic between columns 1 and 2, which sizes the spine.
+set centre_x [expr {([lindex $midlines 1] + [lindex $midlines 2]) / 2.0}]
+lappend regions [list centre $spine_frame [list $centre_x $spine_mid] \
   {u_seq.* u_angle.* u_correct.* u_class.* u_combine.* fin_* angle_* magnitude_s* cmd_* cor_*
-   final_* slot_* start* stf_done*} 0]
+   final_* slot_* start* stf_done*} $centre_density]
 
 # Ring node and register file above the keep-out by the west edge, beside
 # the ring pins
 set ring_frame [list $core_margin [expr {$keepout + $macro_halo}] \
   [expr {$south_row_x - $macro_halo}] [expr {$spine_y0 - 1.0}]]
 lappend regions [list ring $ring_frame [list 0 [expr {($keepout + $spine_y0) / 2.0}]] \
-  {u_ring.* u_regs.* u_ring_reset.* ring_* reg_* cfg_hold* status_*} 1]
+  {u_ring.* u_regs.* u_ring_reset.* ring_* reg_* cfg_hold* status_*} $region_density]
 
 # Descriptor and report units in the north-east strip, from the spine up
 set north_row_end [expr {$north_row_x + 3 * $partition_pitch + $partition_width}]
 set mac_frame [list [expr {$north_row_end + $macro_halo}] [expr {$spine_y1 + 1.0}] $core_x1 $core_y1]
 lappend regions [list mac $mac_frame [list $core_x1 $spine_y1] \
-  {u_desc.* u_report.* rpt_* trig_* tag* a_ru* b_ru* a_count* unit_total* decode_done* error_code*} 1]
+  {u_desc.* u_report.* rpt_* trig_* tag* a_ru* b_ru* a_count* unit_total* decode_done* error_code*} \
+  $region_density]
 
 set claimed [dict create]
 foreach entry $regions {
-  lassign $entry name frame anchor patterns with_logic
+  lassign $entry name frame anchor patterns density
 
   set registers {}
   foreach inst [$db_block getInsts] {
@@ -281,10 +284,7 @@ foreach entry $regions {
   if {[llength $registers] == 0} {
     error "region $name matched no instance"
   }
-  set logic {}
-  if {$with_logic} {
-    set logic [fanin_cone $registers $claimed]
-  }
+  set logic [fanin_cone $registers $claimed]
   set members [concat $registers $logic]
   set area 0.0
   foreach inst $members {
@@ -293,7 +293,7 @@ foreach entry $regions {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 
-  set box [fit_box $frame $anchor [expr {$area / $region_density}]]
+  set box [fit_box $frame $anchor [expr {$area / $density}]]
   lassign $box x0 y0 x1 y1
   set region [odb::dbRegion_create $db_block $name]
   $region setRegionType INCLUSIVE

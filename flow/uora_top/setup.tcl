@@ -10,7 +10,7 @@
 # Rows, spine and margins in um. The die and the row positions follow from
 # the partition's abstract below.
 set edge_margin           6.0
-set spine_height         32.0
+set spine_height         64.0
 set channel_min          10.0
 set keepout_size         45.0
 set keepout_halo          2.0
@@ -23,8 +23,9 @@ set die_aspect            1.25
 set partition_step_x      0.432
 set partition_step_y      0.27
 
-# Density of the registers in their placement regions
+# Density of the cells in their placement regions
 set region_density        0.5
+set centre_density        0.6
 
 # Pin layers by die edge
 set pin_layer_vertical    M7
@@ -83,9 +84,13 @@ set place_timing_driven   0
 # where the placer finds no way out and diverges (GPL-0305). Cells start at
 # the die centre instead, which lies in the spine.
 set place_from_centre     1
+
+# Buffers on the feeds land over the partitions, where no rows are, and
+# the nearest row can be a whole partition away
+set legal_displacement    {200 200}
 set scan_port_edge        south
-set setup_margin          0.0
-set repair_passes         3
+set margin_place          0.0
+set repair_passes         2
 set write_abstract        0
 
 # ----------------------------------------------------------------------------
@@ -97,4 +102,15 @@ set clock_buffer          BUFx12f_ASAP7_75t_L
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    20
 set clock_cluster_diameter 40
-set hold_margin           0.0
+set margin_cts            0.0
+set hold_margin           2.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment      0.25
+set margin_grt            0.0
+set antenna_margin        15
+set antenna_rounds        3
+set route_iterations      64
