@@ -360,3 +360,352 @@ reach their spine registers over about 200 um of unbuffered M7, which adds
 about 30 ps. With the BUFx4 driver on that wire and the register's setup, a
 feed needs about 105 ps after its 530 ps input delay and keeps about 500 ps of
 slack.
+
+Partition floorplan
+===================
+
+Outline
+-------
+
+The partition is 111.672 um wide and 190.08 um tall, with a core margin of
+1.08 um on every side. Its core of 109.512 x 187.92 um (2,028 sites by 696
+rows) holds 20,579.5 um2. The outline is sized so that the placed standard
+cells, the SRAMs and the tap cells fill 52% of the core. Utilization is
+(cell + SRAM + tap area) / core area, as the following table gives for the
+placed and the globally routed partition.
+
+=============================== ============ ==================
+Area (um2)                      Placement    Global route
+=============================== ============ ==================
+standard cells                  7,448.0      7,601.0
+SRAMs (4 x 702.24 + 361.15)     3,170.1      3,170.1
+tap and end-cap cells (2,418)   70.5         70.5
+total                           10,688.6     10,841.6
+utilization of 20,579.5         51.94%       52.68%
+=============================== ============ ==================
+
+The floorplan check holds a placed or routed partition between 50% and 54%.
+
+SRAMs
+-----
+
+Every fakeram has its signal pins on its west edge in R0. The two HE-LTF 1
+SRAMs stand mirrored (MY) in a column on the west core edge and the two
+HE-LTF 2 SRAMs in R0 on the east core edge, so both columns turn their pins
+toward the pass datapath between them. The sample history stands mirrored on
+the west edge under the pin row, 8.64 um below the north core edge, beside
+the STF logic. Macro origins lie on the 0.054 um site grid in x and on a
+2.16 um grid in y, a common multiple of the row height and the M4 pitch, so
+that the SRAMs' M4 pins land on tracks. Every SRAM has a 2 um halo. The
+placements are given in the following table.
+
+================== =================== ====== ===================
+Instance           Macro               Orient Origin (um)
+================== =================== ====== ===================
+``u_ltf0.u_ram``   ``fakeram_256x64``  MY     1.080, 2.160
+``u_ltf1.u_ram``   ``fakeram_256x64``  MY     1.080, 45.360
+``u_ltf2.u_ram``   ``fakeram_256x64``  R0     93.852, 2.160
+``u_ltf3.u_ram``   ``fakeram_256x64``  R0     93.852, 45.360
+``u_hist.u_ram``   ``fakeram7_128x64`` MY     1.080, 157.680
+================== =================== ====== ===================
+
+The columns step by 43.2 um, the SRAM height rounded up to the 2.16 um grid,
+and end at 87.36 um. Between them the datapath has 76.05 um of width, or
+72.05 um inside the halos.
+
+Pins
+----
+
+All 287 signal pins lie on the north edge on M5, so that in both rows of the
+top the pin edge faces the spine. The groups run from west to east as the
+following table lists. ``clk`` is at the middle of the edge.
+
+===================================================== ========= ========= ====
+Ports                                                 From (um) To (um)   Pins
+===================================================== ========= ========= ====
+``smp_*``                                             2.0       12.0      29
+``cfg_*``                                             13.0      21.0      26
+``tone_*``                                            22.0      34.0      33
+``cmd_*``                                             35.0      42.0      17
+``rst_n``                                             43.5                1
+``cor_*``                                             45.0      54.0      34
+``clk``                                               55.836              1
+``sum_*``                                             57.5      103.5     132
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` 104.5     109.5     14
+===================================================== ========= ========= ====
+
+The supply pins are the partition's M6 power straps.
+
+Top floorplan
+=============
+
+Rows and die
+------------
+
+The eight partitions stand in two rows of four about a horizontal spine.
+The north row holds ``u_ant0``, ``u_ant2``, ``u_ant4`` and ``u_ant6`` from
+west to east, mirrored about the x axis (MX). The south row holds ``u_ant1``,
+``u_ant3``, ``u_ant5`` and ``u_ant7`` in R0. Every partition's pin edge thus
+faces the spine. Column ``c`` is ``u_ant(2c)`` above ``u_ant(2c+1)``.
+
+The die follows from the partition outline as derived in the following
+table. Positions are rounded up to 0.432 um in x, a common multiple of the
+site and the M5 pitch, and to the 0.27 um row grid in y. The edge margin is
+6 um, the minimum channel 10 um and the spine 64 um.
+
+=============== ======================================== ===================
+Figure          Derivation                               Value (um)
+=============== ======================================== ===================
+pitch           111.672 + 10, rounded up                 121.824
+channel         121.824 - 111.672                        10.152
+south row, y    6, rounded up                            6.21 to 196.29
+spine, y        196.29 + 64                              196.29 to 260.29
+north row, y    260.29 + 190.08                          260.29 to 450.37
+die height      450.37 + 6, rounded up                   456.57
+die width       1.25 x 456.57, rounded up                571.104
+north row, x    6, rounded up, then 3 pitches + 111.672  6.048 to 483.192
+south row, x    45 + 2 (keep-out and halo), rounded up   47.088 to 524.232
+=============== ======================================== ===================
+
+Both rows advance by the same pitch, so every channel is 10.152 um against
+the limit of 12 um. The floorplan reports the result as follows::
+
+    partitions 111.67 x 190.08 um, pitch 121.824 um, channels 10.152 um, die 571.104 x 456.570 um
+
+The north row ends 87.9 um short of the east die edge, which leaves a strip
+in the north-east corner for the descriptor and report units beside the MAC
+pins.
+
+Keep-out
+--------
+
+The chip's process monitor occupies a 45 um square at the south-west corner.
+The square and its 2 um halo (0 to 47 um in x and y) hold no cells, taps or
+macros, and M1 to M4 are obstructed over them. The rows that pass the square
+are cut back to start at x = 47.034 um, the first site east of the halo,
+which also keeps tap and end-cap cells out. A placement blockage is not used,
+because the global placer charges it to every placement region as well.
+
+The keep-out displaces ``u_ant1``, so the whole south row starts at 47.088 um
+and keeps the pitch of the north row. The strip above the keep-out (x = 1.08
+to 45.09 um, y = 49.0 to 195.29 um) holds the ring node and register file
+beside the ring pins.
+
+Spine
+-----
+
+The spine holds every register between the top and the partitions and the
+correction loop's centre units: the sequencer, the angle unit with both
+CORDICs, the correction, the classification and the final combine. At the
+floorplan the centre units hold 1,806 registers and 25,149 logic cells, or
+3,374.2 um2. They are placed with their logic between the midlines of
+columns 1 and 2 at a density of 0.6, which needs 5,624 um2. The span between
+the register boxes of columns 1 and 2 there is about 114 um wide (207.9 to
+322.4 um), so the centre needs about 49 um of height. The spine is set to
+64 um. The regions keep 1 um from each partition edge, which leaves a
+placeable frame of 62 um (y = 197.29 to 259.29 um) in which the centre
+region is 90.7 um wide.
+
+The top's trial placement with a 32 um spine missed by 460.6 ps. Apart from
+the descriptor's input path, since fixed in the RTL, the CORDIC stages
+missed by up to 316 ps because their logic was spread along a spine whose
+free area was 79% used.
+
+Each region takes its registers by instance name and the logic that feeds
+them back to the previous registers, and is placed about its anchor at the
+region's density. Column ``c`` holds the feed registers of its two
+partitions, its column combine and its broadcast registers. The pair
+regions hold the combines of columns 0 and 1 and of columns 2 and 3. The
+regions of the floorplan are given in the following table, in the order in
+which they take their cells.
+
+========== ===================================== ======= ========= ====== ==========
+Region     Anchor (um)                           Density Registers Logic  Area (um2)
+                                                                   cells
+========== ===================================== ======= ========= ====== ==========
+column0    x = 82.4 in the spine                 0.5     406       875    248.1
+column1    x = 204.2 in the spine                0.5     376       715    225.1
+column2    x = 326.1 in the spine                0.5     376       731    226.9
+column3    x = 447.9 in the spine                0.5     376       718    226.2
+pair0      x = 143.3 in the spine                0.5     154       622    137.4
+pair1      x = 387.0 in the spine                0.5     154       635    139.7
+centre     x = 265.1 in the spine                0.6     1,806     25,149 3,374.2
+ring       west edge above the keep-out          0.5     264       950    182.9
+mac        north-east strip, next to the spine   0.5     618       3,150  536.6
+========== ===================================== ======= ========= ====== ==========
+
+Pins
+----
+
+The top's pins lie on the die edges as the following table lists. The
+ring pins stay 20 um clear of the keep-out's halo and of the spine, and the
+MAC pins 10 um clear of the spine and of the north core edge.
+
+===== ===== ================================================ ==========================================
+Edge  Layer Ports                                            Place (um)
+===== ===== ================================================ ==========================================
+north M7    ``antN_smp_*``, ``antN_tone_*``                  over the partition of antenna ``N``
+east  M6    ``trig_*``, ``rpt_*``                            y = 270.29 to 445.49
+west  M6    ``ring_*``                                       y = 67.00 to 176.29
+south M7    ``scan_in``, ``scan_out`` bits ``12c`` to        20 to 80 from the west edge of the south
+            ``12c+11``                                       partition of column ``c``
+south M7    ``scan_in``, ``scan_out`` bits 48 to 53,         x = 281.08 to 290.24, the channel between
+            ``scan_en``, ``rst_n``, ``clk``, ``test_mode``   ``u_ant3`` and ``u_ant5``
+===== ===== ================================================ ==========================================
+
+Each antenna's 62 feed pins enter over its own partition, in antenna order
+from west to east. Where the north and south partitions of a column overlap
+in x, their groups split the overlap at its midpoint, and neighbouring
+groups keep 4 um apart. The spans are given in the following table.
+
+======= =========== ===================== =====================
+Antenna Partition   Partition x (um)      Pin span x (um)
+======= =========== ===================== =====================
+0       ``u_ant0``  6.048 to 117.720      8.05 to 80.40
+1       ``u_ant1``  47.088 to 158.760     84.40 to 141.32
+2       ``u_ant2``  127.872 to 239.544    145.32 to 202.23
+3       ``u_ant3``  168.912 to 280.584    206.23 to 263.14
+4       ``u_ant4``  249.696 to 361.368    267.14 to 324.05
+5       ``u_ant5``  290.736 to 402.408    328.05 to 384.96
+6       ``u_ant6``  371.520 to 483.192    388.96 to 445.88
+7       ``u_ant7``  412.560 to 524.232    449.88 to 522.23
+======= =========== ===================== =====================
+
+Layers
+------
+
+The levels use the metal layers as the following table gives. M1 carries
+only cell pins and rails, and M8 and M9 carry only power.
+
+============ ============== ============= ================== ===========
+Level        Signal routing Clock routing Signal pins        Supply pins
+============ ============== ============= ================== ===========
+``uora_ant`` M2 to M6       M4 to M6      M5                 M6
+``uora_top`` M2 to M7       M4 to M7      M7 (north, south), M9
+                                          M6 (east, west)
+============ ============== ============= ================== ===========
+
+Power grid
+==========
+
+Grid
+----
+
+Both levels share one grid for the standard cells on M1, M2, M5 and M6. The
+partition adds a denser M5 grid over its SRAMs, and the top adds M7 stripes
+and an M8 and M9 mesh. The stripes are given in the following table. The
+pitch runs from one VDD stripe to the next, and the VSS stripe follows at the
+spacing given.
+
+====== ======================= ========== ============ ========== =========== ============
+Layer  Use                     Width (um) Spacing (um) Pitch (um) Offset (um) Levels
+====== ======================= ========== ============ ========== =========== ============
+M1     rails                   0.018                   0.54       0           both
+M2     rails                   0.018                   0.54       0           both
+M5     straps                  0.120      0.072        5.4        2.7         both
+M5     straps over SRAMs       0.120      0.072        2.7        1.0         ``uora_ant``
+M6     straps                  0.288      0.096        5.4        1.35        both
+M7     stripes                 0.544      0.544        10.8       2.7         ``uora_top``
+M8     mesh                    1.6        1.6          21.6       5.4         ``uora_top``
+M9     mesh                    1.6        1.6          21.6       5.4         ``uora_top``
+====== ======================= ========== ============ ========== =========== ============
+
+In the partition M2 doubles the M1 rails and carries the via stack up to M5.
+The SRAMs' supply pins are M4 bars across their width, which the SRAM grid
+reaches with M5 straps inside a 2 um halo and joins to the M6 straps. The M6
+straps are the partition's supply pins, 35 for each net.
+
+At the top, M6 and M8 both run east to west, so no M8 stripe could meet the M6
+pins of both the R0 and the MX row. The top therefore runs its M7 stripes
+north to south over the whole die, partitions included, and joins them to each
+partition's M6 pins and to the M8 and M9 mesh. Over a partition the top draws
+only M7, M8, M9 and the vias from M6 upward, and its own grid below M7 covers
+the spine and the strips. The M7 stripes are narrow and sparse (1.088 um of
+metal in every 10.8 um), because the south row's feeds cross the north row on
+M7. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and
+0.114 um, because the kit's rule deck needs wider cut spacing above M6 than
+the default via arrays give.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 3% of the supply on each rail.
+The drops of the two levels add, so the limit is shared between them as the
+following table gives.
+
+============ ========= =========================================
+Level        IR limit  Feed in the analysis
+============ ========= =========================================
+``uora_ant`` 1.0%      its M6 supply pins
+``uora_top`` 2.0%      its M9 supply pins
+total        3.0%
+============ ========= =========================================
+
+With the SRAM power given under Memories, a partition's SRAMs draw
+14.0 mW and the eight partitions' SRAMs 112 mW. Those figures rest on
+typical-only SRAM views, so every IR result is an estimate. The partition's
+analysis feeds each net along the whole length of its M6 pins, while the top
+lands on those pins only under its M7 stripes, every 10.8 um. The drop along
+M6 between two landings, at most 5.4 um of strap, is therefore not counted
+in the partition's share.
+
+Scan
+====
+
+Every flop is a scan flop, and the chains are built in the flow. After the
+floorplan each DFFHQN from synthesis is rebuilt as the SDFH of the same drive
+and Vt under the same name, with SE on ``scan_en``. After global placement
+the flops of each clock are stitched by location into chains of at most
+1,000 flops of one clock. A clock's flops are cut into as many vertical slabs
+as it has chains, and each chain runs down one half of its slab and back up
+the other, so both of its ends lie at the edge with the scan ports (north in
+the partition, south at the top).
+
+SDFH has only a QN output, and each flop passes QN to the next SI, so every
+stage inverts the shifted bit. A bit reaches ``scan_out`` after as many shift
+cycles as the chain has flops, inverted when that count is odd.
+
+No chain ends on a synchronizer's first stage, because that flop's output
+would then reach a port outside the synchronizer in the functional mode. Where
+a chain would end on one, the stitch moves the chain's last other flop to the
+end. The top has six synchronizers (the two reset synchronizers and four
+crossing bits), and the partition has none.
+
+Each partition has two clock gates, for the pass and STF units, each an
+``ICGx1_ASAP7_75t_L`` behind ``clock_gate`` with ``test_mode`` on its test
+enable, so every gate is open in shift. The top has no clock gates. The
+shift constraints hold ``scan_en`` and ``test_mode`` at 1 by case analysis,
+and the functional constraints hold both at 0.
+
+The chains of the partition and those of the top's trial placement are given
+in the following table.
+
+============================ ======== ============ =============== =====
+Level                        Chains   Clock        Flops a chain   Flops
+============================ ======== ============ =============== =====
+``uora_ant``                 0 to 5   ``clk``      495 or 496      2,973
+``uora_top``, trial          48 to 52 ``clk``      826 or 827      4,133
+``uora_top``, trial          53       ``ring_clk`` 238             238
+============================ ======== ============ =============== =====
+
+Since the trial the top keeps its four column broadcast registers, which
+synthesis had merged, and holds 4,642 flops. A stitch of that netlist gives
+880 or 881 flops on each ``clk`` chain and 239 on the ``ring_clk`` chain.
+
+Threshold voltages
+==================
+
+Synthesis maps only to LVT and RVT cells. Flops, clock gates and clock-tree
+buffers are LVT. SLVT cells enter only through the repairs that follow
+placement, the clock tree and global route, which may swap any cell to SLVT,
+flops included. SLVT may be at most 32% of the standard cells of each level,
+not counting taps, fillers and decaps. LVT is unrestricted. The measured
+shares are given in the following table.
+
+============ ===================== ====== ====== ====== ===== ==========
+Level        Stage                 Cells  LVT    RVT    SLVT  SLVT share
+============ ===================== ====== ====== ====== ===== ==========
+``uora_ant`` placement             61,642                     7.8%
+``uora_ant`` global route          62,795 21,154 36,372 5,269 8.4%
+``uora_top`` trial placement       42,887                     14.4%
+============ ===================== ====== ====== ====== ===== ==========
