@@ -1,6 +1,6 @@
 # ============================================================================
 # check_floorplan.py
-# Placed level against its floorplan and scan targets
+# Placed or routed level against floorplan and scan targets
 # ============================================================================
 
 import argparse
@@ -17,18 +17,20 @@ import odb
 
 UTILIZATION_PCT   = 52.0
 UTILIZATION_SPAN  = 2.0
+SLVT_MAX_PCT      = 32.0
 KEEPOUT_UM        = 45.0
 KEEPOUT_HALO_UM   = 2.0
 KEEPOUT_LAYERS    = ["M1", "M2", "M3", "M4"]
+KEEPOUT_CUTS      = ["V1", "V2", "V3"]
 CHANNEL_MAX_UM    = 12.0
 CHAIN_MAX_FLOPS   = 1000
 EDGE_TOLERANCE_UM = 0.01
 
 LEVELS = {
     "uora_ant": {"route_top": "M6", "chains": 6,
-                 "checks": ["utilization", "pins", "macros", "chains", "layers"]},
+                 "checks": ["utilization", "slvt", "pins", "macros", "chains", "layers"]},
     "uora_top": {"route_top": "M7", "chains": 6,
-                 "checks": ["keepout", "channels", "pins", "macros", "chains", "layers"]},
+                 "checks": ["slvt", "keepout", "channels", "pins", "macros", "chains", "layers"]},
 }
 
 TOP_SIDES = [
@@ -130,36 +132,174 @@ def edge_of(block, boxes):
 # Checks
 # ----------------------------------------------------------------------------
 
+def vt_of(master_name):
+    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master_name)
+    return {"SL": "SLVT", "L": "LVT", "R": "RVT"}[match[1]] if match else None
+
+
+def census(block):
+    """Cells, areas and threshold voltages, counted as the flow's report_stage counts them."""
+    figures = {"cells": 0, "cell_um2": 0.0, "tap_um2": 0.0, "macro_um2": 0.0,
+               "LVT": 0, "RVT": 0, "SLVT": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        kind = master.getType()
+        if master.isBlock():
+            figures["macro_um2"] += area
+        elif kind == "CORE_WELLTAP" or kind.startswith("ENDCAP"):
+            figures["tap_um2"] += area
+        elif kind in ("CORE_SPACER", "CORE_ANTENNA"):
+            continue
+        elif master.getName().startswith(("DECAP", "FILLER")):
+            continue
+        else:
+            figures["cells"] += 1
+            figures["cell_um2"] += area
+            vt = vt_of(master.getName())
+            if vt:
+                figures[vt] += 1
+    return figures
+
+
 def check_utilization(block, level, arguments, result):
     core = box_um(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
-    for inst in block.getInsts():
-        if inst.getPlacementStatus() == "NONE" or inst.getPlacementStatus() == "UNPLACED":
-            continue
-        master = inst.getMaster()
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    figures = census(block)
+    used = figures["cell_um2"] + figures["tap_um2"] + figures["macro_um2"]
     percent = 100.0 * used / core_area if core_area else 0.0
     problems = []
     if abs(percent - UTILIZATION_PCT) > UTILIZATION_SPAN:
-        problems.append(f"{percent:.1f}% of the {core_area:.0f} um2 core, target "
+        problems.append(f"{percent:.2f}% of the {core_area:.0f} um2 core, target "
                         f"{UTILIZATION_PCT:g} +/- {UTILIZATION_SPAN:g}")
-    result.record("utilization", problems, f"{percent:.1f}% of the {core_area:.0f} um2 core")
+    result.record("utilization", problems, f"{percent:.2f}% of the {core_area:.0f} um2 core")
+
+
+def check_slvt(block, level, arguments, result):
+    figures = census(block)
+    cells = figures["cells"]
+    percent = 100.0 * figures["SLVT"] / cells if cells else 0.0
+    split = f"SLVT {figures['SLVT']}, LVT {figures['LVT']}, RVT {figures['RVT']} of {cells} cells"
+    problems = []
+    if cells == 0:
+        problems.append("the level has no standard cells")
+    elif percent > SLVT_MAX_PCT:
+        problems.append(f"SLVT share {percent:.1f}%, at most {SLVT_MAX_PCT:g}% ({split})")
+    result.record("slvt", problems, f"SLVT share {percent:.1f}% ({split})")
+
+
+def transformed(inst, box):
+    """A master's box placed as the instance is."""
+    transform = inst.getTransform()
+    corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+    for corner in corners:
+        transform.apply(corner)
+    xs = [corner.x() for corner in corners]
+    ys = [corner.y() for corner in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def keepout_shapes(block, square):
+    """Shapes on M1 to M4 and their vias inside the square, by kind."""
+    layers = set(KEEPOUT_LAYERS) | set(KEEPOUT_CUTS)
+    found = {kind: [] for kind in ("routing wires", "vias", "special wires", "block pins",
+                                   "cell pins", "cell obstructions")}
+
+    def inside(box):
+        return overlaps(tuple(microns(block, value) for value in box), square)
+
+    def corners(shape):
+        return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+    def note(kind, name, layer, box):
+        found[kind].append(f"{name} on {layer} at "
+                           f"({' '.join(f'{microns(block, value):.2f}' for value in box)})")
+
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            while paths.getNextPath(path):
+                piece = odb.dbWirePathShape()
+                while paths.getNextShape(piece):
+                    shape = piece.shape
+                    box = corners(shape)
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        if via.getBottomLayer().getName() in KEEPOUT_LAYERS and inside(box):
+                            note("vias", net.getName(), via.getName(), box)
+                    elif shape.getTechLayer().getName() in KEEPOUT_LAYERS and inside(box):
+                        note("routing wires", net.getName(), shape.getTechLayer().getName(), box)
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    for part in sbox.getViaBoxes([]):
+                        box = corners(part)
+                        if part.getTechLayer().getName() in layers and inside(box):
+                            note("special wires", net.getName(), f"via {part.getTechLayer().getName()}", box)
+                            break
+                else:
+                    box = corners(sbox)
+                    if sbox.getTechLayer().getName() in layers and inside(box):
+                        note("special wires", net.getName(), sbox.getTechLayer().getName(), box)
+
+    for term in block.getBTerms():
+        for pin in term.getBPins():
+            for pin_box in pin.getBoxes():
+                box = corners(pin_box)
+                if pin_box.getTechLayer().getName() in layers and inside(box):
+                    note("block pins", term.getName(), pin_box.getTechLayer().getName(), box)
+
+    # A cell's own shapes lie within its outline, so only cells over the square are opened.
+    for inst in block.getInsts():
+        if not inside(corners(inst.getBBox())):
+            continue
+        master = inst.getMaster()
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for pin_box in mpin.getGeometry():
+                    layer = pin_box.getTechLayer()
+                    box = transformed(inst, pin_box)
+                    if layer is not None and layer.getName() in layers and inside(box):
+                        note("cell pins", f"{inst.getName()}/{mterm.getName()}", layer.getName(), box)
+        for obstruction in master.getObstructions():
+            layer = obstruction.getTechLayer()
+            box = transformed(inst, obstruction)
+            if layer is not None and layer.getName() in layers and inside(box):
+                note("cell obstructions", inst.getName(), layer.getName(), box)
+    return found
 
 
 def check_keepout(block, level, arguments, result):
     die = box_um(block, block.getDieArea())
     square = (die[0], die[1], die[0] + KEEPOUT_UM, die[1] + KEEPOUT_UM)
     haloed = (die[0], die[1], die[0] + KEEPOUT_UM + KEEPOUT_HALO_UM, die[1] + KEEPOUT_UM + KEEPOUT_HALO_UM)
-    problems = [f"{inst.getName()} ({inst.getMaster().getName()}) at {box_um(block, inst.getBBox())}"
-                for inst in block.getInsts() if overlaps(box_um(block, inst.getBBox()), haloed)]
+    problems = []
+
+    intruders = [inst for inst in block.getInsts() if overlaps(box_um(block, inst.getBBox()), haloed)]
+    for kind, chosen in (("macros", [inst for inst in intruders if inst.getMaster().isBlock()]),
+                         ("cells", [inst for inst in intruders if not inst.getMaster().isBlock()])):
+        if chosen:
+            first = chosen[0]
+            problems.append(f"{kind} in the square or halo: {len(chosen)}, first {first.getName()} "
+                            f"({first.getMaster().getName()}) at "
+                            f"({' '.join(f'{value:.2f}' for value in box_um(block, first.getBBox()))})")
+
+    shapes = keepout_shapes(block, square)
+    for kind, notes in shapes.items():
+        if notes:
+            problems.append(f"{kind} on M1 to M4 in the square: {len(notes)}, first {notes[0]}")
+
     for layer in KEEPOUT_LAYERS:
         covered = [box_um(block, obstruction.getBBox()) for obstruction in block.getObstructions()
                    if obstruction.getBBox().getTechLayer() is not None
                    and obstruction.getBBox().getTechLayer().getName() == layer]
         if not any(contains(box, square) for box in covered):
             problems.append(f"no routing obstruction on {layer} covers the {KEEPOUT_UM:g} um square")
-    result.record("keepout", problems, f"{KEEPOUT_UM:g} um square and {KEEPOUT_HALO_UM:g} um halo clear, "
+    result.record("keepout", problems, f"{KEEPOUT_UM:g} um square and {KEEPOUT_HALO_UM:g} um halo clear "
+                  f"of cells and macros, no {'/'.join(KEEPOUT_LAYERS)} shapes in the square, "
                   f"{'/'.join(KEEPOUT_LAYERS)} obstructed")
 
 
@@ -363,6 +503,7 @@ def check_layers(block, level, arguments, result):
 
 CHECKS = {
     "utilization": check_utilization,
+    "slvt": check_slvt,
     "keepout": check_keepout,
     "channels": check_channels,
     "pins": check_pins,
