@@ -114,10 +114,13 @@ module top_seq
   logic [6:0] ru_a;
   logic [6:0] ru_b;
 
-  function automatic logic [6:0] unit_ru(logic [5:0] unit);
-    if (unit < a_count)
-      return a_ru + 7'(unit);
-    return b_ru + 7'(unit - a_count);
+  // The group fields are arguments, so that an event-driven simulator
+  // evaluates the assignments again when a descriptor loads them.
+  function automatic logic [6:0] unit_ru(logic [5:0] unit, logic [5:0] first_count,
+                                         logic [6:0] first_ru, logic [6:0] second_ru);
+    if (unit < first_count)
+      return first_ru + 7'(unit);
+    return second_ru + 7'(unit - first_count);
   endfunction
 
   assign units_left = unit_total - 7'(next_unit);
@@ -125,8 +128,8 @@ module top_seq
   assign lone_next  = units_left == 7'd1;
   assign need       = lone_next ? 2'd1 : 2'd2;
   assign room       = report_free >= 4'(need);
-  assign ru_a       = unit_ru(next_unit);
-  assign ru_b       = unit_ru(next_unit + 6'd1);
+  assign ru_a       = unit_ru(next_unit, a_count, a_ru, b_ru);
+  assign ru_b       = unit_ru(next_unit + 6'd1, a_count, a_ru, b_ru);
 
   logic [9:0] a_first0;
   logic [9:0] a_last0;
