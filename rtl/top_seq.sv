@@ -351,7 +351,11 @@ module top_seq
                       || (state == S_DRAIN && written_next == unit_total);
   assign error_write   = state == S_ERROR && report_free != '0;
   assign timeout_write = state == S_TIMEOUT && report_free != '0;
-  assign done_event    = state == S_DRAIN && state_next == S_IDLE;
+
+  // The drain's own exit condition, not state_next == S_IDLE, because
+  // synthesis kept the idle state's take term in that compare, which put
+  // the descriptor port on the path to the status crossing.
+  assign done_event    = state == S_DRAIN && written_next == unit_total;
 
   always_comb begin
     reserve = 2'd0;
