@@ -145,9 +145,18 @@ proc place_pin_row {patterns edge layer start end} {
     error "no ports match $patterns"
   }
 
+  # Every routing layer is rect-only with a table of legal widths, so a pin
+  # is exactly one wire wide and the wire that reaches it stays a
+  # rectangle. Its length along the wire clears the layer's minimum area.
   set die    [[ord::get_db_block] getDieArea]
   set pitch  [dict get $tech(layer,$layer) pitch]
-  set width  [expr {2 * [dict get $tech(layer,$layer) width]}]
+  set width  [dict get $tech(layer,$layer) width]
+  set length [expr {4 * $pitch}]
+  if {$edge in {north south}} {
+    set size [list $width $length]
+  } else {
+    set size [list $length $width]
+  }
   set step   [expr {[llength $ports] > 1 ? ($end - $start) / ([llength $ports] - 1) : 0.0}]
   if {$step > 0 && $step < 2 * $pitch} {
     error "[llength $ports] ports do not fit between $start and $end on $layer"
@@ -168,7 +177,7 @@ proc place_pin_row {patterns edge layer start end} {
       west  { set location [list [um [$die xMin]] $along] }
     }
     place_pin -pin_name $port -layer $layer -location $location \
-      -pin_size [list $width $width] -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
     incr index
   }
   return [llength $ports]
