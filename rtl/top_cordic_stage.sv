@@ -47,22 +47,45 @@ module top_cordic_stage #(
   // Iterations
   // --------------------------------------------------------------------------
 
+  // After the first step the sign of y settles only at the end of its
+  // carry chain, so later steps compute both directions and select one.
+  // That keeps the sign off the adders' inputs.
   always_comb begin
     logic signed [WIDTH-1:0] x;
     logic signed [WIDTH-1:0] y;
     logic        [15:0]      z;
+    logic signed [WIDTH-1:0] x_plus;
+    logic signed [WIDTH-1:0] x_minus;
+    logic signed [WIDTH-1:0] y_plus;
+    logic signed [WIDTH-1:0] y_minus;
     x = x_in;
     y = y_in;
     z = z_in;
     for (int step = 0; step < STEPS; step++) begin
-      if (!y[WIDTH-1]) begin
-        x_next = x + (y >>> (FIRST + step));
-        y_next = y - (x >>> (FIRST + step));
-        z_next = z + atan(FIRST + step);
+      if (step == 0) begin
+        if (!y[WIDTH-1]) begin
+          x_next = x + (y >>> FIRST);
+          y_next = y - (x >>> FIRST);
+          z_next = z + atan(FIRST);
+        end else begin
+          x_next = x - (y >>> FIRST);
+          y_next = y + (x >>> FIRST);
+          z_next = z - atan(FIRST);
+        end
       end else begin
-        x_next = x - (y >>> (FIRST + step));
-        y_next = y + (x >>> (FIRST + step));
-        z_next = z - atan(FIRST + step);
+        x_plus  = x + (y >>> (FIRST + step));
+        x_minus = x - (y >>> (FIRST + step));
+        y_plus  = y + (x >>> (FIRST + step));
+        y_minus = y - (x >>> (FIRST + step));
+        if (!y[WIDTH-1]) begin
+          x_next = x_plus;
+          y_next = y_minus;
+          z_next = z + atan(FIRST + step);
+        end else begin
+          x_next = x_minus;
+          y_next = y_plus;
+          z_next = z - atan(FIRST + step);
+        end
       end
       x = x_next;
       y = y_next;
