@@ -20,6 +20,7 @@ if {![grt::have_routes]} {
 }
 
 set route_options [list -output_drc $build/reports/5_2_route.drc.rpt -droute_end_iter $route_iterations \
+  -drc_report_iter_step 4 \
   -or_seed 1 -verbose 1]
 detailed_route {*}$route_options
 
