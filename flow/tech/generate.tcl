@@ -248,7 +248,13 @@ set lockup_latch    [cells_matching $masters DLLx1_ASAP7_75t_$tag]
 set tie_high        [cells_matching $masters TIEHIx1_ASAP7_75t_$tag]
 set tie_low         [cells_matching $masters TIELOx1_ASAP7_75t_$tag]
 set tap_cell        [cells_matching $masters TAPCELL_ASAP7_75t_$tag]
-set filler_cells    [cells_matching $masters [list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]]
+# Fill needs a filler of each Vt, because the filler must match the implant
+# of its neighbours
+set filler_cells {}
+foreach vt $vts {
+  set vtag [dict get $vt_tag $vt]
+  lappend filler_cells {*}[cells_matching $masters [list FILLER_ASAP7_75t_$vtag FILLERxp5_ASAP7_75t_$vtag]]
+}
 set decap_cells     [cells_matching $masters [lmap size {1 2 4 6 10} {string cat DECAPx${size}_ASAP7_75t_$tag}]]
 
 set scan_pairs {}
