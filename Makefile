@@ -116,6 +116,7 @@ $(eval $(call synth_rules,uora_top))
 -include flow/stages.mk
 -include flow/checks.mk
 -include flow/xprop.mk
+-include flow/correlation.mk
 -include flow/final_checks.mk
 -include flow/scan_sim.mk
 -include flow/signoff.mk

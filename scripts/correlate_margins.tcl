@@ -1,0 +1,215 @@
+# ============================================================================
+# correlate_margins.tcl
+# Stage setup margins against extracted timing
+# ============================================================================
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default ne ""} {
+    return $default
+  }
+  error "$name is not set"
+}
+
+proc need_file {path} {
+  if {![file readable $path] || [file size $path] == 0} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+proc read_text {path} {
+  set handle [open [need_file $path]]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+set block     [setting BLOCK]
+set corner    [setting CORNER SS]
+set count     [setting COUNT 1000]
+set out_dir   [setting OUT_DIR]
+set stages    [setting STAGES "3_place margin_place 4_cts margin_cts 5_1_grt margin_grt"]
+set reports   [setting REPORTS]
+set black_boxes [setting BLACK_BOXES none]
+file mkdir $out_dir
+
+source [need_file [setting TECH_TCL]]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+# The block's settings are read as text, because they need a database.
+set setup_text [read_text [setting SETUP]]
+set margins [dict create]
+foreach {stage name} $stages {
+  if {![regexp -line "^\\s*set\\s+$name\\s+(\\S+)" $setup_text -> value] || ![string is double -strict $value]} {
+    error "[setting SETUP] sets no number for $name"
+  }
+  dict set margins $stage $value
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+# Worst endpoints of each stage, as {endpoint slack}, worst first
+set stage_slack [dict create]
+foreach {stage name} $stages {
+  set rows {}
+  foreach line [split [read_text $reports/$stage.endpoints.rpt] \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(\S+)} $line -> slack endpoint]} {
+      lappend rows [list $endpoint $slack]
+    }
+  }
+  set rows [lsort -real -index 1 $rows]
+  if {[llength $rows] < $count} {
+    error "$reports/$stage.endpoints.rpt lists [llength $rows] endpoints, $count are needed"
+  }
+  dict set stage_slack $stage [lrange $rows 0 [expr {$count - 1}]]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+suppress_msg 1212
+foreach vt $tech(vts) {
+  foreach library $tech(liberty,$corner,$vt) {
+    read_liberty [need_file $library]
+  }
+}
+foreach macro $tech(macros) {
+  read_liberty [need_file $tech(macro_lib,$macro)]
+}
+
+read_verilog [need_file [setting NETLIST]]
+link_design $block
+
+# The stages saw hardened partitions as abstracts without timing, so they
+# stay black boxes here. Every other cell must have its Liberty.
+foreach cell [get_cells *] {
+  if {[get_lib_cells -quiet -of_objects $cell] eq "" && [get_property $cell ref_name] ni $black_boxes} {
+    error "[get_full_name $cell] ([get_property $cell ref_name]) has no Liberty cell"
+  }
+}
+
+read_level_spef [setting SPEF]
+
+set ::clock_tree_built 1
+read_sdc [need_file [setting SDC]]
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+
+set unannotated [count_unannotated $out_dir/annotation.rpt]
+
+proc extracted_slack {endpoint} {
+  set pin [sta::find_pin $endpoint]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return missing
+  }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return unconstrained
+  }
+  return $slack
+}
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+set failures {}
+if {$unannotated > 0} {
+  lappend failures "$unannotated drivers without parasitics, see $out_dir/annotation.rpt"
+}
+
+# Endpoints among the worst after extraction that a stage report leaves
+# out had at least the slack of the report's last row at that stage, so
+# their loss is at least that slack minus the extracted one.
+set extracted_worst {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+  -sort_by_slack] {
+  lappend extracted_worst [list [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack]]
+}
+set extracted_worst [lrange [lsort -real -index 1 $extracted_worst] 0 [expr {$count - 1}]]
+
+set handle [open $out_dir/margins.rpt w]
+puts $handle [format "%-8s %10s %10s %10s  %s" stage stage_ps extract_ps loss_ps endpoint]
+puts [format "%-8s %9s %9s %9s %9s %9s %8s" stage margin_ps worst_ps median_ps endpoints over unknown]
+
+foreach {stage name} $stages {
+  set margin [dict get $margins $stage]
+  set rows   [dict get $stage_slack $stage]
+  set bound  [lindex $rows end 1]
+  set listed [dict create]
+  set losses {}
+  set over 0
+  set unknown 0
+
+  foreach row $rows {
+    lassign $row endpoint slack
+    dict set listed $endpoint 1
+    set extracted [extracted_slack $endpoint]
+    if {![string is double -strict $extracted]} {
+      incr unknown
+      puts $handle [format "%-8s %10.1f %10s %10s  %s" $stage $slack $extracted - $endpoint]
+      continue
+    }
+    set loss [expr {$slack - $extracted}]
+    lappend losses $loss
+    if {$loss > $margin} {
+      incr over
+    }
+    puts $handle [format "%-8s %10.1f %10.1f %10.1f  %s" $stage $slack $extracted $loss $endpoint]
+  }
+
+  foreach row $extracted_worst {
+    lassign $row endpoint extracted
+    if {[dict exists $listed $endpoint]} {
+      continue
+    }
+    set loss [expr {$bound - $extracted}]
+    if {$loss > $margin} {
+      incr over
+      lappend losses $loss
+      puts $handle [format "%-8s %10s %10.1f %10s  %s" $stage ">[format %.1f $bound]" $extracted \
+        ">[format %.1f $loss]" $endpoint]
+    }
+  }
+
+  set losses [lsort -real $losses]
+  set worst  -
+  set median -
+  if {[llength $losses] > 0} {
+    set worst  [format %.1f [lindex $losses end]]
+    set median [format %.1f [lindex $losses [expr {[llength $losses] / 2}]]]
+  }
+  puts [format "%-8s %9.1f %9s %9s %9d %9d %8d" $stage $margin $worst $median [llength $rows] $over $unknown]
+
+  if {$over > 0} {
+    lappend failures "$stage: $over endpoints lose more than the $margin ps margin, worst $worst ps"
+  }
+  if {$unknown > 0} {
+    lappend failures "$stage: $unknown endpoints are missing or unconstrained after extraction"
+  }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+foreach failure $failures {
+  puts "FAIL margins $block: $failure"
+}
+puts "see $out_dir/margins.rpt"
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "PASS margins $block"
