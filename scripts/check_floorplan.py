@@ -438,6 +438,19 @@ def clock_port(iterm):
     return None
 
 
+def buffer_output(net):
+    """The output net of a one-input cell that the net drives, if any."""
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        inputs = [other for other in inst.getITerms() if other.isInputSignal()]
+        outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
+        if len(inputs) == 1 and len(outputs) == 1 and inst.findITerm("CLK") is None:
+            return outputs[0].getNet()
+    return None
+
+
 def walk_chain(block, bit):
     """The clock ports of the flops from scan_in[bit] to scan_out[bit], in order."""
     terms = [term for term in block.getBTerms() if term.getName().replace("\\", "") == f"scan_in[{bit}]"]
@@ -446,7 +459,10 @@ def walk_chain(block, bit):
     while net is not None and len(ports) <= CHAIN_MAX_FLOPS * 2:
         following = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
         if not following:
-            break
+            # Repair may put buffers on a long chain net, so the walk passes
+            # through a one-input cell on the way to the next scan input.
+            net = buffer_output(net)
+            continue
         inst = following[0].getInst()
         clock = inst.findITerm("CLK")
         ports.append(clock_port(clock) if clock else None)
