@@ -50,8 +50,14 @@ run_scan_script flow/scan/stitch.tcl scan_synchronizers $netlist_dir/synchronize
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# The functional constraints hold the scan controls at 0, and repair
+# leaves a constant net as it is, which left scan_en driving every flop
+# with a 47 ns slew. Their trees are built with the case analysis lifted.
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $scan_controls
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $scan_controls
 
 set_placement_padding -global -left 0 -right 0
 legalize
