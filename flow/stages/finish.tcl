@@ -20,19 +20,18 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $tech(rcx_rules)
-
-# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
+# Extraction drops the router's patches from the wires, which left 12,817
+# minimum-area faults on M2 in the first final database, so the database
+# and the DEF are written before it.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $tech(filler_cells) $tech(tap_cell)] $build/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(rcx_rules)
 write_spef $build/6_final.spef
 write_sdc -no_timestamp $build/6_final.sdc
 report_stage 6_final

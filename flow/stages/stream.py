@@ -30,6 +30,7 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.joined_paths = True
 
 layout = db.Layout()
 layout.read(args.def_file, options)
