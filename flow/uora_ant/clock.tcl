@@ -87,3 +87,43 @@ foreach entry $sram_clocks {
   $pin connect $best
   puts "[[$pin getInst] getName]/clk on [$best getName], [format %.1f [um $best_distance]] um from its driver"
 }
+
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# A sink far from its driver gets a buffer of its own beside that driver,
+# so that the long wire does not slow the other loads. The builder hung a
+# flop beside u_ltf3 straight on a trunk net 77 um away (156 ps of clock
+# slew), and the SRAMs join leaves up to 93 um away.
+set far_sinks {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+  if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getMaster] ni $clock_tree_masters} {
+    continue
+  }
+  lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] in $clock_tree_masters} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance > $far_sink_distance} {
+      lappend far_sinks [list $net $iterm $driver_x $driver_y $distance]
+    }
+  }
+}
+
+set index 0
+foreach entry $far_sinks {
+  lassign $entry net iterm driver_x driver_y distance
+  set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  incr index
+  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins [get_pins $sink] \
+    -location [list [um $driver_x] [um $driver_y]] -buffer_name clkbuf_far_$index -net_name clknet_far_$index
+  puts "$sink buffered by clkbuf_far_$index, [format %.1f $distance] um from [$net getName]'s driver"
+}

@@ -60,6 +60,7 @@ set clock_buffer          BUFx12f_ASAP7_75t_L
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    20
 set clock_cluster_diameter 40
+set far_sink_distance     50.0
 set margin_cts            0.0
 
 # Hold inside a partition reads a few ps worse in flat timing than alone,
