@@ -15,10 +15,20 @@ r01    uora_top     synthesis      +94.7        0          n/a       n/a        
 r01    uora_ant     synthesis      +65.7        0          n/a       n/a          n/a       7,145.3 (retimed RTL)
 r02    uora_ant     placement      +1.7         0          not run   0 (estimate) not run   7,448.0 (51.94%)
 r03    uora_top     placement      -460.6       -169,924.5 not run   not run      not run   5,859.9 (78.9%)
+r04    uora_top     placement      -76.1        -277.6     not run   768 (est.)   not run   5,881.1 (68.17%)
+r05    uora_ant     clock tree     +2.2         0          +5.5      n/a          n/a       7,576.7 (52.56%)
+r05    uora_ant     global route   -0.1         -0.1       +5.1      0            n/a       7,601.0 (52.68%)
+r05    uora_ant     detailed route +75.1        0          see text  0            0         7,601.0 (52.68%)
+r06    uora_top     placement      -16.5        -53.3      not run   384 (est.)   not run   5,835.4 (68.15%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
-The overflow of r02 comes from a global route run on the placed database
-only to read congestion. The layout pictures are in ``img/``.
+The overflow of r02, r04 and r06 comes from a global route run on the
+placed database only to read congestion. The top's utilization counts the
+partitions with its own cells, so it is not the share of its free area.
+r05's detailed-route slack is the flow's own extraction at SS and its DRC
+count the router's own, and the
+sign-off figures of the same database are in its record. The layout
+pictures are in ``img/``.
 
 Clean clones at c22de97 and 38c568e ran ``.ci/run`` with an empty ``HOME``
 and ``CI=true`` in about 26 and 38 minutes and each ended

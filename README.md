@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_ant placed, run r02](runs/img/uora_ant_place.png)
+![uora_ant routed, run r05](runs/img/uora_ant_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -19,34 +19,46 @@ what covers each.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size, the
-partition is placed and meets the trial-placement target, the RTL passes its
-testbench, coverage and mutants, and CI is green. The top's trial placement
-misses its target, and the clock tree, routing, the partition's timing view
-and every sign-off check after placement are still open. The following table
-gives each target against the measured figure, with the run and commit that
-gave it.
+The design is not signed off. Both levels are synthesized at full size and
+placed within the trial target, and the RTL passes its testbench, coverage
+and mutants. The partition has been taken through the clock tree, routing,
+fill, GDS and its timing and abstract views, and a whole `signoff` run of it
+passes setup and hold in both modes at every corner, with faults left that
+are listed in `signoff/pending`. The top has been placed, but its clock tree
+and routing are open, so the top has no sign-off run yet. The following
+table gives each target against the measured figure, with the run and
+commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition, placed slow-corner setup slack | -59 ps or better at the trial placement | +1.7 ps, TNS 0 | r02, c22de97 |
-| Top, placed slow-corner setup slack | -59 ps or better at the trial placement | -460.6 ps, missed (descriptor input path, since fixed in RTL but not re-placed, and CORDIC stages in a spine at 79% of its free area) | r03 |
-| Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, a15eb84 |
-| Correction turnaround | 18 cycles | 16 cycles, by construction and RTL assertion | bench, a15eb84 |
-| Partition cells | 28,000 planned | 61,092 synthesized, 61,642 placed | r01, r02 |
-| Top cells | 14,000 planned | 39,304 synthesized, +159.9 ps | r03 text, b937e35 |
-| SLVT share of cells | 32% a level | partition 7.8%, top 14.4% placed | r02, r03 |
-| Partition utilization | 52% | 51.94% placed | r02 |
-| Channels between partitions | 12 um | 10 um by the floorplan script, not measured on a layout | r03 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | not run | |
-| Setup and hold, every mode and corner, extracted | met | not run | |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not run | |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, coverage and mutants pass at both levels | CI, c22de97 |
+| Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
+| Top, placed slow-corner setup slack | -59 ps or better | -16.5 ps, TNS -53.3 ps (partitions timed by their clock-tree views, an estimate) | r06, 4e8954b |
+| Partition, routed, extracted setup and hold, every mode and corner | met | met (36 of 36 slack items) | r05, SIGNOFF_ANT_COMMIT |
+| Partition, routed, own extraction at SS | met | +75.1 ps setup, 0 router violations | r05 |
+| Top, clock tree, routing, sign-off | met | not run on the r06 placement | |
+| Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
+| Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
+| Partition cells | 28,000 planned | 61,092 synthesized, 62,795 routed | r01, r05 |
+| Top cells | 14,000 planned | 38,899 synthesized, 42,419 placed | r06 |
+| SLVT share of cells | 32% a level | partition 8.4% routed, top 1.7% placed | r05, r06 |
+| Partition utilization | 52% | 52.68% routed | r05 |
+| Channels between partitions | 12 um | 10.152 um | r06 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition: see `signoff/pending`; top not run | r05 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met with the kit's layer values (M2 R +60%, M5 C +28% on a routed partition); stage margins not yet run on sign-off data | r05 |
+| Scan shift through every chain | all chains shift | 6 of 6 on a placed partition netlist, 54 of 54 on a trial top; final netlists not yet run | `make scan-sim-*` |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels | CI, SIGNOFF_ANT_COMMIT |
 
 The figures that rest on the SRAMs' typical-only Liberty views are
-estimates. The cell estimates of the specification are not met. The
+estimates, and so are the top's figures that rest on the partition's
+clock-tree views. The cell estimates of the specification are not met. The
 partition's multipliers are split across stages to meet the clock, and the
 top's two pipelined CORDICs are about 45% of its cells (run r01).
+
+The routed partition of r05 was built by the stage scripts run by hand,
+with its port pins reshaped on the global-route database by a scratch
+script, and its flow has changed since (pins one wire wide, buffered scan
+controls, far clock sinks buffered, fill before extraction). `make signoff`
+rebuilds it from the committed scripts, and that run has not been made yet.
 
 ## Layout of the repository
 
@@ -59,16 +71,17 @@ top's two pipelined CORDICs are about 45% of its cells (run r01).
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: `tech/`, `synth/`, `scan/`, `stages/`, `lib/`, and per-block `uora_ant/`, `uora_top/` |
 | `signoff/` | sign-off configuration of each level, locked limits and open items |
-| `scripts/` | the project's own checks (floorplan, placement) |
+| `scripts/` | the project's own checks: floorplan and final layout, scan shift, flat timing, correlation |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
 
 The project needs the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
-Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Python 3.11 with
-pytest, and the `signoff` command, which is the project's sign-off. Only
-SIGNOFF PASS counts as signed off.
+Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+Python 3.11 with pytest, a Python with the `klayout` module for the GDS
+(`PYTHON_EXE`), and the `signoff` command, which is the project's sign-off.
+Only SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -79,6 +92,9 @@ SIGNOFF PASS counts as signed off.
 | `make tech` | technology set-up under `build/tech/` from the installed kit |
 | `make synth-ant synth-top` | netlists under `build/<block>/synth/` |
 | `make place-ant place-top` | floorplan and placement databases under `build/<block>/` |
+| `make final-ant gds-ant views-ant` | the partition's clock tree, global and detailed routing, fill, final database, netlist, SPEF, GDS, and its LEF and Liberty views (slow, typical and fast, one session each) under `build/uora_ant/views/` |
+| `make final-top gds-top` | the same stages for the top, on the partition's views |
+| `make signoff` | rebuilds both levels to GDS from a clean checkout, runs `signoff` on the partition and then the top, and the project's own checks (scan shift, final layout, turnaround, flat timing, correlation), each also on its bad input; it ends with a line `make signoff: N passed, N failed` |
 
 `THREADS` (default 4) sets the threads of every tool, and a stage is rebuilt
 when the content of its inputs changes.
