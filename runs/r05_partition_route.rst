@@ -53,3 +53,56 @@ that joins a pin made a T shape. Pins are now one wire wide and four
 pitches long (commit of "Draw each port pin one wire wide"). The routed
 trial had its 287 pins reshaped by a scratch script on the global-route
 database and was routed again.
+
+The second detailed route ended with no violations, and the flow's own
+extraction read +75.1 ps of setup slack at SS::
+
+   5_2_route: WNS 75.07450247046307 ps, TNS 0.0 ps, utilization 52.68%, 62795 cells, SLVT 8.4%
+
+Fill stopped first with DPL-0050 because the kit set-up listed only LVT
+fillers, so it now lists a filler of every Vt.
+
+Sign-off
+--------
+
+``signoff run signoff/uora_ant.toml`` (signoff 1.6d) ran on this database
+at commit 5b53c8c, after two faults of the first final database had been
+fixed: extraction had dropped the router's patches before the database was
+written (12,817 minimum-area and 4,678 corner-spacing faults), and
+KLayout's DEF reader had lost three short M2 shapes from the GDS. It ended::
+
+   SIGNOFF FAIL uora_ant (not signed off): 25 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures of that run are given in the following table.
+
+============================== ====================== ==================
+Figure                         Limit                  Sign-off
+============================== ====================== ==================
+setup slack, worst mode/corner 0                      +3.4 ps (func, SS)
+hold slack, worst mode/corner  0                      +2.0 ps (func, FF)
+clock pin slew, typical        60 ps                  173.0 ps, 5 pins
+scan_en slew                   0.32 ns                47.6 ns
+static IR drop                 1.0%                   0.30%
+power, workload, typical                              35.4 mW
+DRC, router violations         0                      0, 0
+LVS (metal traced to pins)     clean                  clean
+line and branch coverage       90%                    100%, 99.3%
+mutants                                               100% killed
+============================== ====================== ==================
+
+The two failing checks are traced in the flow and fixed there, but this
+database predates both fixes. The clock slew comes from five flops beside
+``u_ltf3`` that the builder hung on a trunk net 77 um from its driver, so
+``clock.tcl`` now buffers any sink over 50 um from its driver (a tree run
+on the r02 placement then gave 66 ps at SS, from 156 ps). The scan enable
+was left unbuffered because the functional constraints hold it at 0 and
+repair leaves a constant net as it is, so ``place.tcl`` lifts the case
+analysis around ``repair_design`` (123 buffers and 50 ps on the placed
+partition). The record check has no row yet, because this database was
+built by hand. All three stand in ``signoff/pending``.
+
+The flow's extraction read 75.1 ps at SS where sign-off read 3.4 ps, so the
+stage margins of requirement 8 must come from sign-off's extraction.
+
+Not run: the partition rebuilt from the committed flow, the scan shift
+simulation and the correlation checks on the final netlist.

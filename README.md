@@ -22,9 +22,9 @@ what covers each.
 The design is not signed off. Both levels are synthesized at full size and
 placed within the trial target, and the RTL passes its testbench, coverage
 and mutants. The partition has been taken through the clock tree, routing,
-fill, GDS and its timing and abstract views, and a whole `signoff` run of it
-passes setup and hold in both modes at every corner, with faults left that
-are listed in `signoff/pending`. The top has been placed, but its clock tree
+fill, GDS and its timing and abstract views. A whole `signoff` run of it passes 25 checks,
+among them setup and hold in both modes at every corner, DRC, LVS, IR drop
+and power, and fails three, which are listed in `signoff/pending`. The top has been placed, but its clock tree
 and routing are open, so the top has no sign-off run yet. The following
 table gives each target against the measured figure, with the run and
 commit that gave it.
@@ -33,7 +33,8 @@ commit that gave it.
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
 | Top, placed slow-corner setup slack | -59 ps or better | -16.5 ps, TNS -53.3 ps (partitions timed by their clock-tree views, an estimate) | r06, 4e8954b |
-| Partition, routed, extracted setup and hold, every mode and corner | met | met (36 of 36 slack items) | r05, SIGNOFF_ANT_COMMIT |
+| Partition, routed, extracted setup and hold, every mode and corner | met | met: +3.4 ps setup (func, SS), +2.0 ps hold (func, FF) | r05, 5b53c8c |
+| Partition sign-off | SIGNOFF PASS | FAIL: 25 checks pass; clocks (173 ps clock slew on 5 pins), electrical (scan_en 47.6 ns) and record (no row yet) fail; the first two are fixed in the flow but not rebuilt, and all three stand in `signoff/pending` | r05, 5b53c8c |
 | Partition, routed, own extraction at SS | met | +75.1 ps setup, 0 router violations | r05 |
 | Top, clock tree, routing, sign-off | met | not run on the r06 placement | |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
@@ -43,10 +44,10 @@ commit that gave it.
 | SLVT share of cells | 32% a level | partition 8.4% routed, top 1.7% placed | r05, r06 |
 | Partition utilization | 52% | 52.68% routed | r05 |
 | Channels between partitions | 12 um | 10.152 um | r06 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition: see `signoff/pending`; top not run | r05 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top not run | r05, 5b53c8c |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met with the kit's layer values (M2 R +60%, M5 C +28% on a routed partition); stage margins not yet run on sign-off data | r05 |
 | Scan shift through every chain | all chains shift | 6 of 6 on a placed partition netlist, 54 of 54 on a trial top; final netlists not yet run | `make scan-sim-*` |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels | CI, SIGNOFF_ANT_COMMIT |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | CI and r05, 5b53c8c |
 
 The figures that rest on the SRAMs' typical-only Liberty views are
 estimates, and so are the top's figures that rest on the partition's
