@@ -43,7 +43,7 @@ and the test or run that covers it.
      - Registered test controls load chain data and shift themselves
      - high
      - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are never registered
-     - Scan shift simulation through every chain (not built yet)
+     - Scan shift simulation through every chain (``make scan-sim-ant``, ``scan-sim-top``): 6 of 6 partition chains on a placed netlist and 54 of 54 on a trial top; the final netlists are not yet run
    * - R5
      - Two status events within one ring period flip a toggle twice and are lost
      - medium
@@ -63,7 +63,7 @@ and the test or run that covers it.
      - The loop timeline was off by one cycle
      - low
      - A stage-by-cycle timeline in the specification
-     - RTL assertions on correction arrival and turnaround, exercised by every bench run
+     - RTL assertions on correction arrival and turnaround, exercised by every bench run, and the turnaround bench (``make turnaround``, 16 cycles over 466 passes)
    * - R9
      - The cell estimate and the outline disagree
      - medium
@@ -73,17 +73,17 @@ and the test or run that covers it.
      - Three top chains cannot hold the top's flops
      - medium
      - Five ``clk`` chains and one ``ring_clk`` chain at the top
-     - Chain report of the scan insertion
+     - Chain report of the scan insertion (five chains of 880 or 881 flops on ``clk`` and one of 239 on ``ring_clk`` at the top) and the floorplan check's chain walk
    * - R11
      - A placement at -59 ps cannot lead to sign-off
      - medium
      - -59 ps is the exit of the trial placement only, later stages use their measured margins
-     - Per-stage margin script from the first full pass (not built yet)
+     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), not yet run on sign-off data; the partition read +75.1 ps in the flow's extraction and +3.4 ps in sign-off's (run r05), a miss
    * - R12
      - The top's M8 grid cannot reach the partitions' M6 pins
      - medium
      - M7 stripes over every partition join its M6 pins to M8
-     - ``signoff`` grid and ir checks at both levels (not run yet)
+     - ``signoff`` grid and ir checks: the partition passes both (0.30% IR drop, run r05); the top is not run yet
    * - S1
      - With no STF plateau the STF phase has no end, and antennas that find their plateaus at different samples never meet in the adder tree
      - high
