@@ -33,4 +33,7 @@ pictures are in ``img/``.
 Clean clones at c22de97 and 38c568e ran ``.ci/run`` with an empty ``HOME``
 and ``CI=true`` in about 26 and 38 minutes and each ended
 ``13 passed, 0 failed``. The partition's placement in both gave the same
-figures as r02.
+figures as r02. A clean clone at 4d1a6ed ran it in 30 minutes and ended
+``14 passed, 0 failed``, after one at 73b6ed9 had failed ``ci-floorplan``
+because the chain walk stopped at a repair buffer on a scan net (fixed in
+de8fce4).
