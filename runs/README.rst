@@ -20,6 +20,7 @@ r05    uora_ant     clock tree     +2.2         0          +5.5      n/a        
 r05    uora_ant     global route   -0.1         -0.1       +5.1      0            n/a       7,601.0 (52.68%)
 r05    uora_ant     detailed route +75.1        0          see text  0            0         7,601.0 (52.68%)
 r06    uora_top     placement      -16.5        -53.3      not run   384 (est.)   not run   5,835.4 (68.15%)
+r07    uora_top     clock tree     -140.1       -3,429.6   +2.0      n/a          n/a       5,993.1 (68.22%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

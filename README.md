@@ -24,8 +24,9 @@ placed within the trial target, and the RTL passes its testbench, coverage
 and mutants. The partition has been taken through the clock tree, routing,
 fill, GDS and its timing and abstract views. A whole `signoff` run of it passes 25 checks,
 among them setup and hold in both modes at every corner, DRC, LVS, IR drop
-and power, and fails three, which are listed in `signoff/pending`. The top has been placed, but its clock tree
-and routing are open, so the top has no sign-off run yet. The following
+and power, and fails three, which are listed in `signoff/pending`. The top has been placed, and a clock-tree
+trial on it misses setup after hold repair, so the top is not routed and has
+no sign-off run yet. The following
 table gives each target against the measured figure, with the run and
 commit that gave it.
 
@@ -36,7 +37,7 @@ commit that gave it.
 | Partition, routed, extracted setup and hold, every mode and corner | met | met: +3.4 ps setup (func, SS), +2.0 ps hold (func, FF) | r05, 5b53c8c |
 | Partition sign-off | SIGNOFF PASS | FAIL: 25 checks pass; clocks (173 ps clock slew on 5 pins), electrical (scan_en 47.6 ns) and record (no row yet) fail; the first two are fixed in the flow but not rebuilt, and all three stand in `signoff/pending` | r05, 5b53c8c |
 | Partition, routed, own extraction at SS | met | +75.1 ps setup, 0 router violations | r05 |
-| Top, clock tree, routing, sign-off | met | not run on the r06 placement | |
+| Top, clock tree, routing, sign-off | met | clock-tree trial on r06: -140.1 ps setup after hold repair (-69.8 ps before it), +2.0 ps hold; routing and sign-off not run | r07, 4e8954b |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
 | Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
 | Partition cells | 28,000 planned | 61,092 synthesized, 62,795 routed | r01, r05 |
