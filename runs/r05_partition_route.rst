@@ -104,5 +104,13 @@ built by hand. All three stand in ``signoff/pending``.
 The flow's extraction read 75.1 ps at SS where sign-off read 3.4 ps, so the
 stage margins of requirement 8 must come from sign-off's extraction.
 
-Not run: the partition rebuilt from the committed flow, the scan shift
-simulation and the correlation checks on the final netlist.
+The project's own checks were run on the same final database and netlist.
+``make check-final-ant`` passed utilization (52.68%), SLVT share (8.4%),
+pin sides, macro orientation and routing layers, and ``make scan-sim-ant``
+shifted all six chains (495 and 496 flops, 1,520 shifts) through the routed
+netlist in 17 s::
+
+   scan shift: compile 7 s, simulation 10 s, 6 of 6 chains pass
+
+Not run: the partition rebuilt from the committed flow, and the correlation
+checks and flat timing on sign-off's netlist and SPEF.

@@ -47,7 +47,7 @@ commit that gave it.
 | Channels between partitions | 12 um | 10.152 um | r06 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top not run | r05, 5b53c8c |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met with the kit's layer values (M2 R +60%, M5 C +28% on a routed partition); stage margins not yet run on sign-off data | r05 |
-| Scan shift through every chain | all chains shift | 6 of 6 on a placed partition netlist, 54 of 54 on a trial top; final netlists not yet run | `make scan-sim-*` |
+| Scan shift through every chain | all chains shift | partition 6 of 6 on its routed netlist; top 54 of 54 on a trial netlist, its final netlist not yet built | r05, `make scan-sim-*` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | CI and r05, 5b53c8c |
 
 The figures that rest on the SRAMs' typical-only Liberty views are
