@@ -21,6 +21,8 @@ r05    uora_ant     global route   -0.1         -0.1       +5.1      0          
 r05    uora_ant     detailed route +75.1        0          see text  0            0         7,601.0 (52.68%)
 r06    uora_top     placement      -16.5        -53.3      not run   384 (est.)   not run   5,835.4 (68.15%)
 r07    uora_top     clock tree     -140.1       -3,429.6   +2.0      n/a          n/a       5,993.1 (68.22%)
+r08    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
+r08    uora_ant     detailed route +77.0        0          -8.6 (so) 0            0         7,636.1 (52.85%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
@@ -28,7 +30,8 @@ placed database only to read congestion. The top's utilization counts the
 partitions with its own cells, so it is not the share of its free area.
 r05's detailed-route slack is the flow's own extraction at SS and its DRC
 count the router's own, and the
-sign-off figures of the same database are in its record. The layout
+sign-off figures of the same database are in its record. Hold marked (so)
+is sign-off's figure. The layout
 pictures are in ``img/``.
 
 Clean clones at c22de97 and 38c568e ran ``.ci/run`` with an empty ``HOME``

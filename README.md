@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_ant routed, run r05](runs/img/uora_ant_route.png)
+![uora_ant routed, run r08](runs/img/uora_ant_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -22,9 +22,11 @@ what covers each.
 The design is not signed off. Both levels are synthesized at full size and
 placed within the trial target, and the RTL passes its testbench, coverage
 and mutants. The partition has been taken through the clock tree, routing,
-fill, GDS and its timing and abstract views. A whole `signoff` run of it passes 25 checks,
-among them setup and hold in both modes at every corner, DRC, LVS, IR drop
-and power, and fails three, which are listed in `signoff/pending`. The top has been placed, and a clock-tree
+fill, GDS and its timing and abstract views by `make signoff-ant` from the committed flow (run r08).
+A whole `signoff` run of it ends SIGNOFF OPEN with 25 checks passed, among them setup in both modes
+at every corner, DRC, LVS, IR drop and power, and leaves two faults, a hold
+miss of 8.6 ps at two SRAM inputs and 67.5 ps of clock slew at one flop,
+which stand in `signoff/pending`. The top has been placed, and a clock-tree
 trial on it misses setup after hold repair, so the top is not routed and has
 no sign-off run yet. The following
 table gives each target against the measured figure, with the run and
@@ -34,18 +36,18 @@ commit that gave it.
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
 | Top, placed slow-corner setup slack | -59 ps or better | -16.5 ps, TNS -53.3 ps (partitions timed by their clock-tree views, an estimate) | r06, 4e8954b |
-| Partition, routed, extracted setup and hold, every mode and corner | met | met: +3.4 ps setup (func, SS), +2.0 ps hold (func, FF) | r05, 5b53c8c |
-| Partition sign-off | SIGNOFF PASS | FAIL: 25 checks pass; clocks (173 ps clock slew on 5 pins), electrical (scan_en 47.6 ns) and record (no row yet) fail; the first two are fixed in the flow but not rebuilt, and all three stand in `signoff/pending` | r05, 5b53c8c |
-| Partition, routed, own extraction at SS | met | +75.1 ps setup, 0 router violations | r05 |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.6 ps; hold -8.6 ps at FF on 2 of 6,301 ends (SRAM `u_hist` inputs, typical-only view) | r08, 637d5ac |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 25 checks pass; slack (hold above) and clocks (67.5 ps clock slew on one pin, limit 60) stand in `signoff/pending` | r08, 637d5ac |
+| Partition, routed, own extraction at SS | met | +77.0 ps setup, 0 router violations | r08 |
 | Top, clock tree, routing, sign-off | met | clock-tree trial on r06: -140.1 ps setup after hold repair (-69.8 ps before it), +2.0 ps hold; routing and sign-off not run | r07, 4e8954b |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
 | Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
-| Partition cells | 28,000 planned | 61,092 synthesized, 62,795 routed | r01, r05 |
+| Partition cells | 28,000 planned | 61,092 synthesized, 62,813 routed | r01, r08 |
 | Top cells | 14,000 planned | 38,899 synthesized, 42,419 placed | r06 |
-| SLVT share of cells | 32% a level | partition 8.4% routed, top 1.7% placed | r05, r06 |
-| Partition utilization | 52% | 52.68% routed | r05 |
+| SLVT share of cells | 32% a level | partition 8.5% routed, top 1.7% placed | r08, r06 |
+| Partition utilization | 52% | 52.85% routed | r08 |
 | Channels between partitions | 12 um | 10.152 um | r06 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top not run | r05, 5b53c8c |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top not run | r08, 637d5ac |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met with the kit's layer values (M2 R +60%, M5 C +28% on a routed partition); stage margins not yet run on sign-off data | r05 |
 | Scan shift through every chain | all chains shift | partition 6 of 6 on its routed netlist; top 54 of 54 on a trial netlist, its final netlist not yet built | r05, `make scan-sim-*` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | CI and r05, 5b53c8c |
@@ -56,11 +58,9 @@ clock-tree views. The cell estimates of the specification are not met. The
 partition's multipliers are split across stages to meet the clock, and the
 top's two pipelined CORDICs are about 45% of its cells (run r01).
 
-The routed partition of r05 was built by the stage scripts run by hand,
-with its port pins reshaped on the global-route database by a scratch
-script, and its flow has changed since (pins one wire wide, buffered scan
-controls, far clock sinks buffered, fill before extraction). `make signoff`
-rebuilds it from the committed scripts, and that run has not been made yet.
+The partition of r08 was built by `make signoff-ant` alone. The top's
+part of `make signoff` has not been run, because the top's clock tree is not
+ready (r07).
 
 ## Layout of the repository
 
