@@ -60,3 +60,24 @@ with ``--record`` wrote the thirteen main figures to ``runs/signoff.csv``
 and ended::
 
    SIGNOFF OPEN uora_ant (not signed off): 25 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Requirement 8
+-------------
+
+``make correlate-ant`` ran on this database and sign-off's netlist. With
+the kit's layer values the pre-route R and C miss the 5% median on most
+layers, and with every stage margin at 0 ps each stage loses slack to the
+extracted timing, as the following lines of its log show::
+
+   M2     R      0.04623    0.02885     +60.23    60.23    216    26.17
+   M3     R      0.03633    0.02805     +29.49    29.49   2371    54.48
+   M3     C        0.154     0.1676      -8.14     9.90   2371    54.48
+   M5     C       0.1716     0.1331     +28.91    30.67    544     9.74
+   stage    margin_ps  worst_ps median_ps endpoints      over  unknown
+   3_place        0.0     207.6      -3.1      1000       456        0
+   4_cts          0.0     120.0     -12.3      1000       260        0
+   5_1_grt        0.0       4.1     -18.9      1000         4        0
+
+Placement times ideal clocks, so most of its 207.6 ps is the tree's skew.
+Margins of that size are not yet set in the flow, and a fitted layer table
+is not yet used, so requirement 8 is not met.

@@ -48,7 +48,7 @@ commit that gave it.
 | Partition utilization | 52% | 52.85% routed | r08 |
 | Channels between partitions | 12 um | 10.152 um | r06 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top not run | r08, 637d5ac |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met with the kit's layer values (M2 R +60%, M5 C +28% on a routed partition); stage margins not yet run on sign-off data | r05 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met: median error up to +60% (M2 R) and +29% (M5 C) with the kit's layer values; with 0 ps margins the 1,000 worst ends lose up to 207.6 ps from placement, 120.0 ps from the tree and 4.1 ps from global route | r08, `make correlate-ant` |
 | Scan shift through every chain | all chains shift | partition 6 of 6 on its routed netlist; top 54 of 54 on a trial netlist, its final netlist not yet built | r05, `make scan-sim-*` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | CI and r05, 5b53c8c |
 
