@@ -40,5 +40,5 @@ and ``CI=true`` in about 26 and 38 minutes and each ended
 figures as r02. A clean clone at 4d1a6ed ran it in 30 minutes and ended
 ``14 passed, 0 failed``, after one at 73b6ed9 had failed ``ci-floorplan``
 because the chain walk stopped at a repair buffer on a scan net (fixed in
-de8fce4). A clean clone at 3e0029a, the last landing, ran it in 32 minutes and ended
+de8fce4). A clean clone at 3e0029a ran it in 32 minutes and ended
 ``14 passed, 0 failed``.
