@@ -11,16 +11,19 @@ ANT_VIEWS    := $(BUILD)/uora_ant/views
 ANT_ABSTRACT := $(ANT_VIEWS)/uora_ant.lef
 ANT_LIBS     := $(ANT_VIEWS)/uora_ant_slow.lib $(ANT_VIEWS)/uora_ant_fast.lib
 ANT_GDS      := $(ANT_VIEWS)/uora_ant.gds
-TOP_ENV      := BLOCK_LEFS=$(ANT_ABSTRACT) BLOCK_LIBS="SS $(word 1,$(ANT_LIBS)) FF $(word 2,$(ANT_LIBS))"
+ANT_LATENCY  := $(ANT_VIEWS)/uora_ant_slow.latency
+TOP_ENV      := BLOCK_LEFS=$(ANT_ABSTRACT) BLOCK_LIBS="SS $(word 1,$(ANT_LIBS)) FF $(word 2,$(ANT_LIBS))" \
+                BLOCK_LATENCY=$(ANT_LATENCY)
 
-.PHONY: floorplan-ant place-ant cts-ant grt-ant route-ant final-ant gds-ant views-ant
-.PHONY: floorplan-top place-top cts-top grt-top route-top final-top gds-top
+.PHONY: floorplan-ant place-ant cts-ant grt-ant route-ant eco-ant final-ant gds-ant views-ant
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top final-top gds-top
 
 floorplan-ant: $(BUILD)/uora_ant/2_floorplan.odb
 place-ant:     $(BUILD)/uora_ant/3_place.odb
 cts-ant:       $(BUILD)/uora_ant/4_cts.odb
 grt-ant:       $(BUILD)/uora_ant/5_1_grt.odb
 route-ant:     $(BUILD)/uora_ant/5_2_route.odb
+eco-ant:       $(BUILD)/uora_ant/5_3_eco.odb
 final-ant:     $(BUILD)/uora_ant/6_final.odb
 gds-ant:       $(BUILD)/uora_ant/6_final.gds
 views-ant:     $(ANT_LIBS) $(ANT_VIEWS)/uora_ant_typical.lib $(ANT_GDS)
@@ -29,6 +32,7 @@ place-top:     $(BUILD)/uora_top/3_place.odb
 cts-top:       $(BUILD)/uora_top/4_cts.odb
 grt-top:       $(BUILD)/uora_top/5_1_grt.odb
 route-top:     $(BUILD)/uora_top/5_2_route.odb
+eco-top:       $(BUILD)/uora_top/5_3_eco.odb
 final-top:     $(BUILD)/uora_top/6_final.odb
 gds-top:       $(BUILD)/uora_top/6_final.gds
 
@@ -77,9 +81,9 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
 	$(call run_image,$(1),3_place)
 
-$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb $(6)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
-	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS)
+	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS) $(6)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call run_stage,$(1),cts,4_cts,$(3))
@@ -99,8 +103,17 @@ $(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/5_1_grt.odb
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.sha
 	$(call run_stage,$(1),route,5_2_route,$(3))
 
-$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_2_route.odb
+# The ECO extracts in a session of its own, see flow/stages/eco.tcl
+$(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/5_2_route.odb
 	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_2_route.odb constraints/$(1).func.sdc \
+	  flow/stages/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(STAGE_LIBS)
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha
+	$(call run_stage,$(1),eco,5_3_eco_extract,ECO_PHASE=extract $(3))
+	$(call run_stage,$(1),eco,5_3_eco,ECO_PHASE=repair $(3))
+
+$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_3_eco.odb
+	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc \
 	  flow/stages/finish.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.sha
@@ -115,8 +128,8 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/stages/stream.py $(4)
 	@tail -1 $(BUILD)/$(1)/logs/6_final.stream.log
 endef
 
-$(eval $(call stage_rules,uora_ant,,,,))
-$(eval $(call stage_rules,uora_top,$(ANT_ABSTRACT) $(ANT_LIBS),$(TOP_ENV),$(ANT_GDS),$(ANT_ABSTRACT)))
+$(eval $(call stage_rules,uora_ant,,,,,))
+$(eval $(call stage_rules,uora_top,$(ANT_ABSTRACT) $(ANT_LIBS),$(TOP_ENV),$(ANT_GDS),$(ANT_ABSTRACT),$(ANT_LATENCY)))
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -126,7 +139,7 @@ $(eval $(call stage_rules,uora_top,$(ANT_ABSTRACT) $(ANT_LIBS),$(TOP_ENV),$(ANT_
 $(ANT_VIEWS)/uora_ant_%.lib: $(BUILD)/uora_ant/6_final.odb flow/stages/views.tcl
 	$(call run_stage,uora_ant,views,views_$*,VIEW_CORNER=$*)
 
-$(ANT_ABSTRACT): $(ANT_VIEWS)/uora_ant_slow.lib
+$(ANT_ABSTRACT) $(ANT_LATENCY): $(ANT_VIEWS)/uora_ant_slow.lib
 
 $(ANT_GDS): $(BUILD)/uora_ant/6_final.gds
 	cp $< $@

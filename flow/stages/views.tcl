@@ -88,6 +88,15 @@ if {[file exists $build/$source.spef]} {
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${block}_$corner $views/${block}_$corner.lib
+
+# The mean clock arrival at the block's registers (ps), from which its port
+# budgets count. The top's clock tree clocks the registers beside the block
+# that much after the block's clock pin.
+set handle [open $views/${block}_$corner.latency w]
+foreach clock [all_clocks] {
+  puts $handle "[get_name $clock] [format %.2f [mean_clock_arrival [get_name $clock]]]"
+}
+close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$block.lef
 }

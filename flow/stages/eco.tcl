@@ -1,0 +1,178 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database, timed by its own extraction
+# ============================================================================
+
+# Two sessions, chosen by ECO_PHASE:
+#   extract  reads 5_2_route.odb and writes its SPEF, 5_2_route.spef
+#   repair   reads 5_2_route.odb and that SPEF, buffers the clock pins whose
+#            slew is over the limit and the hold endpoints under the margin,
+#            routes the changed nets again and writes 5_3_eco.odb
+# Extraction drops the router's patches from the wires, so the database that
+# is written never comes from a session that extracted.
+
+source flow/lib/physical.tcl
+open_block 5_2_route.odb
+source flow/$block/setup.tcl
+source flow/$block/eco.tcl
+
+set ::clock_tree_built 1
+read_sdc [env_or SDC constraints/$block.func.sdc]
+set_propagated_clock [all_clocks]
+
+set phase [env_or ECO_PHASE ""]
+set spef  $build/5_2_route.spef
+
+if {$phase eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $tech(rcx_rules)
+  write_spef $spef
+  report_stage 5_2_route_extracted
+  exit 0
+}
+if {$phase ne "repair"} {
+  error "ECO_PHASE must be extract or repair, not '$phase'"
+}
+
+# ASAP7 has one extraction rule set, which serves every corner.
+foreach corner $tech(corners) {
+  read_spef -corner $corner $spef
+}
+
+# ----------------------------------------------------------------------------
+# Pin map before the changes
+# ----------------------------------------------------------------------------
+
+# Net name -> sorted list of its instance pins with their places, so that the
+# nets whose pins changed or moved can be found after the edits.
+proc net_pin_map {} {
+  set map [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set map [$net getName] [lsort $pins]
+  }
+  return $map
+}
+
+set before [net_pin_map]
+set insts_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set insts_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# A flop's clock pin whose slow-corner slew is over eco_clock_slew (ps)
+# gets a clock buffer of its own beside its driver. The limit is held at
+# the typical corner, where the same pin is faster, so the slow-corner
+# figure is the stricter one.
+set slow_corner [lindex $tech(corners) 0]
+set clock_buffer_cell [lindex $clock_buffer 0]
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [expr {[get_property $pin slew_max] * 1.0}]
+  if {$slew > $eco_clock_slew} {
+    lappend slow_pins [list $iterm [get_full_name $pin] $slew]
+  }
+}
+set index 0
+foreach entry $slow_pins {
+  lassign $entry iterm name slew
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "$name: clock net [$net getName] has no driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  incr index
+  insert_buffer -buffer_cell $clock_buffer_cell -net [$net getName] -load_pins [list [get_pins $name]] \
+    -location [list [um $x] [um $y]] -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
+  puts "ECO: $name slew [format %.1f $slew] ps, buffered by clkbuf_eco_$index"
+}
+puts "ECO: [llength $slow_pins] clock pins over [format %.1f $eco_clock_slew] ps at $slow_corner"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+set hold_before [sta::worst_slack -min]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+puts "ECO: worst hold [format %.1f $hold_before] ps before, [format %.1f [sta::worst_slack -min]] ps after"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells only
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $insts_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set after [net_pin_map]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set new_cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $insts_before]}]
+puts "ECO: $new_cells new cells, [llength $changed] nets routed again"
+
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
+
+set route_options [list -output_drc $build/reports/5_3_eco.drc.rpt -droute_end_iter $route_iterations \
+  -drc_report_iter_step 4 -or_seed 1 -verbose 1]
+detailed_route {*}$route_options
+
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/5_3_eco.antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# The new nets have no parasitics here, so the stage's figures are the
+# final stage's, after extraction.
+global_connect
+write_db $build/5_3_eco.odb
+puts "5_3_eco: [llength $slow_pins] clock pins buffered, $new_cells new cells, [llength $changed] nets routed\
+  again, worst hold [format %.1f $hold_before] ps before, [format %.1f [sta::worst_slack -min]] ps on the old\
+  parasitics after"

@@ -1,0 +1,15 @@
+# ============================================================================
+# eco.tcl
+# Partition settings of the timing ECO on the routed database
+# ============================================================================
+
+# Slow-corner slew (ps) above which a flop's clock pin gets a clock buffer
+# of its own. The limit is 60 ps at the typical corner. On the routed
+# partition (run r08) the worst pin read 79.7 ps at SS and 67.5 ps at TT,
+# a ratio of 0.85, so 66 ps at SS leaves about 4 ps at TT.
+set eco_clock_slew    66.0
+
+# Hold margin (ps) on the extracted partition. Flat timing across both
+# levels reads hold inside a partition a few ps worse than the partition
+# alone, so the partition keeps that margin.
+set eco_hold_margin   10.0
