@@ -709,3 +709,60 @@ Level        Stage                 Cells  LVT    RVT    SLVT  SLVT share
 ``uora_ant`` global route          62,795 21,154 36,372 5,269 8.4%
 ``uora_top`` trial placement       42,887                     14.4%
 ============ ===================== ====== ====== ====== ===== ==========
+
+Clock trees
+===========
+
+In the partition, the tree builder grows one tree for ``clk`` from the
+clock pin. The SRAMs' clock pins are taken off before it and joined after it
+to the nearest leaf, because the builder would otherwise clock them from a
+tree of their own ahead of the flops. A flop whose clock pin lies more than
+50 um from its driver gets a buffer of its own beside the driver.
+
+At the top, ``clk`` enters at its pin on the south edge and runs through an
+entry buffer at the pin and a repeater halfway up the channel between
+``u_ant3`` and ``u_ant5`` to a root buffer at the spine centre, and from
+there to one buffer at the middle of the west pair of columns and one at
+the middle of the east pair. Each of those feeds two columns. A column has
+two branches at its tap, at the midpoint of its two partitions' clock pins
+in the spine: one drives the clock pins of its two partitions, the other
+the top registers whose clock pins lie nearer to that column than to any
+other, under a tree that the builder grows for that branch alone. The
+centre units' registers thus hang on the branches of columns 1 and 2.
+
+Every branch is then brought to one target arrival by delay buffers, the
+tree's own cell, at the root of the branch: the target is the latest of the
+eight branches' mean late arrivals at the slow corner, where a partition
+branch counts the mean clock arrival at the partition's registers, measured
+from its clock pin in the views stage (``uora_ant_CORNER.latency``), and a
+register branch the mean arrival at its registers. A branch stops within
+half a buffer's delay of the target. The register clocks of the top and of
+each partition are thus balanced, as the port budgets assume. The
+``ring_clk`` tree is the builder's own.
+
+Timing ECO
+==========
+
+After detailed routing, each level runs a timing ECO on its routed database.
+It extracts the database in a session of its own, because extraction drops
+the router's patches from the wires, then reads that extraction, gives each
+flop whose clock pin has a slow-corner slew over 66 ps a clock buffer of
+its own, repairs hold to a margin of 10 ps in the partition and 4 ps at the
+top, places only the new cells and routes again only the nets whose pins
+changed. The partition keeps the larger margin because flat timing across
+both levels reads hold inside a partition a few ps worse than the partition
+alone. The slew limit of 60 ps holds at the typical corner, and on the
+routed partition the worst clock pin read 79.7 ps at SS and 67.5 ps at TT.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``4e8954b``, its last change (both directions of
+the later CORDIC steps computed in parallel). Coverage runs in CI on every
+commit through ``signoff run --only lock,design,bench,coverage,mutants``:
+100% of lines and 99.3% of branches in the partition (run r08), against
+the 90% required. A later RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason. The first candidate is
+the symbol-lag CORDIC's step from stage 1 to stage 2 at the top, which
+carries about 970 ps of logic and misses setup once the clock tree is built
+(run r10).

@@ -23,6 +23,7 @@ r06    uora_top     placement      -16.5        -53.3      not run   384 (est.) 
 r07    uora_top     clock tree     -140.1       -3,429.6   +2.0      n/a          n/a       5,993.1 (68.22%)
 r08    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
 r08    uora_ant     detailed route +77.0        0          -8.6 (so) 0            0         7,636.1 (52.85%)
+r09    uora_ant     timing ECO     +7.5 (so)    0          +4.1 (so) n/a          0         7,658.5 (52.96%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
