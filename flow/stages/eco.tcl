@@ -27,6 +27,10 @@ if {$phase eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech(rcx_rules)
   write_spef $spef
+  # The session's extraction does not annotate the timer's corners.
+  foreach corner $tech(corners) {
+    read_spef -corner $corner $spef
+  }
   report_stage 5_2_route_extracted
   exit 0
 }

@@ -34,4 +34,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(rcx_rules)
 write_spef $build/6_final.spef
 write_sdc -no_timestamp $build/6_final.sdc
+
+# Extraction in the session does not annotate the timer's corners, so the
+# stage's figures come from the written SPEF, read for every corner.
+foreach corner $tech(corners) {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_stage 6_final

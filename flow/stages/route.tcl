@@ -38,8 +38,15 @@ check_antennas -report_file $build/reports/5_2_route.antenna.rpt
 # Results
 # ----------------------------------------------------------------------------
 
+# Extraction drops the router's patches, so it follows the database, and
+# it does not annotate the timer's corners, so the figures come from its
+# SPEF read for every corner.
 global_connect
 write_db $build/5_2_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $build/5_2_route.spef
+foreach corner $tech(corners) {
+  read_spef -corner $corner $build/5_2_route.spef
+}
 report_stage 5_2_route
