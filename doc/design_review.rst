@@ -78,7 +78,7 @@ and the test or run that covers it.
      - A placement at -59 ps cannot lead to sign-off
      - medium
      - -59 ps is the exit of the trial placement only, later stages use their measured margins
-     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), not yet run on sign-off data; the partition read +75.1 ps in the flow's extraction and +3.4 ps in sign-off's (run r05), so the margins must be set from sign-off's extraction
+     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), not yet run on sign-off data; the partition's routed figure in the flow, once read from its SPEF, equals sign-off's (+7.5 ps, run r09); the +75.1 ps of r05 was timed without wire parasitics (run r05), so the margins must be set from sign-off's extraction
    * - R12
      - The top's M8 grid cannot reach the partitions' M6 pins
      - medium

@@ -29,7 +29,11 @@ r09    uora_ant     timing ECO     +7.5 (so)    0          +4.1 (so) n/a        
 The overflow of r02, r04 and r06 comes from a global route run on the
 placed database only to read congestion. The top's utilization counts the
 partitions with its own cells, so it is not the share of its free area.
-r05's detailed-route slack is the flow's own extraction at SS and its DRC
+r05's and r08's detailed-route slack (+75.1 and +77.0 ps) is the flow's
+own figure after extraction in the same session, which does not annotate the
+timer's corners, so it was timed without wire parasitics and is not a
+measure of the layout; from r09 on the stages read their SPEF back, and
+the r09 partition then read +7.5 ps, equal to sign-off. r05's DRC
 count the router's own, and the
 sign-off figures of the same database are in its record. Hold marked (so)
 is sign-off's figure. The layout

@@ -55,7 +55,9 @@ trial had its 287 pins reshaped by a scratch script on the global-route
 database and was routed again.
 
 The second detailed route ended with no violations, and the flow's own
-extraction read +75.1 ps of setup slack at SS::
+extraction read +75.1 ps of setup slack at SS (timed without wire
+parasitics, since the session's extraction does not annotate the timer's
+corners; see r09)::
 
    5_2_route: WNS 75.07450247046307 ps, TNS 0.0 ps, utilization 52.68%, 62795 cells, SLVT 8.4%
 

@@ -21,6 +21,10 @@ global route   0.0          0          0            n/a            52.85%  8.5%
 detailed route +77.0        0          n/a          0              52.85%  8.5%
 ============== ============ ========== ============ ============== ======= ========
 
+The detailed-route slack was timed without wire parasitics, because the
+session's extraction does not annotate the timer's corners (found in r09);
+sign-off's +7.6 ps below is the layout's figure.
+
 The clock stage buffered three far sinks (``u_ltf2`` and ``u_ltf3`` at 88
 and 66 um from their leaves, and the flop ``u_ltf3.write`` at 71 um from a
 trunk net). The router reached no violations after its fourth iteration.
