@@ -62,7 +62,9 @@ endef
 # Stages of one block
 # ----------------------------------------------------------------------------
 
-# $(1) block, $(2) extra floorplan inputs, $(3) extra environment
+# $(1) block, $(2) extra inputs of every stage (the hardened blocks' views,
+# which every stage reads), $(3) extra environment, $(4) and $(5) the blocks'
+# GDS and LEF for the stream, $(6) extra clock-tree inputs
 define stage_rules
 $(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) | $(TECH_TCL)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) constraints/$(1).func.sdc \
@@ -72,8 +74,8 @@ $(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) | $(
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	$(call run_stage,$(1),floorplan,2_floorplan,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
 
-$(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/2_floorplan.odb
-	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/2_floorplan.odb $(2)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
 	  $(BUILD)/$(1)/$(SYNTH_NAME)/synchronizers.txt flow/stages/place.tcl flow/$(1)/setup.tcl \
 	  $(STAGE_LIBS) $(SCAN_FILES)
 
@@ -81,39 +83,39 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
 	$(call run_image,$(1),3_place)
 
-$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb $(6)
-	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb $(2) $(6)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
 	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS) $(6)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call run_stage,$(1),cts,4_cts,$(3))
 	$(call run_image,$(1),4_cts)
 
-$(BUILD)/$(1)/grt.sha: FORCE $(BUILD)/$(1)/4_cts.odb
-	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/4_cts.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/grt.sha: FORCE $(BUILD)/$(1)/4_cts.odb $(2)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/4_cts.odb constraints/$(1).func.sdc \
 	  flow/stages/grt.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.sha
 	$(call run_stage,$(1),grt,5_1_grt,$(3))
 
-$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/5_1_grt.odb
-	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_1_grt.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/5_1_grt.odb $(2)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_1_grt.odb constraints/$(1).func.sdc \
 	  flow/stages/route.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.sha
 	$(call run_stage,$(1),route,5_2_route,$(3))
 
 # The ECO extracts in a session of its own, see flow/stages/eco.tcl
-$(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/5_2_route.odb
-	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_2_route.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/5_2_route.odb $(2)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_2_route.odb constraints/$(1).func.sdc \
 	  flow/stages/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(STAGE_LIBS)
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha
 	$(call run_stage,$(1),eco,5_3_eco_extract,ECO_PHASE=extract $(3))
 	$(call run_stage,$(1),eco,5_3_eco,ECO_PHASE=repair $(3))
 
-$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_3_eco.odb
-	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_3_eco.odb $(2)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc \
 	  flow/stages/finish.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.sha
