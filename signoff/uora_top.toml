@@ -95,3 +95,21 @@ reason = "scan flops and chains are added by the flow after synthesis, and the R
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Reserved fields
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["trig_data[26]", "trig_data[27]", "trig_data[28]", "trig_data[29]", "trig_data[30]", "trig_data[31]",
+          "trig_data[40]", "trig_data[41]", "trig_data[42]", "trig_data[43]", "trig_data[44]", "trig_data[45]",
+          "trig_data[46]", "trig_data[47]", "trig_data[48]", "trig_data[49]", "trig_data[50]", "trig_data[51]",
+          "trig_data[52]", "trig_data[53]", "trig_data[54]", "trig_data[55]", "trig_data[56]", "trig_data[57]",
+          "trig_data[58]", "trig_data[59]", "trig_data[60]", "trig_data[61]", "trig_data[62]", "trig_data[63]"]
+reason = "reserved descriptor bits 31:26 and 63:40, which the interface specification (Trigger descriptor) says are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_data[40]"]
+reason = "reserved report bit 40, which the interface specification (Unit report) fixes at 0"
