@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,12 +24,41 @@ args = parser.parse_args()
 # Routed block
 # ----------------------------------------------------------------------------
 
-# LEF paths are given absolute, because the technology file's own paths
-# count from the DEF's folder and a miss drops the vias with only a warning.
+# LEF paths are made absolute, because the reader counts a relative path
+# from the DEF's folder, and a LEF it misses leaves only a warning: its
+# vias are dropped, and its macros become empty dummies, which a flipped
+# instance then places one macro height off.
+missing = [path for path in args.lef + args.gds if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"stream: missing input {', '.join(missing)}")
+lef_files = [os.path.abspath(path) for path in args.lef]
+
+# Every master that the DEF places must be a macro of one of the LEFs.
+macros = set()
+for path in lef_files:
+    with open(path) as handle:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.M))
+placed = set()
+with open(args.def_file) as handle:
+    in_components = False
+    for line in handle:
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            found = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+            if found:
+                placed.add(found.group(1))
+unknown = sorted(placed - macros)
+if unknown:
+    more = f" and {len(unknown) - 5} more" if len(unknown) > 5 else ""
+    sys.exit(f"stream: no LEF macro for {', '.join(unknown[:5])}{more}")
+
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.joined_paths = True
 
