@@ -94,12 +94,14 @@ foreach flop $flops {
 }
 
 # ----------------------------------------------------------------------------
-# Synchronizer first stages
+# Synchronizer stages other than the last
 # ----------------------------------------------------------------------------
 
-# The first stage is the flop of a synchronizer whose D does not come from
-# another flop of the same synchronizer. The stages are joined through
-# inverters because the flops have QN only.
+# Every stage of a synchronizer but the last feeds the next stage and
+# nothing else, so none of them may end a chain, where it would also feed a
+# scan output. Such a stage is the flop that drives the D of another flop of
+# the same synchronizer. The stages are joined through inverters because
+# the flops have QN only.
 proc source_flop {iterm} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set net [$iterm getNet]
@@ -129,7 +131,7 @@ set handle [open $scan_synchronizers]
 set paths  [lmap line [split [string trim [read $handle]] \n] {lindex $line 0}]
 close $handle
 
-set first_stages {}
+set inner_stages {}
 foreach path $paths {
   set members [lmap flop $flops {
     set name [$flop getName]
@@ -140,8 +142,8 @@ foreach path $paths {
   }
   foreach name $members {
     set source [source_flop [[$block findInst $name] findITerm D]]
-    if {[lsearch -exact $members $source] < 0} {
-      lappend first_stages $name
+    if {[lsearch -exact $members $source] >= 0 && [lsearch -exact $inner_stages $source] < 0} {
+      lappend inner_stages $source
     }
   }
 }
@@ -205,16 +207,16 @@ dict for {port members} $domains {
       error "scan stitch: chain $bit on $port holds [llength $chain] flops"
     }
 
-    # No chain may end on a synchronizer's first stage, because its output
-    # would then reach a port outside the synchronizer in functional mode.
+    # No chain may end on a synchronizer stage other than the last, because
+    # its output would then reach a port outside the synchronizer.
     set last [expr {[llength $chain] - 1}]
     for {set k $last} {$k >= 0} {incr k -1} {
-      if {[lsearch -exact $first_stages [[lindex $chain $k] getName]] < 0} {
+      if {[lsearch -exact $inner_stages [[lindex $chain $k] getName]] < 0} {
         break
       }
     }
     if {$k < 0} {
-      error "scan stitch: chain $bit on $port holds only synchronizer first stages"
+      error "scan stitch: chain $bit on $port holds only synchronizer stages that feed another stage"
     }
     if {$k != $last} {
       set move  [lindex $chain $k]
@@ -321,8 +323,8 @@ dict for {bit plan} $chains {
 
 set handle [open $scan_report w]
 puts $handle "# Each flop passes QN to the next SI, so every stage inverts the shifted bit."
-foreach name [lsort $first_stages] {
-  puts $handle "# Synchronizer first stage, never last: [plain $name]"
+foreach name [lsort $inner_stages] {
+  puts $handle "# Synchronizer stage that feeds another, never a chain end: [plain $name]"
 }
 puts $handle [format "%-5s %-9s %6s  %-40s %s" chain clock length first last]
 foreach bit [lsort -integer [dict keys $chains]] {
@@ -341,4 +343,4 @@ foreach bit [lsort -integer [dict keys $chains]] {
 close $handle
 
 puts "scan stitch: [llength $flops] flops in [dict size $chains] chains,\
-  [llength $first_stages] synchronizer first stages kept off chain ends"
+  [llength $inner_stages] synchronizer stages that feed another kept off chain ends"
