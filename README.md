@@ -10,7 +10,9 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_ant routed, run r08](runs/img/uora_ant_route.png)
+![uora_top routed, run r10](runs/img/uora_top_route.png)
+
+![uora_ant routed, run r09](runs/img/uora_ant_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -19,48 +21,48 @@ what covers each.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed within the trial target, and the RTL passes its testbench, coverage
-and mutants. The partition has been taken through the clock tree, routing,
-fill, GDS and its timing and abstract views by `make signoff-ant` from the committed flow (run r08).
-A whole `signoff` run of it ends SIGNOFF OPEN with 25 checks passed, among them setup in both modes
-at every corner, DRC, LVS, IR drop and power, and leaves two faults, a hold
-miss of 8.6 ps at two SRAM inputs and 67.5 ps of clock slew at one flop,
-which stand in `signoff/pending`. The top has been placed, and a clock-tree
-trial on it misses setup after hold repair, so the top is not routed and has
-no sign-off run yet. The following
-table gives each target against the measured figure, with the run and
-commit that gave it.
+The design is not signed off. The partition is: `signoff` ends SIGNOFF PASS
+on it (run r09), after a timing ECO on its routed database fixed its last
+hold and clock-slew misses. The top has been taken once through every stage
+to GDS with the eight partitions (run r10) and `signoff` has run on it in
+full; it misses setup by 288.5 ps, mostly in the symbol-lag CORDIC and on
+the long scan inputs into the north partitions, and has the other misses
+listed in `signoff/pending`. The RTL is frozen at commit 4e8954b
+(`doc/plan.rst`, RTL freeze). The following table gives each target
+against the measured figure, with the run and commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
-| Top, placed slow-corner setup slack | -59 ps or better | -16.5 ps, TNS -53.3 ps (partitions timed by their clock-tree views, an estimate) | r06, 4e8954b |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.6 ps; hold -8.6 ps at FF on 2 of 6,301 ends (SRAM `u_hist` inputs, typical-only view) | r08, 637d5ac |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 25 checks pass; slack (hold above) and clocks (67.5 ps clock slew on one pin, limit 60) stand in `signoff/pending` | r08, 637d5ac |
-| Partition, routed, own extraction at SS | met | +77.0 ps setup, 0 router violations | r08 |
-| Top, clock tree, routing, sign-off | met | clock-tree trial on r06: -140.1 ps setup after hold repair (-69.8 ps before it), +2.0 ps hold; routing and sign-off not run | r07, 4e8954b |
+| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (partitions timed by the r08 views) | r10, 8df5e25 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r09, 707642f |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
+| Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (LVS, DRC, IR, routing, power, equivalence, bench, coverage, mutants among them); failed crossings, slack, clocks and electrical, now rows in `signoff/pending`, and levels, because the partition's GDS was streamed again after its own run, which is being repeated | r10 |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup -288.5 ps at SS (337 of 10,446 ends), -79.0 ps at TT, -22.5 ps at FF; hold -10.7 ps at FF (6 ends, CORDIC scan inputs) | r10 |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -556.6 ps SS, -259.2 ps FF; hold -8.9 ps SS, -10.7 ps FF; shift: setup met, hold -8.9/-10.7 ps; no partition end misses hold | r10, `make flat-timing` |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
 | Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
-| Partition cells | 28,000 planned | 61,092 synthesized, 62,813 routed | r01, r08 |
-| Top cells | 14,000 planned | 38,899 synthesized, 42,419 placed | r06 |
-| SLVT share of cells | 32% a level | partition 8.5% routed, top 1.7% placed | r08, r06 |
-| Partition utilization | 52% | 52.85% routed | r08 |
-| Channels between partitions | 12 um | 10.152 um | r06 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top not run | r08, 637d5ac |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met: median error up to +60% (M2 R) and +29% (M5 C) with the kit's layer values; with 0 ps margins the 1,000 worst ends lose up to 207.6 ps from placement, 120.0 ps from the tree and 4.1 ps from global route | r08, `make correlate-ant` |
-| Scan shift through every chain | all chains shift | partition 6 of 6 on its routed netlist; top 54 of 54 on a trial netlist, its final netlist not yet built | r05, `make scan-sim-*` |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | CI and r05, 5b53c8c |
+| Partition cells | 28,000 planned | 61,092 synthesized, 63,028 routed | r01, r09 |
+| Top cells | 14,000 planned | 38,899 synthesized, 43,753 routed | r10 |
+| SLVT share of cells | 32% a level | partition 8.4%, top 4.8%, routed | r09, r10 |
+| Partition utilization | 52% | 52.96% routed | r09 |
+| Channels between partitions | 12 um | 10.15 um | r10 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.23% (estimate: the partitions count only what their Liberty states) | r09, r10 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met: median error up to +60% (M2 R) and +29% (M5 C) with the kit's layer values; with 0 ps margins the 1,000 worst ends lose up to 207.6 ps from placement, 120.0 ps from the tree and 4.1 ps from global route (partition); the top's worst slack fell 114 ps from placement to the tree and 117 ps more to global route (flow reports; `make correlate-top` not run) | r08, r10 |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r09, r10, `make scan-sim-*` |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | r09, r10 |
 
-The figures that rest on the SRAMs' typical-only Liberty views are
-estimates, and so are the top's figures that rest on the partition's
-clock-tree views. The cell estimates of the specification are not met. The
-partition's multipliers are split across stages to meet the clock, and the
-top's two pipelined CORDICs are about 45% of its cells (run r01).
+Figures that rest on the SRAMs' typical-only Liberty views are estimates,
+and so are the top's, which time the partitions by their Liberty views. The
+cell estimates of the specification are not met: the partition's
+multipliers are split across stages to meet the clock, and the top's two
+pipelined CORDICs are about 45% of its cells (run r01).
 
-The partition of r08 was built by `make signoff-ant` alone. The top's
-part of `make signoff` has not been run, because the top's clock tree is not
-ready (r07).
+The partition of r08 was built by `make signoff-ant` alone, and r09 added
+its ECO by `make views-ant`. The top of r10 was built by `make gds-top`,
+with its last stages under `make -o` as its record says; one `make
+signoff` from a clean checkout to both verdicts has not been run.
 
 ## Layout of the repository
 
@@ -94,7 +96,7 @@ Only SIGNOFF PASS counts as signed off.
 | `make tech` | technology set-up under `build/tech/` from the installed kit |
 | `make synth-ant synth-top` | netlists under `build/<block>/synth/` |
 | `make place-ant place-top` | floorplan and placement databases under `build/<block>/` |
-| `make final-ant gds-ant views-ant` | the partition's clock tree, global and detailed routing, fill, final database, netlist, SPEF, GDS, and its LEF and Liberty views (slow, typical and fast, one session each) under `build/uora_ant/views/` |
+| `make final-ant gds-ant views-ant` | the partition's clock tree, global and detailed routing, timing ECO on the routed database (`eco-ant`), fill, final database, netlist, SPEF, GDS, and its LEF, Liberty views (slow, typical and fast, one session each) and mean clock arrival per corner under `build/uora_ant/views/` |
 | `make final-top gds-top` | the same stages for the top, on the partition's views |
 | `make signoff` | rebuilds both levels to GDS from a clean checkout, runs `signoff` on the partition and then the top, and the project's own checks (scan shift, final layout, turnaround, flat timing, correlation), each also on its bad input; it ends with a line `make signoff: N passed, N failed` |
 
