@@ -24,6 +24,10 @@ r07    uora_top     clock tree     -140.1       -3,429.6   +2.0      n/a        
 r08    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
 r08    uora_ant     detailed route +77.0        0          -8.6 (so) 0            0         7,636.1 (52.85%)
 r09    uora_ant     timing ECO     +7.5 (so)    0          +4.1 (so) n/a          0         7,658.5 (52.96%)
+r10    uora_top     placement      -15.7        -43.5      not run   579 (est.)   not run   see record (68.18%)
+r10    uora_top     clock tree     -129.7       -4,539.6   +2.1      n/a          n/a       (68.23%)
+r10    uora_top     global route   -247.1       -18,031.6  +2.1      0            n/a       (68.25%)
+r10    uora_top     final (ECO)    -288.5 (so)  -21,841.8  -10.7(so) n/a          0         6,117.1 (68.26%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

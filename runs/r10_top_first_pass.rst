@@ -111,3 +111,69 @@ widest channel 10.15 um, 758 pins on their edges, 8 partitions facing as
 planned, signals up to M7), and ``make scan-sim-top`` shifted 54 of 54
 chains through the top's final netlist with the partition's final netlist
 (compile 46 s, simulation 301 s).
+
+Sign-off
+========
+
+``signoff run signoff/uora_top.toml --record`` on the restreamed GDS took
+75 minutes with 14 cores and ended::
+
+   SIGNOFF FAIL uora_top (not signed off): 24 passed; failed: crossings, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+It passed LVS (the GDS traced to the cells' and partitions' pins), DRC,
+routing, grid, IR (1.23%, with the partitions' power from their Liberty
+only, an estimate), power (10.29 mW), equivalence, gate simulation, bench,
+coverage, mutants, sdc, constrained, exceptions and structure (with the
+reserved bits listed). An earlier run, stopped at 12 minutes, had found the
+flipped partitions misplaced in the first GDS and the reserved bits. The
+misses:
+
+- crossings: chain 50 ends on ``u_core_reset.stage2``, the middle stage of
+  the reset synchronizer;
+- slack: setup -288.5 ps at SS (337 of 10,446 ends), -79.0 ps at TT and
+  -22.5 ps at FF (``scan_in[24]`` to ``u_ant4/scan_in[0]``); hold -8.9 ps
+  at SS and -10.7 ps at FF on CORDIC scan inputs, in both modes;
+- clocks: port registers up to 207.3 ps from the mean at SS (limit 58.8 ps),
+  worst ``u_core_reset.stage2`` through chain 50, 24 of 1,057 over; clock
+  pin slew 61.7 ps at TT on 17 of 4,642 pins (limit 60);
+- electrical: slew over 0.32 ns on 119 pins at SS, worst 486.4 ps at
+  ``wire3113/A``;
+- levels: the partition's GDS had been streamed again after its own run
+  (same content, a new file), so no partition run had judged it; the
+  partition's run is repeated on it.
+
+The first four are rows in ``signoff/pending``; levels is not, since the
+repeated partition run answers it.
+
+Flat timing
+===========
+
+``make flat-timing`` read both levels' final netlists and sign-off's SPEFs,
+the partition's eight times, with each level's SDC:
+
+=========== ============ ============ ============ ============
+Mode        SS setup     SS hold      FF setup     FF hold
+=========== ============ ============ ============ ============
+func        -556.6 ps    -8.9 ps      -259.2 ps    -10.7 ps
+shift       +373.6 ps    -8.9 ps      +778.7 ps    -10.7 ps
+=========== ============ ============ ============ ============
+
+Flat setup is worse than the top's own: the worst path runs from
+``scan_in[24]`` over the unbuffered south-edge wire (586 ps of slew) into
+``u_ant4``, where that slew drives the partition's first hold buffer on the
+scan input, an HB4 cell, for 930 ps. The partition's views leave that out.
+Every flat hold miss is a top CORDIC scan input; no partition end misses
+hold flat, so the partition's 10 ps ECO margin held.
+
+What next
+=========
+
+From these runs, for the next pass of the top: scan ports of the north
+row's chains on the north edge, beside those partitions, or buffered in the
+spine; the chains restitched (done in the flow); the ECO's clock-slew
+threshold set for the top (about 60 ps at SS); a register tree that keeps
+each unit's registers on one branch, or a flatter trunk, since the 566 ps
+latency costs about 50 ps in derates between branches; a pre-route RC
+table fitted to the top, which lost 114 ps from placement to the tree and
+117 ps more to global route; and, with a reason from this record, the
+symbol-lag CORDIC's three iterations a cycle.
