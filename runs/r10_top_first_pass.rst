@@ -140,10 +140,17 @@ misses:
   ``wire3113/A``;
 - levels: the partition's GDS had been streamed again after its own run
   (same content, a new file), so no partition run had judged it; the
-  partition's run is repeated on it.
+  partition's run was repeated on it and ended
+  ``SIGNOFF PASS uora_ant: 28 passed`` (a first repeat was stopped by a
+  killed DRC tile, out of memory beside the CI run, and is not counted).
+  The top has not been run again since.
 
 The first four are rows in ``signoff/pending``; levels is not, since the
 repeated partition run answers it.
+
+A clean clone at 096b78c ran ``.ci/run`` with an empty ``HOME`` and
+``CI=true`` and ended ``14 passed, 0 failed``; its partition placement
+restitched the chains with the new stitcher.
 
 Flat timing
 ===========

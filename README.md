@@ -35,10 +35,10 @@ against the measured figure, with the run and commit that gave it.
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
 | Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (partitions timed by the r08 views) | r10, 8df5e25 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r09, 707642f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS | r09, 707642f; e02a921 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
 | Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (LVS, DRC, IR, routing, power, equivalence, bench, coverage, mutants among them); failed crossings, slack, clocks and electrical, now rows in `signoff/pending`, and levels, because the partition's GDS was streamed again after its own run, which is being repeated | r10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (LVS, DRC, IR, routing, power, equivalence, bench, coverage, mutants among them); failed crossings, slack, clocks and electrical, now rows in `signoff/pending`, and levels, because the partition's GDS was streamed again after its own run; the partition's run repeated on that GDS ends SIGNOFF PASS (28 checks), so levels should pass when the top is run again, which has not been done | r10 |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup -288.5 ps at SS (337 of 10,446 ends), -79.0 ps at TT, -22.5 ps at FF; hold -10.7 ps at FF (6 ends, CORDIC scan inputs) | r10 |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -556.6 ps SS, -259.2 ps FF; hold -8.9 ps SS, -10.7 ps FF; shift: setup met, hold -8.9/-10.7 ps; no partition end misses hold | r10, `make flat-timing` |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
