@@ -141,8 +141,8 @@ misses:
 - levels: the partition's GDS had been streamed again after its own run
   (same content, a new file), so no partition run had judged it; the
   partition's run was repeated on it and ended
-  ``SIGNOFF PASS uora_ant: 28 passed`` (a first repeat was stopped by a
-  killed DRC tile, out of memory beside the CI run, and is not counted).
+  ``SIGNOFF PASS uora_ant: 28 passed`` (a first repeat failed its routing check when a
+  rule tile was killed (exit -9) beside the CI run, and is not counted).
   The top has not been run again since.
 
 The first four are rows in ``signoff/pending``; levels is not, since the
