@@ -187,7 +187,10 @@ Unit report
 ===========
 
 The top writes one report for each unit, in unit order, into an eight-entry
-FIFO behind ``rpt_data``. The fields are listed in the following table.
+FIFO behind ``rpt_data``. A report written into an empty FIFO is offered on
+``rpt_valid`` in the next cycle, which is also the cycle in which
+``trig_ready`` rises after a detection's last report. The fields are listed
+in the following table.
 
 =========== =========== ==================================================
 Bits        Field       Meaning

@@ -429,9 +429,16 @@ module uora_tb;
             $display("detection %0d: %0d cycles from the last tone to the last report",
                      serial, int'(cycle) - last_tone_of[serial]);
           end
-          if (strict && serial == current_serial && ready_since_take >= 0 && int'(cycle) - ready_since_take > 4)
-            fail($sformatf("trig_ready rose %0d cycles before the last report of detection %0d",
-                           int'(cycle) - ready_since_take, serial));
+
+          // With rpt_ready held high, a report is offered in the cycle after
+          // its write, which is also the cycle in which trig_ready rises.
+          if (strict && serial == current_serial && core_low == 0) begin
+            if (ready_since_take < 0)
+              fail($sformatf("trig_ready still low at the last report of detection %0d", serial));
+            else if (int'(cycle) != ready_since_take)
+              fail($sformatf("trig_ready rose %0d cycles before the last report of detection %0d",
+                             int'(cycle) - ready_since_take, serial));
+          end
         end
       end
     end
@@ -444,7 +451,7 @@ module uora_tb;
         if (strict && current_serial >= 0 && !aborted_of[current_serial]
             && accepted_of[current_serial] == expected_of[current_serial]
             && valid_rise_cycle <= last_accept_of[current_serial]
-            && int'(cycle) - last_accept_of[current_serial] > 4)
+            && int'(cycle) != last_accept_of[current_serial])
           fail($sformatf("descriptor held since cycle %0d taken %0d cycles after the last report of detection %0d",
                          valid_rise_cycle, int'(cycle) - last_accept_of[current_serial], current_serial));
         foreach (pending_words[i]) begin
