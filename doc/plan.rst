@@ -766,3 +766,34 @@ or a failing test, and its commit names that reason. The first candidate is
 the symbol-lag CORDIC's step from stage 1 to stage 2 at the top, which
 carries about 970 ps of logic and misses setup once the clock tree is built
 (run r10).
+
+Mutation survivors
+==================
+
+The top's mutants check leaves three survivors that no input can catch. The
+check does not try to prove survivors equivalent on a design of this size,
+so the reasons are given in the following table. A fourth survivor, which
+delayed ``trig_ready`` by a cycle at the end of a detection, is caught since
+the testbench checks that handoff to the cycle.
+
+======= ================================================ ==================================================
+Mutant  Change                                           Why no output can differ
+======= ================================================ ==================================================
+26      ``u_ant4.u_hist`` address bit 3 inverted at the  The SRAM has one address port, so reads and writes
+        SRAM pin                                         move by the same one-to-one map and every read
+                                                         returns the word the design wrote. Only power-up
+                                                         contents differ, and the STF unit never reads a
+                                                         word it has not written in the same window.
+28      bit 3324 of the RU table constant inverted       The bit is ``last1[2]`` of RU 81, which has one
+                                                         range, and the sequencer reads ``last1`` only for
+                                                         units with two. A descriptor naming RU 81 fails
+                                                         the group check and starts no pass. A Yosys SAT
+                                                         run over all 128 RU indices found every value the
+                                                         sequencer uses unchanged.
+92      ``u_desc.a_count`` reloaded in every cycle       ``intake`` changes only on a take, and ``taken``
+                                                         is set at the edge after every take, because
+                                                         ``trig_ready`` is high only once the synchronized
+                                                         reset was released a cycle before. An SBY proof
+                                                         (PDR) of the original against the mutant, with the
+                                                         reset synchronizer, passes from a zero start.
+======= ================================================ ==================================================
