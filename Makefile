@@ -119,4 +119,5 @@ $(eval $(call synth_rules,uora_top))
 -include flow/correlation.mk
 -include flow/final_checks.mk
 -include flow/scan_sim.mk
+-include flow/formal.mk
 -include flow/signoff.mk

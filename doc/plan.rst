@@ -772,7 +772,9 @@ Mutation survivors
 
 The top's mutants check leaves three survivors that no input can catch. The
 check does not try to prove survivors equivalent on a design of this size,
-so the reasons are given in the following table. A fourth survivor, which
+so the reasons are given in the following table, and ``make mutant-proofs``
+proves mutants 28 and 92 equivalent, each with a control that must fail. A
+fourth survivor, which
 delayed ``trig_ready`` by a cycle at the end of a detection, is caught since
 the testbench checks that handoff to the cycle.
 

@@ -82,7 +82,7 @@ signoff` from a clean checkout to both verdicts has not been run.
 ## Tools
 
 The project needs the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
-Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+Yosys with `read_slang`, SymbiYosys with z3, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
 Python 3.11 with pytest, a Python with the `klayout` module for the GDS
 (`PYTHON_EXE`), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS counts as signed off.
@@ -91,8 +91,9 @@ Only SIGNOFF PASS counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, the four-state reset check, `signoff --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with its checks, `signoff --early` on both levels; it ends with a line `N passed, N failed` |
+| `make ci` | the test command that `.ci/run` calls: model tests, the four-state reset check, the mutant proofs, `signoff --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with its checks, `signoff --early` on both levels; it ends with a line `N passed, N failed` |
 | `make xprop` | four-state Icarus simulation from unknown state; `make xprop-bad` shows it failing on a broken copy |
+| `make mutant-proofs` | proves the top's mutants 28 and 92 equivalent to the RTL (Yosys SAT and SBY PDR under `build/formal/`), runs a control for each that must fail, and ends with `MUTANT PROOFS PASS` or `FAIL` |
 | `make tech` | technology set-up under `build/tech/` from the installed kit |
 | `make synth-ant synth-top` | netlists under `build/<block>/synth/` |
 | `make place-ant place-top` | floorplan and placement databases under `build/<block>/` |
