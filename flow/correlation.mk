@@ -22,8 +22,6 @@ TOP_SPEF        ?= $(TOP_OUT)/parasitics/CORNER.spef
 
 ANT_ROUTED      ?= $(BUILD)/uora_ant/6_final.odb
 TOP_ROUTED      ?= $(BUILD)/uora_top/6_final.odb
-LAYER_RC_FITTED ?= flow/tech/layer_rc_fitted.tcl
-LAYER_RC_TABLE  ?= $(wildcard $(LAYER_RC_FITTED))
 MARGIN_STAGES   ?= 3_place margin_place 4_cts margin_cts 5_1_grt margin_grt
 MARGIN_COUNT    ?= 1000
 SETUP_uora_ant  ?= flow/uora_ant/setup.tcl
@@ -32,7 +30,7 @@ SETUP_uora_top  ?= flow/uora_top/setup.tcl
 OWN_CHECKS += flat-timing flat-timing-bad correlate-ant correlate-top correlate-bad
 
 .PHONY: flat-timing flat-timing-bad correlate-ant correlate-top correlate-bad \
-        correlate-rc-bad correlate-margins-bad layer-rc-fit
+        correlate-rc-bad correlate-margins-bad layer-rc-fit-ant layer-rc-fit-top
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -106,7 +104,7 @@ define correlate_rules
 correlate-$(patsubst uora_%,%,$(1)): $(TECH_TCL)
 	@mkdir -p $(CORRELATION_DIR)/$(1)
 	@failed=0; \
-	$(call rc_run,$(1),$(2),$(LAYER_RC_TABLE),$(CORRELATION_DIR)/$(1)) \
+	$(call rc_run,$(1),$(2),flow/$(1)/layer_rc.tcl,$(CORRELATION_DIR)/$(1)) \
 	  > $(CORRELATION_DIR)/$(1)/rc.log 2>&1 || failed=1; \
 	grep -v '^\[' $(CORRELATION_DIR)/$(1)/rc.log | tail -n 20; \
 	$(call margin_run,$(1),$(3),$(BUILD)/$(1)/reports,$(MARGIN_STAGES),$(MARGIN_COUNT),$(4),$(CORRELATION_DIR)/$(1)) \
@@ -118,13 +116,20 @@ endef
 $(eval $(call correlate_rules,uora_ant,$(ANT_ROUTED),$(ANT_OUT),none))
 $(eval $(call correlate_rules,uora_top,$(TOP_ROUTED),$(TOP_OUT),uora_ant))
 
-# The fitted layer table comes from the partition's routed database, and
-# is committed with the generator.
-layer-rc-fit: $(TECH_TCL)
-	@mkdir -p $(CORRELATION_DIR)/fit
-	$(OPENROAD) -python -exit -threads $(THREADS) scripts/correlate_rc.py --level uora_ant \
-	  --odb $(ANT_ROUTED) --tech-tcl $(TECH_TCL) --spef $(CORRELATION_DIR)/fit/extracted.spef \
-	  --report $(CORRELATION_DIR)/fit/rc.rpt --fit $(LAYER_RC_FITTED)
+# Each block's fitted layer table comes from one of its own routed runs,
+# since the neighbours of its wires, and so their capacitance, differ by
+# level. The tables are committed with the generator.
+# $(1) level, $(2) routed database
+define fit_rules
+layer-rc-fit-$(patsubst uora_%,%,$(1)): $(TECH_TCL)
+	@mkdir -p $(CORRELATION_DIR)/fit_$(1)
+	$(OPENROAD) -python -exit -threads $(THREADS) scripts/correlate_rc.py --level $(1) \
+	  --odb $(2) --tech-tcl $(TECH_TCL) --spef $(CORRELATION_DIR)/fit_$(1)/extracted.spef \
+	  --report $(CORRELATION_DIR)/fit_$(1)/rc.rpt --fit flow/$(1)/layer_rc.tcl
+endef
+
+$(eval $(call fit_rules,uora_ant,$(ANT_ROUTED)))
+$(eval $(call fit_rules,uora_top,$(TOP_ROUTED)))
 
 correlate-bad: correlate-rc-bad correlate-margins-bad
 

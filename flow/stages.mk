@@ -69,7 +69,7 @@ define stage_rules
 $(BUILD)/$(1)/floorplan.sha: FORCE $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) | $(TECH_TCL)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(2) constraints/$(1).func.sdc \
 	  flow/stages/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
-	  $(STAGE_LIBS) $(SCAN_FILES)
+	  $(STAGE_LIBS) flow/$(1)/layer_rc.tcl $(SCAN_FILES)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	$(call run_stage,$(1),floorplan,2_floorplan,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
@@ -77,7 +77,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 $(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/2_floorplan.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
 	  $(BUILD)/$(1)/$(SYNTH_NAME)/synchronizers.txt flow/stages/place.tcl flow/$(1)/setup.tcl \
-	  $(STAGE_LIBS) $(SCAN_FILES)
+	  $(STAGE_LIBS) flow/$(1)/layer_rc.tcl $(SCAN_FILES)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
@@ -85,7 +85,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 
 $(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb $(2) $(6)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
-	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS) $(6)
+	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl $(6)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call run_stage,$(1),cts,4_cts,$(3))
@@ -93,14 +93,14 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 
 $(BUILD)/$(1)/grt.sha: FORCE $(BUILD)/$(1)/4_cts.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/4_cts.odb constraints/$(1).func.sdc \
-	  flow/stages/grt.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
+	  flow/stages/grt.tcl flow/$(1)/setup.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.sha
 	$(call run_stage,$(1),grt,5_1_grt,$(3))
 
 $(BUILD)/$(1)/route.sha: FORCE $(BUILD)/$(1)/5_1_grt.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_1_grt.odb constraints/$(1).func.sdc \
-	  flow/stages/route.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
+	  flow/stages/route.tcl flow/$(1)/setup.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.sha
 	$(call run_stage,$(1),route,5_2_route,$(3))
@@ -108,7 +108,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/route.sha
 # The ECO extracts in a session of its own, see flow/stages/eco.tcl
 $(BUILD)/$(1)/eco.sha: FORCE $(BUILD)/$(1)/5_2_route.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_2_route.odb constraints/$(1).func.sdc \
-	  flow/stages/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(STAGE_LIBS)
+	  flow/stages/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha
 	$(call run_stage,$(1),eco,5_3_eco_extract,ECO_PHASE=extract $(3))
@@ -116,7 +116,7 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha
 
 $(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_3_eco.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc \
-	  flow/stages/finish.tcl flow/$(1)/setup.tcl $(STAGE_LIBS)
+	  flow/stages/finish.tcl flow/$(1)/setup.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.sha
 	$(call run_stage,$(1),finish,6_final,$(3))

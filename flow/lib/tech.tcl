@@ -43,9 +43,9 @@ proc tech_read_views {{corners {}}} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A fitted table, when given, is a file of set_layer_rc lines read after the
-# kit's values, so its layers win.
-proc tech_set_rc {{signal_layer {}} {clock_layer {}} {fitted {}}} {
+# The block's fitted table holds set_layer_rc lines from one of its
+# extracted runs, read after the kit's values, so its layers win.
+proc tech_set_rc {{signal_layer {}} {clock_layer {}}} {
   global tech
   foreach layer $tech(layers) {
     lassign $tech(layer_rc,$layer) resistance capacitance
@@ -58,9 +58,11 @@ proc tech_set_rc {{signal_layer {}} {clock_layer {}} {fitted {}}} {
   foreach name [array names tech via_rc,*] {
     set_layer_rc -via [lindex [split $name ,] 1] -resistance $tech($name)
   }
-  if {$fitted ne {}} {
-    source $fitted
+  set fitted flow/$::block/layer_rc.tcl
+  if {![file exists $fitted]} {
+    error "no fitted layer table $fitted"
   }
+  source $fitted
 
   if {$signal_layer eq {}} {
     set_wire_rc -signal -resistance [lindex $tech(wire_rc,signal) 0] -capacitance [lindex $tech(wire_rc,signal) 1]
