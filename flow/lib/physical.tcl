@@ -295,3 +295,12 @@ proc save_layout_image {path} {
   save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     [file normalize $path]
 }
+
+# Repeater spacing (um) of a block that sets one, else the tool's own
+proc wire_length_option {} {
+  global max_wire_length
+  if {[info exists max_wire_length] && $max_wire_length > 0} {
+    return [list -max_wire_length $max_wire_length]
+  }
+  return {}
+}

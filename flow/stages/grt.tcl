@@ -32,7 +32,7 @@ proc reroute_changes {} {
 }
 
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}[wire_length_option]
 reroute_changes
 
 repair_timing -setup -setup_margin $margin_grt -repair_tns 100 -verbose

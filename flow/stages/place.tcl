@@ -56,7 +56,7 @@ run_scan_script flow/scan/stitch.tcl scan_synchronizers $netlist_dir/synchronize
 set scan_controls [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $scan_controls
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_length_option]
 set_case_analysis 0 $scan_controls
 
 set_placement_padding -global -left 0 -right 0

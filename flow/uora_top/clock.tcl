@@ -92,14 +92,18 @@ set channel_y [expr {($entry_y + $spine_y) / 2}]
 # Sinks
 # ----------------------------------------------------------------------------
 
-# Every clk sink but the partitions goes to the column nearest it in x.
+# Every clk sink but the partitions goes to the column nearest most of its
+# unit's sinks, so that a unit's paths share their branch and lose no skew
+# or derate between branches. In r10 the symbol-lag CORDIC straddled two
+# branches and its worst path launched 155 ps after it was captured.
 set partition_pins {}
 foreach column $columns {
   foreach inst [lrange $column 1 2] {
     lappend partition_pins [$inst findITerm clk]
   }
 }
-set column_sinks [lrepeat 4 {}]
+set unit_votes [dict create]
+set unit_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
   if {$iterm in $partition_pins || ![$iterm isInputSignal]} {
     continue
@@ -111,7 +115,27 @@ foreach iterm [$clock_net getITerms] {
       set best $c
     }
   }
-  lset column_sinks $best [concat [lindex $column_sinks $best] [list $iterm]]
+  set unit [lindex [split [[$iterm getInst] getName] .] 0]
+  dict update unit_votes $unit votes {
+    if {![info exists votes]} {
+      set votes {0 0 0 0}
+    }
+    lset votes $best [expr {[lindex $votes $best] + 1}]
+  }
+  dict lappend unit_sinks $unit $iterm
+}
+set column_sinks [lrepeat 4 {}]
+dict for {unit votes} $unit_votes {
+  set best 0
+  for {set c 1} {$c < 4} {incr c} {
+    if {[lindex $votes $c] > [lindex $votes $best]} {
+      set best $c
+    }
+  }
+  lset column_sinks $best [concat [lindex $column_sinks $best] [dict get $unit_sinks $unit]]
+  if {[tcl::mathop::+ {*}$votes] >= 100} {
+    puts "trunk: unit $unit to column $best, nearest columns $votes"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -89,6 +89,11 @@ set place_from_centre     1
 # the nearest row can be a whole partition away
 set legal_displacement    {200 200}
 set scan_port_edge        south
+# Repair judged the long wires over the partitions within the slew limit
+# and sized up their drivers instead of adding repeaters, and 360 um feeds
+# reached 586 ps at the far end once extracted. A repeater every 200 um
+# holds such a wire near 150 ps at SS.
+set max_wire_length       200
 set margin_place          0.0
 set repair_passes         2
 set write_abstract        0
