@@ -726,9 +726,11 @@ there to one buffer at the middle of the west pair of columns and one at
 the middle of the east pair. Each of those feeds two columns. A column has
 two branches at its tap, at the midpoint of its two partitions' clock pins
 in the spine: one drives the clock pins of its two partitions, the other
-the top registers whose clock pins lie nearer to that column than to any
-other, under a tree that the builder grows for that branch alone. The
-centre units' registers thus hang on the branches of columns 1 and 2.
+top registers under a tree that the builder grows for that branch alone.
+Registers join branches by unit, the first part of their instance name:
+each unit goes to the column nearest most of its registers, so that a
+unit's own paths never cross between branches. ``u_angle`` and ``u_seq``
+hang on column 2, ``u_combine`` and ``u_class`` on column 1 (run r12).
 
 Every branch is then brought to one target arrival by delay buffers, the
 tree's own cell, at the root of the branch: the target is the latest of the
@@ -746,10 +748,12 @@ Timing ECO
 After detailed routing, each level runs a timing ECO on its routed database.
 It extracts the database in a session of its own, because extraction drops
 the router's patches from the wires, then reads that extraction, gives each
-flop whose clock pin has a slow-corner slew over 66 ps a clock buffer of
-its own, repairs hold to a margin of 10 ps in the partition and 4 ps at the
-top, places only the new cells and routes again only the nets whose pins
-changed. The partition keeps the larger margin because flat timing across
+flop whose clock pin has a slow-corner slew over the block's threshold (66
+ps in the partition, 58 ps at the top) a clock buffer of its own, repairs
+hold to a margin of 10 ps in the partition and 4 ps at the top, places only
+the new cells and routes again only the nets whose pins changed. The top's
+leaf wires are longer, and their slew changes little between corners, so a
+lower threshold holds its pins under the limit at the typical corner. The partition keeps the larger margin because flat timing across
 both levels reads hold inside a partition a few ps worse than the partition
 alone. The slew limit of 60 ps holds at the typical corner, and on the
 routed partition the worst clock pin read 79.7 ps at SS and 67.5 ps at TT.
