@@ -29,9 +29,9 @@ r10    uora_top     clock tree     -129.7       -4,539.6   +2.1      n/a        
 r10    uora_top     global route   -247.1       -18,031.6  +2.1      0            n/a       (68.25%)
 r10    uora_top     final (ECO)    -288.5 (so)  -21,841.8  -10.7(so) n/a          0         6,117.1 (68.26%)
 r12    uora_top     placement      -6.7         -6.7       not run   773 (est.)   not run   (68.19%)
-r12    uora_top     clock tree     -165.0       -7,115.8   +2.0      n/a          n/a       (68.26%)
-r12    uora_top     global route   -87.7        -672.8     +1.4      0            n/a       (68.29%)
-r12    uora_top     detailed route -61.1        -2,268.9   see text  n/a          0         (68.29%)
+r12    uora_top     clock tree     -165.0       -7,115.8   -0.3      n/a          n/a       (68.26%)
+r12    uora_top     global route   -87.7        -672.8     -7.9      0            n/a       (68.29%)
+r12    uora_top     detailed route -61.1        -2,268.9   -26.9     n/a          0         (68.29%)
 r12    uora_top     final (ECO)    -123.6       -9,018.4   -20.8     n/a          0         (68.32%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
