@@ -22,24 +22,28 @@ what covers each.
 ## Status
 
 The design is not signed off. The partition is: `signoff` ends SIGNOFF PASS
-on it (run r09), after a timing ECO on its routed database fixed its last
-hold and clock-slew misses. The top has been taken once through every stage
-to GDS with the eight partitions (run r10) and `signoff` has run on it in
-full; it misses setup by 288.5 ps, mostly in the symbol-lag CORDIC and on
-the long scan inputs into the north partitions, and has the other misses
-listed in `signoff/pending`. The RTL is frozen at commit 4e8954b
-(`doc/plan.rst`, RTL freeze). The following table gives each target
-against the measured figure, with the run and commit that gave it.
+on it (run r09), and the same figures came back from a `make signoff` on a
+clean checkout (run r11, in progress as this is written). The top has been
+taken through every stage to GDS with the eight partitions (run r10) and
+`signoff` has run on it in full; it misses setup by 288.5 ps and has the
+other misses listed in `signoff/pending`. A development run of the top
+with one register branch per unit, repeaters on the long wires and layer
+values fitted to its own extraction (run r12) reached -61.1 ps after
+detailed routing and -123.6 ps after its ECO, now limited by the spread of
+the register trees; its changes are committed and the next `make` rebuilds
+both levels with them. The RTL is frozen at commit 4e8954b (`doc/plan.rst`,
+RTL freeze). The following table gives each target against the measured
+figure, with the run and commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
-| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (partitions timed by the r08 views) | r10, 8df5e25 |
+| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (r10); -6.7 ps with unit branches and repeaters (r12, development run) | r10, 8df5e25; r12, db5924b |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS | r09, 707642f; e02a921 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
 | Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (LVS, DRC, IR, routing, power, equivalence, bench, coverage, mutants among them); failed crossings, slack, clocks and electrical, now rows in `signoff/pending`, and levels, because the partition's GDS was streamed again after its own run; the partition's run repeated on that GDS ends SIGNOFF PASS (28 checks), so levels should pass when the top is run again, which has not been done | r10 |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup -288.5 ps at SS (337 of 10,446 ends), -79.0 ps at TT, -22.5 ps at FF; hold -10.7 ps at FF (6 ends, CORDIC scan inputs) | r10 |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup -288.5 ps at SS (337 of 10,446 ends), -79.0 ps at TT, -22.5 ps at FF; hold -10.7 ps at FF (6 ends, CORDIC scan inputs) (r10, sign-off); r12 development run, flow's own figures at SS and FF: -61.1 ps routed, -123.6 ps and hold -20.8 ps after the ECO | r10; r12, db5924b |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -556.6 ps SS, -259.2 ps FF; hold -8.9 ps SS, -10.7 ps FF; shift: setup met, hold -8.9/-10.7 ps; no partition end misses hold | r10, `make flat-timing` |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
 | Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
@@ -49,9 +53,9 @@ against the measured figure, with the run and commit that gave it.
 | Partition utilization | 52% | 52.96% routed | r09 |
 | Channels between partitions | 12 um | 10.15 um | r10 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.23% (estimate: the partitions count only what their Liberty states) | r09, r10 |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met: median error up to +60% (M2 R) and +29% (M5 C) with the kit's layer values; with 0 ps margins the 1,000 worst ends lose up to 207.6 ps from placement, 120.0 ps from the tree and 4.1 ps from global route (partition); the top's worst slack fell 114 ps from placement to the tree and 117 ps more to global route (flow reports; `make correlate-top` not run) | r08, r10 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | R and C: each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`); on an independent layout (r12) the top's table is within 1.8% on M2 to M6 and on M7 R, and misses on M7 C (-18.7%, 46 nets); the partition's table has been checked only on the run it came from. Margins: not met, still 0 ps; the partition's 1,000 worst ends lose up to 207.6 ps from placement, 120.0 ps from the tree and 4.1 ps from global route (r08) | r08, r12 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r09, r10, `make scan-sim-*` |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches | r09, r10 |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
@@ -61,8 +65,9 @@ pipelined CORDICs are about 45% of its cells (run r01).
 
 The partition of r08 was built by `make signoff-ant` alone, and r09 added
 its ECO by `make views-ant`. The top of r10 was built by `make gds-top`,
-with its last stages under `make -o` as its record says; one `make
-signoff` from a clean checkout to both verdicts has not been run.
+with its last stages under `make -o` as its record says. Run r11 is one
+`make signoff THREADS=8` on a clean clone at 3c02114, started before the
+changes of r12 were committed.
 
 ## Layout of the repository
 
