@@ -55,4 +55,6 @@ figures as r02. A clean clone at 4d1a6ed ran it in 30 minutes and ended
 ``14 passed, 0 failed``, after one at 73b6ed9 had failed ``ci-floorplan``
 because the chain walk stopped at a repair buffer on a scan net (fixed in
 de8fce4). A clean clone at 3e0029a ran it in 32 minutes and ended
-``14 passed, 0 failed``.
+``14 passed, 0 failed``. A clean clone at 096b78c ran it in 29 minutes and ended
+``14 passed, 0 failed``, and one at f138909, with the mutant proofs added,
+in 33 minutes and ended ``15 passed, 0 failed``.
