@@ -196,6 +196,26 @@ clock_tree_synthesis -clk_nets [concat $register_nets ring_clk] -buf_list $clock
   -root_buf $clock_root_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
+# The clock-net repair can clone a branch buffer, and in r12 a clone of
+# clkbuf_reg_2 fed from the trunk skipped the branch's delay buffers and
+# clocked the core reset synchronizer 300 ps before the mean arrival. Each
+# clone is moved to its branch's input, where the delay buffers go in.
+set branch_clones [dict create]
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {![string match clone_*clkbuf_* $name]} {
+    continue
+  }
+  if {![regexp {^clone_[0-9]+_(clkbuf_(reg|part)_[0-3])$} $name -> branch]} {
+    error "trunk cell $name was cloned"
+  }
+  set pin [$inst findITerm A]
+  $pin disconnect
+  $pin connect [[[$db_block findInst $branch] findITerm A] getNet]
+  dict lappend branch_clones $branch $name
+  puts "trunk: clone $name moved to the input of $branch"
+}
+
 # ----------------------------------------------------------------------------
 # Balance against the partitions
 # ----------------------------------------------------------------------------
@@ -251,17 +271,23 @@ foreach pair $first {
 }
 
 proc delay_branch {c branch kind target} {
-  global db_block columns spine_y branch_buffer balance_first_step balance_max_steps
+  global db_block columns spine_y branch_buffer balance_first_step balance_max_steps branch_clones
   set x [lindex $columns $c 0]
   set index [expr {$kind eq "registers" ? 0 : 1}]
   set arrival [lindex [column_arrivals $c] $index]
   set step_ps $balance_first_step
   set steps 0
+  set loads [list $branch/A]
+  if {[dict exists $branch_clones $branch]} {
+    foreach clone [dict get $branch_clones $branch] {
+      lappend loads $clone/A
+    }
+  }
   while {$steps < $balance_max_steps && $target - $arrival > $step_ps / 2.0} {
     set input [[$db_block findInst $branch] findITerm A]
     incr steps
     set name clkbuf_delay_${c}_[string index $kind 0]$steps
-    insert_buffer -buffer_cell $branch_buffer -net [[$input getNet] getName] -load_pins [get_pins $branch/A] \
+    insert_buffer -buffer_cell $branch_buffer -net [[$input getNet] getName] -load_pins [get_pins $loads] \
       -location [list [um $x] [um $spine_y]] -buffer_name $name -net_name clknet_[string range $name 7 end]
     estimate_parasitics -placement
     set before $arrival
