@@ -125,6 +125,38 @@ M7 C misses the 5% limit. M7 carries 0.75% of the wire, and 22 nets of r10
 and 46 of r12 run mostly on it, so its figure rests on few nets. A fit over
 both layouts is the next step.
 
+Clock-tree trials on the same placement
+=======================================
+
+Three more clock-tree stages ran on r12's placement, at three threads,
+judged at the tree. The per-branch spread comes from a script that traces
+each register's clock pin up to its branch at the slow corner, with the
+tree's estimated wires.
+
+================================= ============== ============== ===================
+Trial                             Before hold    After hold     Hold buffers
+================================= ============== ============== ===================
+r12 as run (unit branches)        -105.3 ps      -165.0 ps      410
+clone of a branch buffer moved    -102.2 ps      -218.2 ps      401
+one register tree for the top     -18.5 ps       -414.7 ps      hold left -100.8 ps
+================================= ============== ============== ===================
+
+In r12 the clock-net repair inside the tree builder had cloned
+``clkbuf_reg_2`` from the trunk before the delay buffers went in, and the
+clone clocked the core reset synchronizer at 212 ps against a mean of
+about 525 ps, the same cause as the synchronizer's 207 ps in r10's
+sign-off. The flow now moves such clones behind their branch's delay
+buffers (commit 96606f1). On r12's tree the branches' own spread was
+26.4 ps (column 0), 73.6 ps (1), 95.2 ps (2) and 41.0 ps (3), and column
+1's registers averaged 585.0 ps where the balance had measured 523.9 ps
+before legalization. A leaf buffer of column 1 sat 35 um from its 20
+sinks, which lie nearer column 2, since a unit's branch now spans other
+columns' ground.
+
+With one tree for every top register the setup repair reached -18.5 ps,
+but the tree's leaves spread so far at FF that the hold repair stopped at
+-100.8 ps and put chains of hold buffers on setup paths.
+
 What next
 =========
 
