@@ -153,6 +153,11 @@ before legalization. A leaf buffer of column 1 sat 35 um from its 20
 sinks, which lie nearer column 2, since a unit's branch now spans other
 columns' ground.
 
+The trial with the clone moved went on through global route: -129.7 ps
+with TNS -9,929.2 ps (r12 -87.7 ps, -672.8 ps). Its worst 30 ends are all
+``trig_valid`` into ``u_desc``, the input path that also limits r12 after
+its ECO, so the port registers' early leaves now decide both.
+
 With one tree for every top register the setup repair reached -18.5 ps,
 but the tree's leaves spread so far at FF that the hold repair stopped at
 -100.8 ps and put chains of hold buffers on setup paths.
