@@ -28,6 +28,8 @@ r10    uora_top     placement      -15.7        -43.5      not run   579 (est.) 
 r10    uora_top     clock tree     -129.7       -4,539.6   +2.1      n/a          n/a       (68.23%)
 r10    uora_top     global route   -247.1       -18,031.6  +2.1      0            n/a       (68.25%)
 r10    uora_top     final (ECO)    -288.5 (so)  -21,841.8  -10.7(so) n/a          0         6,117.1 (68.26%)
+r11    uora_ant     final (ECO)    +7.5 (so)    0          +4.1 (so) n/a          0         (52.96%), make signoff
+r11    uora_top     final (ECO)    -185.7 (so)  -10,693.5  -7.0(so)  n/a          0         6,095.5 (68.26%), make signoff
 r12    uora_top     placement      -6.7         -6.7       not run   773 (est.)   not run   (68.19%)
 r12    uora_top     clock tree     -165.0       -7,115.8   -0.3      n/a          n/a       (68.26%)
 r12    uora_top     global route   -87.7        -672.8     -7.9      0            n/a       (68.29%)

@@ -97,6 +97,25 @@ scan input inside ``u_class`` (clocked 383.0 ps and 465.2 ps), left after
 the ECO's reroute. 298 ends miss setup at SS. The layout was not run through
 ``signoff``, so its clocks, electrical and other checks are not known.
 
+``signoff run --only slack,clocks,electrical`` on r12's final layout (a
+partial run, so no verdict) gave:
+
+=========== ================================================================
+Check       Result
+=========== ================================================================
+slack       setup -103.9 ps at SS (238 ends), worst in the delay CORDIC from
+            stage 0 to stage 1; hold -17.2 ps at SS and -20.8 ps at FF on
+            scan inputs inside ``u_class``
+clocks      port registers within the limit at every corner; clock-pin slew
+            76.7 ps at TT on 15 of 4,642 pins, worst
+            ``u_angle.u_cordic_s.g_stage[3]``, not traced
+electrical  130 pins over 0.32 ns at SS, worst 444.8 ps at ``col_lanes[296]``
+            SI and 428.8 ps at ``wire3166/A``
+=========== ================================================================
+
+The repeaters did not clear the slew misses, and the 58 ps clock threshold
+did not clear the clock-pin slew, so both causes are still open.
+
 A variant that also moved each register named after a top-level net (640
 of them, Yosys names a unit's output registers so) to the unit of most of
 its fan-in reached -1,013.6 ps at the clock tree, where the hold repair

@@ -22,18 +22,19 @@ what covers each.
 ## Status
 
 The design is not signed off. The partition is: `signoff` ends SIGNOFF PASS
-on it (run r09), and the same figures came back from a `make signoff` on a
-clean checkout (run r11, in progress as this is written). The top has been
-taken through every stage to GDS with the eight partitions (run r10) and
-`signoff` has run on it in full; it misses setup by 288.5 ps and has the
-other misses listed in `signoff/pending`. A development run of the top
-with one register branch per unit, repeaters on the long wires and layer
-values fitted to its own extraction (run r12) reached -61.1 ps after
-detailed routing and -123.6 ps after its ECO, now limited by the spread of
-the register trees; its changes are committed and the next `make` rebuilds
-both levels with them. The RTL is frozen at commit 4e8954b (`doc/plan.rst`,
-RTL freeze). The following table gives each target against the measured
-figure, with the run and commit that gave it.
+on it (runs r09 and r11). One `make signoff` on a clean clone at 3c02114
+(run r11) rebuilt both levels to GDS in 5 hours 10 minutes, repeated the
+partition to the figure, and ended SIGNOFF FAIL on the top, which misses
+setup by 185.7 ps at SS and has the other misses listed in
+`signoff/pending`. A development run of the top with one register branch
+per unit, repeaters on the long wires and layer values fitted to its own
+extraction (run r12) reached -61.1 ps after detailed routing and -103.9 ps
+in sign-off's slack check after its ECO, now limited by the spread of the
+register trees. Its changes, and a fix for a cloned branch buffer found
+after it, are committed, so the next `make` rebuilds both levels with
+them. The RTL is frozen at commit 4e8954b (`doc/plan.rst`, RTL freeze).
+The following table gives each target against the measured figure, with
+the run and commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,19 +43,19 @@ figure, with the run and commit that gave it.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS | r09, 707642f; e02a921 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
 | Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (LVS, DRC, IR, routing, power, equivalence, bench, coverage, mutants among them); failed crossings, slack, clocks and electrical, now rows in `signoff/pending`, and levels, because the partition's GDS was streamed again after its own run; the partition's run repeated on that GDS ends SIGNOFF PASS (28 checks), so levels should pass when the top is run again, which has not been done | r10 |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup -288.5 ps at SS (337 of 10,446 ends), -79.0 ps at TT, -22.5 ps at FF; hold -10.7 ps at FF (6 ends, CORDIC scan inputs) (r10, sign-off); r12 development run, flow's own figures at SS and FF: -61.1 ps routed, -123.6 ps and hold -20.8 ps after the ECO | r10; r12, db5924b |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -556.6 ps SS, -259.2 ps FF; hold -8.9 ps SS, -10.7 ps FF; shift: setup met, hold -8.9/-10.7 ps; no partition end misses hold | r10, `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (renewed since, see r11) | r11, 3c02114 (`make signoff` on a clean clone) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup -185.7 ps at SS (304 of 10,446 ends, symbol-lag CORDIC), -47.2 ps at TT (4 ends, `scan_in[41]`), +20.4 ps at FF; hold +2.6 ps at FF in functional mode, -7.0 ps at FF in shift mode (`ring_rst_n`) (r11, sign-off); r12 development run, sign-off's slack check: setup -103.9 ps, hold -20.8 ps | r11, 3c02114; r12, db5924b |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -552.5 ps SS, -234.4 ps FF; hold +10.6 ps SS, +3.8 ps FF; shift: setup met, hold -7.0 ps FF (`ring_rst_n`); no partition end misses hold | r11, `make signoff` |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
 | Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
 | Partition cells | 28,000 planned | 61,092 synthesized, 63,028 routed | r01, r09 |
-| Top cells | 14,000 planned | 38,899 synthesized, 43,753 routed | r10 |
+| Top cells | 14,000 planned | 38,899 synthesized, 43,617 routed | r11 |
 | SLVT share of cells | 32% a level | partition 8.4%, top 4.8%, routed | r09, r10 |
 | Partition utilization | 52% | 52.96% routed | r09 |
 | Channels between partitions | 12 um | 10.15 um | r10 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.23% (estimate: the partitions count only what their Liberty states) | r09, r10 |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | R and C: each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`); on an independent layout (r12) the top's table is within 1.8% on M2 to M6 and on M7 R, and misses on M7 C (-18.7%, 46 nets); the partition's table has been checked only on the run it came from. Margins: not met, still 0 ps; the partition's 1,000 worst ends lose up to 207.6 ps from placement, 120.0 ps from the tree and 4.1 ps from global route (r08) | r08, r12 |
-| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r09, r10, `make scan-sim-*` |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.35% (estimate: the partitions count only what their Liberty states) | r11 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: with the kit's values (r11) M2 R +56.2% to M7 C -29.5% at the top, M3 to M5 C -8.2% to +27.5% in the partition; each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`), and on an independent layout (r12) the top's is within 1.8% on M2 to M6 and M7 R and misses M7 C (-18.7%, 46 nets); the partition's has been checked only on the run it came from. Margins: still 0 ps; the 1,000 worst ends lose up to 207.2 / 119.6 / 9.5 ps (partition) and 192.8 / 140.4 / 52.6 ps (top) from placement / tree / global route; the top's check also found 808 drivers without parasitics, not traced | r11, r12 |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
@@ -67,7 +68,8 @@ The partition of r08 was built by `make signoff-ant` alone, and r09 added
 its ECO by `make views-ant`. The top of r10 was built by `make gds-top`,
 with its last stages under `make -o` as its record says. Run r11 is one
 `make signoff THREADS=8` on a clean clone at 3c02114, started before the
-changes of r12 were committed.
+changes of r12 were committed; it ended `make signoff: 11 passed, 4
+failed` (the top's sign-off, flat timing and both correlations).
 
 ## Layout of the repository
 
