@@ -124,5 +124,6 @@ After the run
 
 The crossings row was removed from ``signoff/pending``, and the slack,
 clocks and electrical rows carry this run's figures. ``signoff run
---only slack,power --record`` on this run's data renews the recorded
-figures in ``runs/signoff.csv``.
+--only slack,power --record`` on this run's data renewed four recorded
+figures in ``runs/signoff.csv`` (power 293.44 mW, setup -185.7 ps, hold
+-7.0 ps, period), so the record check compares against r11 from now on.

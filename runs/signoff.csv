@@ -18,11 +18,11 @@ uora_top,core_area_um2,258534
 uora_top,die_area_um2,260749
 uora_top,excepted_endpoints,448
 uora_top,exceptions,14
-uora_top,hold_slack_ns,-0.010668
+uora_top,hold_slack_ns,-0.007035
 uora_top,max_delays_ns,1.176
 uora_top,period_ns,1.176
-uora_top,power_mw,10.2896
-uora_top,setup_slack_ns,-0.288478
+uora_top,power_mw,293.44
+uora_top,setup_slack_ns,-0.185744
 uora_top,synth_cells,38899
 uora_top,timed_endpoints,21146
 uora_top,wire_length_um,724196

@@ -43,7 +43,7 @@ the run and commit that gave it.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS | r09, 707642f; e02a921 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
 | Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (renewed since, see r11) | r11, 3c02114 (`make signoff` on a clean clone) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (`runs/signoff.csv` renewed from r11 since) | r11, 3c02114 (`make signoff` on a clean clone) |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup -185.7 ps at SS (304 of 10,446 ends, symbol-lag CORDIC), -47.2 ps at TT (4 ends, `scan_in[41]`), +20.4 ps at FF; hold +2.6 ps at FF in functional mode, -7.0 ps at FF in shift mode (`ring_rst_n`) (r11, sign-off); r12 development run, sign-off's slack check: setup -103.9 ps, hold -20.8 ps | r11, 3c02114; r12, db5924b |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -552.5 ps SS, -234.4 ps FF; hold +10.6 ps SS, +3.8 ps FF; shift: setup met, hold -7.0 ps FF (`ring_rst_n`); no partition end misses hold | r11, `make signoff` |
 | Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
