@@ -43,7 +43,7 @@ and the test or run that covers it.
      - Registered test controls load chain data and shift themselves
      - high
      - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are never registered
-     - Scan shift simulation through every chain on the final netlists, run by ``make signoff`` (``make scan-sim-ant``, ``scan-sim-top``): 6 of 6 partition chains (run r09) and 54 of 54 at the top with the partitions (run r10)
+     - Scan shift simulation through every chain on the final netlists, run by ``make signoff`` (``make scan-sim-ant``, ``scan-sim-top``): 6 of 6 partition chains and 54 of 54 at the top with the partitions (runs r10 and r11, the latter by ``make signoff`` on a clean clone)
    * - R5
      - Two status events within one ring period flip a toggle twice and are lost
      - medium
@@ -78,12 +78,12 @@ and the test or run that covers it.
      - A placement at -59 ps cannot lead to sign-off
      - medium
      - -59 ps is the exit of the trial placement only, later stages use their measured margins
-     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), run on the partition's sign-off data (run r08): with 0 ps margins the 1,000 worst ends lost up to 207.6 ps from placement and 120.0 ps from the tree, so the margins are not yet set, a listed miss; the partition's routed figure in the flow, once read from its SPEF, equals sign-off's (+7.5 ps, run r09); the +75.1 ps of r05 was timed without wire parasitics (run r05), so the margins must be set from sign-off's extraction
+     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), run on both levels' sign-off data by ``make signoff`` (run r11): with 0 ps margins the 1,000 worst ends lost up to 207.2 ps from placement and 119.6 ps from the tree in the partition, and 192.8 ps and 140.4 ps at the top, so the margins are not yet set, a listed miss; the partition's routed figure in the flow, once read from its SPEF, equals sign-off's (+7.5 ps, run r09); the +75.1 ps of r05 was timed without wire parasitics (run r05), so the margins must be set from sign-off's extraction
    * - R12
      - The top's M8 grid cannot reach the partitions' M6 pins
      - medium
      - M7 stripes over every partition join its M6 pins to M8
-     - ``signoff`` grid and ir checks: both pass at both levels, 0.30% in the partition (run r09) and 1.23% at the top (run r10, an estimate, with the partitions' power from their Liberty)
+     - ``signoff`` grid and ir checks: both pass at both levels, 0.30% in the partition (runs r09 and r11) and 1.35% at the top (run r11, an estimate, with the partitions' power from their Liberty)
    * - S1
      - With no STF plateau the STF phase has no end, and antennas that find their plateaus at different samples never meet in the adder tree
      - high
