@@ -59,4 +59,7 @@ because the chain walk stopped at a repair buffer on a scan net (fixed in
 de8fce4). A clean clone at 3e0029a ran it in 32 minutes and ended
 ``14 passed, 0 failed``. A clean clone at 096b78c ran it in 29 minutes and ended
 ``14 passed, 0 failed``, and one at f138909, with the mutant proofs added,
-in 33 minutes and ended ``15 passed, 0 failed``.
+in 33 minutes and ended ``15 passed, 0 failed``. One at cfbc377, with the
+fitted layer tables and the top's new clock and repeater settings, ended
+``15 passed, 0 failed`` in 39 minutes; its partition placement gave r11's
+figures (+1.8 ps, 52.16%).
