@@ -33,3 +33,11 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21227                      # 111.672 x 190.080 um at 52% utilization, RTL freeze

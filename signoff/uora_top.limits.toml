@@ -78,3 +78,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_detect_cycles"
 max    = 3200
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 260749                     # 571.104 x 456.570 um, 5:4, at RTL freeze
