@@ -120,4 +120,5 @@ $(eval $(call synth_rules,uora_top))
 -include flow/final_checks.mk
 -include flow/scan_sim.mk
 -include flow/formal.mk
+-include flow/handoff.mk
 -include flow/signoff.mk

@@ -8,7 +8,7 @@ RESULT_DIR  := $(SIGNOFF_DIR)/results
 
 # The top's run reads the partition's verdict from its default folder, so
 # both levels run there and in this order.
-SIGNOFF_STEPS = signoff-ant signoff-top $(OWN_CHECKS)
+SIGNOFF_STEPS = signoff-ant signoff-top $(OWN_CHECKS) views
 
 .PHONY: signoff signoff-ant signoff-top signoff-steps
 

@@ -48,6 +48,13 @@ foreach lib $libraries {
 foreach macro $tech(macros) {
   read_liberty $tech(macro_lib,$macro)
 }
+# A level that holds hardened blocks reads their views of the same corner.
+foreach lib [env_or VIEW_LIBS ""] {
+  if {![file exists $lib]} {
+    error "missing view $lib"
+  }
+  read_liberty $lib
+}
 
 # ----------------------------------------------------------------------------
 # Constraints without driving cells
@@ -63,7 +70,7 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 if {[llength $kept] == [llength $lines]} {
   error "$sdc sets no driving cell, so the copy would equal it"
 }
-set copy $views/${block}_views.sdc
+set copy $views/${block}_${corner}_views.sdc
 set handle [open $copy w]
 puts $handle [join $kept \n]
 close $handle
