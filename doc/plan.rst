@@ -312,6 +312,47 @@ The IR-drop analysis charges 3.0 mW to each 256x64 and 2.0 mW to each
 128x64. The SRAM Liberty views are typical only, so every timing and power
 figure that rests on them is an estimate.
 
+Planned size
+============
+
+The specification estimates 28,000 cells for a partition and 14,000 for the
+top. The design is two to three times as large, as the following table gives, and the
+planned size is corrected to the measured one: about 61,000 cells a partition
+and 39,000 at the top after synthesis, or about 528,000 for the block against
+the specification's 238,000. The estimates are the specification's and are not
+met, neither by padding nor by cutting function.
+
+================================================ ============ ============
+Figure                                           ``uora_ant`` ``uora_top``
+================================================ ============ ============
+specification's estimate                         28,000       14,000
+first synthesis (r01)                            58,382       38,623
+synthesized, as built (r11)                      61,092       38,899
+routed, as built (r11)                           63,028       43,617
+sign-off count without buffers and ties (r11)    55,651       36,534
+locked count in the limits files                 56,000       28,000
+sign-off bar, 1.5 times the locked count         84,000       42,000
+================================================ ============ ============
+
+Two parts of the design make the difference. To meet the 1,176 ps period,
+every multiplier of the partition's pass and STF units is split into two half
+products by one operand's halves, each registered, and added in the next stage
+(``ant_product``, ``ant_dot2``, ``ant_square2``). A complex product takes
+three such real multipliers. At the top the two CORDICs are pipelined at two
+iterations a cycle on normalized 20-bit values, with both directions of the
+later steps computed in parallel, and they hold about 45% of the top's cells
+(run r01). The rise from 58,382 to 61,092 partition cells came from the
+changes that closed the partition's timing at synthesis (run r01).
+
+The half rate that the specification accepts does not change the partition as
+built. Only the top's sequencer reads ``CYCLES_PER_TONE``, to pace its tone
+commands, and the partition keeps one set of multipliers a tone at either
+rate. ``make synth CYCLES_PER_TONE=2`` synthesizes a copy of the package with
+the value replaced. In run r01 it gave the same 58,382 partition cells, and
+39,374 top cells against 38,623, a difference of mapping alone. A partition that shares its
+multipliers between two tones at half rate would need RTL of its own and has
+not been built, so the planned rate of one tone a cycle is kept.
+
 Port budgets
 ============
 

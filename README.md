@@ -53,7 +53,7 @@ the run and commit that gave it.
 | SLVT share of cells | 32% a level | partition 8.4%, top 4.8%, routed | r09, r10 |
 | Partition utilization | 52% | 52.96% routed | r09 |
 | Channels between partitions | 12 um | 10.15 um | r10 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.35% (estimate: the partitions count only what their Liberty states) | r11 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate: each SRAM counts its typical Liberty power plus the specification's 3.0 or 2.0 mW); top 1.35% (estimate: the top's analysis charges each partition its own sign-off power of r11, 35.45 mW at TT, which is 283.6 of the top's 293.4 mW) | r11 |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: with the kit's values (r11) M2 R +56.2% to M7 C -29.5% at the top, M3 to M5 C -8.2% to +27.5% in the partition; each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`), and on an independent layout (r12) the top's is within 1.8% on M2 to M6 and M7 R and misses M7 C (-18.7%, 46 nets); the partition's has been checked only on the run it came from. Margins: still 0 ps; the 1,000 worst ends lose up to 207.2 / 119.6 / 9.5 ps (partition) and 192.8 / 140.4 / 52.6 ps (top) from placement / tree / global route; the top's check also found 808 drivers without parasitics, not traced | r11, r12 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae |
@@ -83,7 +83,7 @@ failed` (the top's sign-off, flat timing and both correlations).
 | `flow/` | Tcl flow library: `tech/`, `synth/`, `scan/`, `stages/`, `lib/`, and per-block `uora_ant/`, `uora_top/` |
 | `signoff/` | sign-off configuration of each level, locked limits and open items |
 | `scripts/` | the project's own checks: floorplan and final layout, scan shift, flat timing, correlation |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, flow notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
