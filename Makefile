@@ -109,6 +109,19 @@ endef
 $(eval $(call synth_rules,uora_ant))
 $(eval $(call synth_rules,uora_top))
 
+# Worst delay into each top register group at SS with ideal clocks. It reads
+# the synthesized netlist unless STAGE_NETLIST names another, with its SPEF
+# and the partition's slow Liberty view.
+STAGE_NETLIST ?= $(BUILD)/uora_top/$(SYNTH_NAME)/synth.v
+STAGE_SPEF    ?= none
+STAGE_LIB     ?= none
+STAGE_REPORT  ?= $(BUILD)/uora_top/stages.rpt
+
+.PHONY: stage-delays-top
+stage-delays-top: $(STAGE_NETLIST) $(TECH_TCL)
+	TECH_TCL=$(TECH_TCL) NETLIST=$(STAGE_NETLIST) SPEF=$(STAGE_SPEF) PARTITION_LIB=$(STAGE_LIB) REPORT=$(STAGE_REPORT) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/stage_delays.tcl
+
 # ----------------------------------------------------------------------------
 # Physical stages and checks
 # ----------------------------------------------------------------------------
