@@ -28,9 +28,9 @@ module top_angle
   output logic [3:0]  magnitude_shift
 );
 
-  // Normalization, then two iterations a cycle with one in the last stage.
-  localparam int STEPS  = 2;
-  localparam int STAGES = 1 + (15 + STEPS - 1) / STEPS;
+  // Normalization, then five stages of one iteration and five of two.
+  localparam int CORDIC_STAGES = 10;
+  localparam int STAGES        = 1 + CORDIC_STAGES;
 
   // --------------------------------------------------------------------------
   // CORDICs
@@ -40,7 +40,7 @@ module top_angle
   logic [3:0]  shift_d;
 
   top_cordic #(
-    .STEPS (STEPS)
+    .STAGES (CORDIC_STAGES)
   ) u_cordic_d (
     .clk       (clk),
     .x_in      (fin_dx),
@@ -51,7 +51,7 @@ module top_angle
   );
 
   top_cordic #(
-    .STEPS (STEPS)
+    .STAGES (CORDIC_STAGES)
   ) u_cordic_s (
     .clk       (clk),
     .x_in      (fin_sx),

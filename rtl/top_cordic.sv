@@ -4,7 +4,7 @@
 // ============================================================================
 
 module top_cordic #(
-  parameter int STEPS = 2
+  parameter int STAGES = 10
 ) (
   input  logic        clk,
   input  logic [34:0] x_in,
@@ -18,7 +18,8 @@ module top_cordic #(
   localparam int NORMAL     = 20;
   localparam int WIDTH      = 23;
   localparam int ITERATIONS = 15;
-  localparam int STAGES     = (ITERATIONS + STEPS - 1) / STEPS;
+  localparam int PAIRS      = ITERATIONS - STAGES;
+  localparam int SINGLES    = STAGES - PAIRS;
 
   logic [STAGES:0][WIDTH-1:0] x;
   logic [STAGES:0][WIDTH-1:0] y;
@@ -67,9 +68,12 @@ module top_cordic #(
   // Iterations
   // --------------------------------------------------------------------------
 
+  // The stages of one iteration come first and those of two last. The later
+  // iterations shift further, so more of each shifted term is sign bits, and
+  // pairs of them synthesize shorter than pairs of early ones.
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int FIRST = STEPS * stage;
-    localparam int COUNT = (ITERATIONS - FIRST < STEPS) ? ITERATIONS - FIRST : STEPS;
+    localparam int FIRST = (stage < SINGLES) ? stage : 2 * stage - SINGLES;
+    localparam int COUNT = (stage < SINGLES) ? 1 : 2;
 
     top_cordic_stage #(
       .WIDTH (WIDTH),

@@ -47,9 +47,9 @@ module top_cordic_stage #(
   // Iterations
   // --------------------------------------------------------------------------
 
-  // After the first step the sign of y settles only at the end of its
-  // carry chain, so later steps compute both directions and select one.
-  // That keeps the sign off the adders' inputs.
+  // Every step computes both directions and selects one with a mask. Behind
+  // a multiplexer, synthesis shares one adder between the two directions and
+  // puts the sign of y in front of it, which costs about 60 ps a stage.
   always_comb begin
     logic signed [WIDTH-1:0] x;
     logic signed [WIDTH-1:0] y;
@@ -58,35 +58,19 @@ module top_cordic_stage #(
     logic signed [WIDTH-1:0] x_minus;
     logic signed [WIDTH-1:0] y_plus;
     logic signed [WIDTH-1:0] y_minus;
+    logic        [WIDTH-1:0] y_negative;
     x = x_in;
     y = y_in;
     z = z_in;
     for (int step = 0; step < STEPS; step++) begin
-      if (step == 0) begin
-        if (!y[WIDTH-1]) begin
-          x_next = x + (y >>> FIRST);
-          y_next = y - (x >>> FIRST);
-          z_next = z + atan(FIRST);
-        end else begin
-          x_next = x - (y >>> FIRST);
-          y_next = y + (x >>> FIRST);
-          z_next = z - atan(FIRST);
-        end
-      end else begin
-        x_plus  = x + (y >>> (FIRST + step));
-        x_minus = x - (y >>> (FIRST + step));
-        y_plus  = y + (x >>> (FIRST + step));
-        y_minus = y - (x >>> (FIRST + step));
-        if (!y[WIDTH-1]) begin
-          x_next = x_plus;
-          y_next = y_minus;
-          z_next = z + atan(FIRST + step);
-        end else begin
-          x_next = x_minus;
-          y_next = y_plus;
-          z_next = z - atan(FIRST + step);
-        end
-      end
+      x_plus     = x + (y >>> (FIRST + step));
+      x_minus    = x - (y >>> (FIRST + step));
+      y_plus     = y + (x >>> (FIRST + step));
+      y_minus    = y - (x >>> (FIRST + step));
+      y_negative = {WIDTH{y[WIDTH-1]}};
+      x_next     = (x_plus & ~y_negative) | (x_minus & y_negative);
+      y_next     = (y_minus & ~y_negative) | (y_plus & y_negative);
+      z_next     = y[WIDTH-1] ? z - atan(FIRST + step) : z + atan(FIRST + step);
       x = x_next;
       y = y_next;
       z = z_next;
