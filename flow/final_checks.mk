@@ -97,7 +97,7 @@ turnaround:
 	@grep -qx "TURNAROUND PASS" $(TURNAROUND_DIR)/good/sim.log
 
 # The bench must measure more than the bound once the broadcast is retimed
-# through three more registers. The run goes on past the RTL's own
+# through one more register. The run goes on past the RTL's own
 # turnaround assertion, so that the bench's measurement is what is judged.
 # A run that crashes or times out does not count as a rejection.
 turnaround-bad:
