@@ -63,7 +63,7 @@ and the test or run that covers it.
      - The loop timeline was off by one cycle
      - low
      - A stage-by-cycle timeline in the specification
-     - RTL assertions on correction arrival and turnaround, exercised by every bench run, and the turnaround bench (``make turnaround``, 16 cycles over 466 passes)
+     - RTL assertions on correction arrival and turnaround, exercised by every bench run, and the turnaround bench (``make turnaround``, 18 cycles over 466 passes)
    * - R9
      - The cell estimate and the outline disagree
      - medium

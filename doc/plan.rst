@@ -231,8 +231,8 @@ Correction turnaround
 
 The turnaround runs from a partition's last sum for a unit (C9) to that
 unit's correction in every partition's correction input register. The
-requirement bounds it at 18 cycles. The following table gives the 16 cycles
-as built.
+requirement bounds it at 18 cycles, and the loop takes all 18 as the
+following table gives.
 
 ============================================================== ======
 Step                                                           Cycles
@@ -242,33 +242,39 @@ column combine of the north and south partitions               1
 pair combine (columns 0 and 1, columns 2 and 3)                1
 final combine at the spine centre                              1
 normalization                                                  1
-two CORDIC units in parallel, two iterations a cycle           8
+two CORDIC units in parallel, iterations 0 to 4, one a cycle   5
+two CORDIC units in parallel, iterations 5 to 14, two a cycle  5
 correction update and broadcast register at the centre         1
 column broadcast register, then partition correction register  2
-total                                                          16
+total                                                          18
 ============================================================== ======
 
 The plan had three CORDIC iterations a cycle and a turnaround of 12. One
 iteration on ASAP7 at the slow corner takes about 845 ps unsized on 38-bit
 values, so three a cycle cannot close. Normalized 20-bit values and two
-iterations a cycle fit the clock and keep the turnaround within the bound.
+iterations a cycle gave a turnaround of 16, but a stage of two iterations
+exceeds the register stage budget, and the symbol-lag CORDIC missed setup
+at the top by 185.7 ps in run r11. The two cycles left under the bound now
+take iterations 0 to 4 one a cycle. Fifteen iterations in ten stages still
+need five stages of two, and these take the last iterations, whose shifted
+terms are mostly sign bits.
 
 With the last command of unit A at C0 in cycle 0 and a 26-tone unit B
-following, B's commands occupy cycles 1 to 26, A's last sum is at C9 in cycle
-9 and its correction in the partitions in cycle 25. A's next first command
-enters C0 in cycle 27 and reads its slot for the phase product in cycle 28,
-three cycles after its correction. At the 18-cycle bound the correction
-would arrive in cycle 27 and be in the slot register in cycle 28, still in
-time, so no bubble is needed for any pair. A lone unit waits for
-its own correction between passes.
+following, B's commands occupy cycles 1 to 26 and A's last sum is at C9 in
+cycle 9. Its correction reaches the partitions' correction registers in
+cycle 27 and the slot register in cycle 28. A's next first command enters
+C0 in cycle 27 and reads its slot for the phase product in cycle 28, in
+time, so no pair needs a bubble. One more cycle in the loop would cost a
+bubble wherever the second unit of a pair has 26 tones. A lone unit waits
+for its own correction between passes.
 
 Detection time
 ==============
 
 Three passes over 996 tones take 2,988 command cycles. The slowest
 allocation is the 996-tone unit alone, which waits twice for its own
-correction (18 cycles at the bound, 16 as built) and adds about 35 cycles of
-start and report latency, for about 3,060 cycles against the bound of 3,200
+correction (18 cycles each) and adds about 37 cycles of start and report
+latency, for about 3,060 cycles against the bound of 3,200
 from the last HE-LTF tone to the last report. At ``CYCLES_PER_TONE = 2`` the
 same count gives about 6,050 cycles against 6,300. The testbench measures
 the figure as ``detect_cycles``.
@@ -360,6 +366,109 @@ reach their spine registers over about 200 um of unbuffered M7, which adds
 about 30 ps. With the BUFx4 driver on that wire and the register's setup, a
 feed needs about 105 ps after its 530 ps input delay and keeps about 500 ps of
 slack.
+
+Register stage budget
+=====================
+
+Budget
+------
+
+A path between two top registers has one clock period, less the setup
+uncertainty, the skew between its two clocks, the derates and the setup
+time of the capturing flop. Sign-off derates clock and data by 5% (late
+1.05, early 0.95). The top's registers are clocked about 525 ps after the
+clock pin (run r12), so on two clock paths that share no buffer the derates
+take 5% of 525 ps from each of launch and capture. The clock tree must hold
+the skew between any two top registers to 60 ps at the slow corner. The
+kit's SS LVT Liberty gives the scan flop ``SDFHx1`` a setup time of 25 ps
+and 84 ps from clock to output, at 40 ps of clock and data slew and a load
+of 4 fF. The budget is derived in the following table.
+
+================================================ ==========
+Item                                             Delay (ps)
+================================================ ==========
+clock period                                     1,176
+setup uncertainty                                -35
+skew budget of the clock tree                    -60
+late derate on the launch clock, 0.05 x 525      -26.25
+early derate on the capture clock, 0.05 x 525    -26.25
+setup time of ``SDFHx1``                         -25
+data path with the late derate                   1,003.5
+data path without derate, 1,003.5 / 1.05         955
+================================================ ==========
+
+A top register-to-register stage may therefore take 955 ps at SS as the
+timer reports it without derates, clock to output included, which leaves
+about 870 ps for logic and wire. The credit for a clock path that launch
+and capture share is not counted, so the budget holds between two clock
+branches as well.
+
+Measured stages
+---------------
+
+``make stage-delays-top`` (``scripts/stage_delays.tcl``) times every path
+between two top flops in OpenSTA at SS, with ideal clocks and without
+uncertainty or derate, and reports the worst path into each register
+group. A group is a register without its bit index, and the x, y and z
+registers of one CORDIC stage form one group. On the final netlist and SPEF
+of run r11, 60 of the top's 236 groups exceed 955 ps. They are given by
+unit in the following table, with the same registers in the synthesized
+netlist (``make synth-top``, no wires) before the CORDICs were changed, at
+``2bc2cb0``, and after, at ``e05b23a``.
+
+============================================ ====== ================== ================ ===============
+Unit and stages                              Groups r11, routed (ps)   Synthesis,       Synthesis,
+                                                                       before (ps)      after (ps)
+============================================ ====== ================== ================ ===============
+symbol-lag CORDIC, normalization             1      1,025.4            978.2            923.9
+symbol-lag CORDIC, 7 stages of 2 iterations  7      1,043.4 to 1,149.7 963.6 to 1,023.4 see below
+symbol-lag CORDIC, iteration 14 (magnitude)  1      1,000.3            892.1            880.6
+delay-lag CORDIC, normalization              1      1,050.2            1,015.8          914.6
+delay-lag CORDIC, 7 stages of 2 iterations   7      979.1 to 1,065.8   955.1 to 1,010.4 see below
+final combine, sign bits included            6      972.1 to 1,018.9   923.5 to 961.0   816.3 to 870.3
+pair combine                                 1      1,031.7            979.3            881.3
+classification thresholds                    4      1,008.1 to 1,044.4 903.0 to 999.6   749.0 to 913.0
+correction update and broadcast              12     957.4 to 1,028.3   842.7 to 904.5   794.3 to 871.9
+sequencer                                    13     977.3 to 1,035.0   750.8 to 860.3   708.1 to 849.4
+descriptor                                   4      972.8 to 1,040.2   525.0 to 907.1   491.9 to 866.0
+report FIFO and report register              3      1,052.7 to 1,112.8 585.3 to 878.1   499.9 to 846.7
+============================================ ====== ================== ================ ===============
+
+The stages of two iterations are over the budget in every measurement, and
+the routed symbol-lag stage of iterations 4 and 5 is the worst at
+1,149.7 ps. The CORDICs now run in ten stages as the correction turnaround
+gives, and every step computes both directions before it selects one
+through a mask. Behind a multiplexer, synthesis had shared one adder
+between the two directions and put the sign of y in front of it. The new
+stages synthesize as the following table gives.
+
+=============== ====================== ================= ==================
+CORDIC stage    Work                   Symbol-lag (ps)   Delay-lag (ps)
+=============== ====================== ================= ==================
+0               normalization          923.9             914.6
+1 to 5          iterations 0 to 4,     848.0 to 895.0    846.2 to 874.2
+                one a stage
+6 to 9          iterations 5 to 12,    881.4 to 899.9    893.5 to 901.2
+                two a stage
+10              iterations 13 and 14   880.6             775.7
+=============== ====================== ================= ==================
+
+The synthesized figures of the other units follow the slowest stage,
+because the mapper recovers area on every path up to that delay. With no
+change of their own, the combine and classification stages came down by 85
+to 100 ps once the CORDICs did. After the change the slowest synthesized
+stage is the symbol-lag normalization at 923.9 ps, and no group exceeds the
+budget.
+
+Routing added up to 165 ps to the CORDIC stages in r11 and up to 105 ps to
+the combine and classification stages, so the CORDIC stages of two
+iterations, the normalization and the classification thresholds can still
+exceed 955 ps once routed. The correction, sequencer, descriptor and report
+stages synthesize to at most 872 ps and lost up to 530 ps in r11 to wire
+and repeaters, from ``u_desc`` in the north-east strip to the spine centre
+and from the report FIFO's pointers to its entries. Their excess is
+placement, not logic depth, and no RTL change is made for them. No routed
+layout of the new RTL has been timed yet.
 
 Partition floorplan
 ===================
@@ -504,7 +613,9 @@ the register boxes of columns 1 and 2 there is about 114 um wide (207.9 to
 322.4 um), so the centre needs about 49 um of height. The spine is set to
 64 um. The regions keep 1 um from each partition edge, which leaves a
 placeable frame of 62 um (y = 197.29 to 259.29 um) in which the centre
-region is 90.7 um wide.
+region is 90.7 um wide. The ten-stage CORDICs of ``e05b23a`` add 112 um2
+of cells in synthesis, which raises the centre's need to about 51 um of
+height, still inside the frame.
 
 The top's trial placement with a 32 um spine missed by 460.6 ps. Apart from
 the descriptor's input path, since fixed in the RTL, the CORDIC stages
@@ -691,6 +802,8 @@ Level                        Chains   Clock        Flops a chain   Flops
 Since the trial the top keeps its four column broadcast registers, which
 synthesis had merged, and holds 4,642 flops. A stitch of that netlist gives
 880 or 881 flops on each ``clk`` chain and 239 on the ``ring_clk`` chain.
+The ten-stage CORDICs of ``e05b23a`` raise the count to 4,920, so each
+``clk`` chain will hold 936 or 937 flops, within the limit of 1,000.
 
 Threshold voltages
 ==================
@@ -761,15 +874,20 @@ routed partition the worst clock pin read 79.7 ps at SS and 67.5 ps at TT.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``4e8954b``, its last change (both directions of
-the later CORDIC steps computed in parallel). Coverage runs in CI on every
-commit through ``signoff run --only lock,design,bench,coverage,mutants``:
-100% of lines and 99.3% of branches in the partition (run r08), against
-the 90% required. A later RTL change needs a reason from a report, a review
-or a failing test, and its commit names that reason. The first candidate is
-the symbol-lag CORDIC's step from stage 1 to stage 2 at the top, which
-carries about 970 ps of logic and misses setup once the clock tree is built
-(run r10).
+The RTL was frozen at commit ``4e8954b`` (both directions of the later
+CORDIC steps computed in parallel). Coverage runs in CI on every commit
+through ``signoff run --only lock,design,bench,coverage,mutants``: 100% of
+lines and 99.3% of branches in the partition (run r08), against the 90%
+required. A later RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
+One change has been made since, at commit ``e05b23a``. Its reason is the
+sign-off report of run r11, which fails setup at SS by 185.7 ps on 304
+ends, most of them in the symbol-lag CORDIC from stage 1 to stage 2. The
+CORDICs now run in ten stages with both directions of every step selected
+by a mask (Correction turnaround, Register stage budget). The arithmetic is
+unchanged, so the reference model and the expected reports stand as they
+were, and the partition's RTL is untouched.
 
 Mutation survivors
 ==================

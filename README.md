@@ -32,7 +32,11 @@ extraction (run r12) reached -61.1 ps after detailed routing and -103.9 ps
 in sign-off's slack check after its ECO, now limited by the spread of the
 register trees. Its changes, and a fix for a cloned branch buffer found
 after it, are committed, so the next `make` rebuilds both levels with
-them. The RTL is frozen at commit 4e8954b (`doc/plan.rst`, RTL freeze).
+them. The RTL was frozen at commit 4e8954b and changed once since, at
+e05b23a, because of r11's setup miss. Each CORDIC now runs in ten stages,
+which brings the slowest synthesized top stage from 1,023.4 ps to 923.9 ps
+against a stage budget of 955 ps. No layout of that RTL has been built yet
+(`doc/plan.rst`, RTL freeze and Register stage budget).
 The following table gives each target against the measured figure, with
 the run and commit that gave it.
 
@@ -46,8 +50,8 @@ the run and commit that gave it.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (`runs/signoff.csv` renewed from r11 since) | r11, 3c02114 (`make signoff` on a clean clone) |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup -185.7 ps at SS (304 of 10,446 ends, symbol-lag CORDIC), -47.2 ps at TT (4 ends, `scan_in[41]`), +20.4 ps at FF; hold +2.6 ps at FF in functional mode, -7.0 ps at FF in shift mode (`ring_rst_n`) (r11, sign-off); r12 development run, sign-off's slack check: setup -103.9 ps, hold -20.8 ps | r11, 3c02114; r12, db5924b |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -552.5 ps SS, -234.4 ps FF; hold +10.6 ps SS, +3.8 ps FF; shift: setup met, hold -7.0 ps FF (`ring_rst_n`); no partition end misses hold | r11, `make signoff` |
-| Detection time, last tone to last report | 3,200 cycles | 3,071 cycles | bench `test=workload`, 4e8954b |
-| Correction turnaround | 18 cycles | 16 cycles, measured over 466 passes | `make turnaround`, 9182c60 |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles | bench `test=workload`, e05b23a |
+| Correction turnaround | 18 cycles | 18 cycles, measured over 466 passes | `make turnaround`, e05b23a |
 | Partition cells | 28,000 planned | 61,092 synthesized, 63,028 routed | r01, r09 |
 | Top cells | 14,000 planned | 38,899 synthesized, 43,617 routed | r11 |
 | SLVT share of cells | 32% a level | partition 8.4%, top 4.8%, routed | r09, r10 |
@@ -103,6 +107,7 @@ Only SIGNOFF PASS counts as signed off.
 | `make mutant-proofs` | proves the top's mutants 28 and 92 equivalent to the RTL (Yosys SAT and SBY PDR under `build/formal/`), runs a control for each that must fail, and ends with `MUTANT PROOFS PASS` or `FAIL` |
 | `make tech` | technology set-up under `build/tech/` from the installed kit |
 | `make synth-ant synth-top` | netlists under `build/<block>/synth/` |
+| `make stage-delays-top` | worst slow-corner delay into each top register group, with ideal clocks, on the synthesized netlist or on the netlist and SPEF given as `STAGE_NETLIST`, `STAGE_SPEF` and `STAGE_LIB` |
 | `make place-ant place-top` | floorplan and placement databases under `build/<block>/` |
 | `make final-ant gds-ant views-ant` | the partition's clock tree, global and detailed routing, timing ECO on the routed database (`eco-ant`), fill, final database, netlist, SPEF, GDS, and its LEF, Liberty views (slow, typical and fast, one session each) and mean clock arrival per corner under `build/uora_ant/views/` |
 | `make final-top gds-top` | the same stages for the top, on the partition's views |
