@@ -60,7 +60,7 @@ the run and commit that gave it.
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.35% (estimate: the partitions count only what their Liberty states) | r11 |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: with the kit's values (r11) M2 R +56.2% to M7 C -29.5% at the top, M3 to M5 C -8.2% to +27.5% in the partition; each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`), and on an independent layout (r12) the top's is within 1.8% on M2 to M6 and M7 R and misses M7 C (-18.7%, 46 nets); the partition's has been checked only on the run it came from. Margins: still 0 ps; the 1,000 worst ends lose up to 207.2 / 119.6 / 9.5 ps (partition) and 192.8 / 140.4 / 52.6 ps (top) from placement / tree / global route; the top's check also found 808 drivers without parasitics, not traced | r11, r12 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top 99.8% lines, 98.7% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae; top coverage and mutants e05b23a |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
