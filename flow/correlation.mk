@@ -46,13 +46,17 @@ endef
 define flat_run
 MODE=$(1) CORNER=$(2) OUT_DIR=$(3) TECH_TCL=$(TECH_TCL) TOP=uora_top PARTITION=uora_ant \
   INSTANCES="$(ANT_INSTANCES)" PARTITION_NETLIST=$(ANT_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-  SPEF=$(3)/$(2).spef SDC=constraints/uora_top.$(1).sdc PARTITION_SDC=constraints/uora_ant.$(1).sdc \
+  SPEF=$(3)/$(2).spef SDC=$(TOP_VIEWS)/uora_top.$(1).sdc PARTITION_SDC=constraints/uora_ant.$(1).sdc \
   $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
 endef
 
 # Every mode and corner runs, and the target fails after the last if any
 # of them failed. The joined SPEF of a corner serves both modes.
-flat-timing: $(TECH_TCL)
+# The top's constraints come with their port budgets resolved on the top
+# alone, because in the flat netlist the partitions' registers would move
+# the mean clock arrival that the budgets count from (by 15.1 ps at SS in
+# r11).
+flat-timing: $(TECH_TCL) $(foreach mode,$(FLAT_MODES),$(TOP_VIEWS)/uora_top.$(mode).sdc)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -71,7 +75,7 @@ flat-timing: $(TECH_TCL)
 	exit $$failed
 
 # A partition SPEF that annotates one net must be refused.
-flat-timing-bad: $(TECH_TCL)
+flat-timing-bad: $(TECH_TCL) $(TOP_VIEWS)/uora_top.func.sdc
 	@mkdir -p $(FLAT_DIR)/bad
 	$(call flat_stitch,SS,tests/cases/uora_ant_partial.spef,$(FLAT_DIR)/bad) > $(FLAT_DIR)/bad/SS.stitch.log
 	@if $(call flat_run,func,SS,$(FLAT_DIR)/bad) > $(FLAT_DIR)/bad/func.SS.log 2>&1; then \

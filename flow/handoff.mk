@@ -15,8 +15,7 @@
 # The kit has one extraction rule set, so the three SPEF files carry the same
 # parasitics under each corner's name. Views are built, never committed.
 
-HANDOFF_DIR := $(BUILD)/handoff
-TOP_VIEWS   := $(BUILD)/uora_top/views
+HANDOFF_DIR  := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
 
 .PHONY: views views-top handoff-uora_ant handoff-uora_top

@@ -8,6 +8,7 @@ SCAN_FILES := $(sort $(wildcard flow/scan/*.tcl))
 
 # The routed partition's views stand in for u_ant0 to u_ant7 at the top.
 ANT_VIEWS    := $(BUILD)/uora_ant/views
+TOP_VIEWS    := $(BUILD)/uora_top/views
 ANT_ABSTRACT := $(ANT_VIEWS)/uora_ant.lef
 ANT_LIBS     := $(ANT_VIEWS)/uora_ant_slow.lib $(ANT_VIEWS)/uora_ant_fast.lib
 ANT_GDS      := $(ANT_VIEWS)/uora_ant.gds

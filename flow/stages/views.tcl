@@ -79,6 +79,25 @@ set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
 
+# The model's arcs are built at the input slews given here. For setup, the
+# data pins take the kit's limit, so an arc holds for any slew that the
+# level above may deliver, and the clock pin the slew of the top's tree at
+# the partitions' clock pins (66 to 76 ps at SS in r11). In r11 the arcs,
+# built at zero slew, hid 343 ps of the 1.1 ns slew that the top delivered
+# to scan_in pins. The fast view, which times hold, keeps zero slew.
+set data_slew  320.0
+set clock_slew 76.0
+set clock_names {}
+foreach clock [all_clocks] {
+  foreach clock_source [get_property $clock sources] {
+    lappend clock_names [get_full_name $clock_source]
+  }
+}
+if {$corner ne "fast"} {
+  set_input_transition $data_slew [all_inputs]
+  set_input_transition $clock_slew [get_ports $clock_names]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -96,6 +115,32 @@ if {[file exists $build/$source.spef]} {
 
 write_timing_model -library_name ${block}_$corner $views/${block}_$corner.lib
 
+# Every data input gets the kit's slew limit, which the model leaves out,
+# so that the level above repairs and checks the wires it drives into the
+# block.
+set handle [open $views/${block}_$corner.lib]
+set model [read $handle]
+close $handle
+set limited 0
+set current ""
+set edited {}
+foreach line [split $model \n] {
+  lappend edited $line
+  if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent pin_name]} {
+    set current $pin_name
+    set pin_indent $indent
+  } elseif {[regexp {^\s*direction : input;$} $line] && $current ni $clock_names} {
+    lappend edited "$pin_indent  max_transition : $data_slew;"
+    incr limited
+  }
+}
+if {$limited == 0} {
+  error "no input pin found in $views/${block}_$corner.lib"
+}
+set handle [open $views/${block}_$corner.lib w]
+puts -nonewline $handle [join $edited \n]
+close $handle
+
 # The mean clock arrival at the block's registers (ps), from which its port
 # budgets count. The top's clock tree clocks the registers beside the block
 # that much after the block's clock pin.
@@ -107,4 +152,4 @@ close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$block.lef
 }
-puts "views: $block $corner from $source"
+puts "views: $block $corner from $source, slew limit on $limited input pins"
