@@ -90,16 +90,17 @@ $(OPENROAD) -python -exit -threads $(THREADS) scripts/correlate_rc.py --level $(
   --tech-tcl $(TECH_TCL) $(if $(3),--table $(3)) --spef $(4)/extracted.spef --report $(4)/rc.rpt
 endef
 
-# $(1) level, $(2) signoff output, $(3) stage reports, $(4) stages, $(5) count, $(6) black boxes,
-# $(7) output folder
+# $(1) level, $(2) signoff output, $(3) stage reports, $(4) stages, $(5) count, $(6) Liberty
+# views of the hardened blocks at SS, $(7) output folder
 define margin_run
 BLOCK=$(1) CORNER=SS OUT_DIR=$(7) TECH_TCL=$(TECH_TCL) STAGES="$(4)" COUNT=$(5) \
-  REPORTS=$(3) SETUP=$(SETUP_$(1)) BLACK_BOXES="$(6)" \
+  REPORTS=$(3) SETUP=$(SETUP_$(1)) BLOCK_LIBS="$(6)" \
   NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/SS.spef SDC=constraints/$(1).func.sdc \
   $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/correlate_margins.tcl
 endef
 
-# $(1) level, $(2) routed database, $(3) signoff output, $(4) black boxes
+# $(1) level, $(2) routed database, $(3) signoff output, $(4) Liberty views of the
+# hardened blocks at SS
 define correlate_rules
 correlate-$(patsubst uora_%,%,$(1)): $(TECH_TCL)
 	@mkdir -p $(CORRELATION_DIR)/$(1)
@@ -114,7 +115,7 @@ correlate-$(patsubst uora_%,%,$(1)): $(TECH_TCL)
 endef
 
 $(eval $(call correlate_rules,uora_ant,$(ANT_ROUTED),$(ANT_OUT),none))
-$(eval $(call correlate_rules,uora_top,$(TOP_ROUTED),$(TOP_OUT),uora_ant))
+$(eval $(call correlate_rules,uora_top,$(TOP_ROUTED),$(TOP_OUT),$(ANT_VIEWS)/uora_ant_slow.lib))
 
 # Each block's fitted layer table comes from one of its own routed runs,
 # since the neighbours of its wires, and so their capacitance, differ by

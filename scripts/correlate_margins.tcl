@@ -33,7 +33,7 @@ set count     [setting COUNT 1000]
 set out_dir   [setting OUT_DIR]
 set stages    [setting STAGES "3_place margin_place 4_cts margin_cts 5_1_grt margin_grt"]
 set reports   [setting REPORTS]
-set black_boxes [setting BLACK_BOXES none]
+set block_libs [setting BLOCK_LIBS none]
 file mkdir $out_dir
 
 source [need_file [setting TECH_TCL]]
@@ -87,13 +87,20 @@ foreach macro $tech(macros) {
   read_liberty [need_file $tech(macro_lib,$macro)]
 }
 
-read_verilog [need_file [setting NETLIST]]
-link_design $block
+# Hardened partitions by the same Liberty views that their parent's stages
+# read. As black boxes their bus pins would link in reverse bit order, and
+# paths through them would go unconstrained.
+foreach library $block_libs {
+  if {$library ne "none"} {
+    read_liberty [need_file $library]
+  }
+}
 
-# The stages saw hardened partitions as abstracts without timing, so they
-# stay black boxes here. Every other cell must have its Liberty.
+read_verilog [need_file [setting NETLIST]]
+link_design -no_black_boxes $block
+
 foreach cell [get_cells *] {
-  if {[get_lib_cells -quiet -of_objects $cell] eq "" && [get_property $cell ref_name] ni $black_boxes} {
+  if {[get_lib_cells -quiet -of_objects $cell] eq ""} {
     error "[get_full_name $cell] ([get_property $cell ref_name]) has no Liberty cell"
   }
 }
