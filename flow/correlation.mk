@@ -117,15 +117,22 @@ endef
 $(eval $(call correlate_rules,uora_ant,$(ANT_ROUTED),$(ANT_OUT),none))
 $(eval $(call correlate_rules,uora_top,$(TOP_ROUTED),$(TOP_OUT),$(ANT_VIEWS)/uora_ant_slow.lib))
 
-# Each block's fitted layer table comes from one of its own routed runs,
-# since the neighbours of its wires, and so their capacitance, differ by
-# level. The tables are committed with the generator.
+# Each block's fitted layer table comes from its own routed runs, since
+# the neighbours of its wires, and so their capacitance, differ by level.
+# The tables are committed with the generator. Earlier runs join the fit
+# as database:SPEF pairs in LAYER_FIT_MORE, each SPEF from this script, and
+# LAYER_FIT_RUNS names every run, this build's first.
+LAYER_FIT_MORE ?=
+LAYER_FIT_RUNS ?=
+
 # $(1) level, $(2) routed database
 define fit_rules
 layer-rc-fit-$(patsubst uora_%,%,$(1)): $(TECH_TCL)
 	@mkdir -p $(CORRELATION_DIR)/fit_$(1)
 	$(OPENROAD) -python -exit -threads $(THREADS) scripts/correlate_rc.py --level $(1) \
 	  --odb $(2) --tech-tcl $(TECH_TCL) --spef $(CORRELATION_DIR)/fit_$(1)/extracted.spef \
+	  $(foreach pair,$(LAYER_FIT_MORE),--odb $(word 1,$(subst :, ,$(pair))) --spef $(word 2,$(subst :, ,$(pair)))) \
+	  $(addprefix --run ,$(LAYER_FIT_RUNS)) \
 	  --report $(CORRELATION_DIR)/fit_$(1)/rc.rpt --fit flow/$(1)/layer_rc.tcl
 endef
 
