@@ -36,7 +36,8 @@ repair_design {*}[wire_length_option]
 reroute_changes
 
 repair_timing -setup -setup_margin $margin_grt -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold buffers must not spend the setup margin bought just above
+repair_timing -hold -hold_margin $hold_margin -setup_margin $margin_grt -verbose
 reroute_changes
 
 # One diode pass here keeps the detailed router's antenna repair short.

@@ -46,7 +46,12 @@ set place_routability     1
 set place_timing_driven   1
 set place_from_centre     0
 set scan_port_edge        north
-set margin_place          0.0
+
+# Setup margins (ps) above the worst slack that any of the 1,000 worst
+# endpoints of runs r09 and r11 lost from the stage to extraction (56.8,
+# 42.8 and 12.8 ps), rounded up to 5 ps. Nine input port ends that got hold
+# buffers after the stage lost up to 285 ps and are not covered.
+set margin_place         60.0
 set repair_passes         3
 set write_abstract        1
 
@@ -61,18 +66,20 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    20
 set clock_cluster_diameter 40
 set far_sink_distance     50.0
-set margin_cts            0.0
+set margin_cts           45.0
 
 # Hold inside a partition reads a few ps worse in flat timing than alone,
-# so the partition repairs hold with that much to spare
-set hold_margin           6.0
+# so the partition repairs hold with that much to spare. The stages use
+# the ECO's margin, because each hold buffer that the ECO adds after them
+# costs up to 200 ps of setup on an input port path at SS.
+set hold_margin          10.0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
-set margin_grt            0.0
+set margin_grt           15.0
 set antenna_margin        15
 set antenna_rounds        3
 set route_iterations      64
