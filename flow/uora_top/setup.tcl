@@ -94,7 +94,14 @@ set scan_port_edge        south
 # reached 586 ps at the far end once extracted. A repeater every 200 um
 # holds such a wire near 150 ps at SS.
 set max_wire_length       200
-set margin_place          0.0
+
+# Setup margins (ps) above the slack that nine in ten of the 1,000 worst
+# endpoints of runs r11 and r12 lost from the stage to extraction (83.1,
+# 57.5 and 54.5 ps), rounded up to 5 ps. The rest lost up to 226, 174 and
+# 130 ps, and more behind later hold buffers, to causes that a margin
+# cannot carry: unbalanced register branches, early port registers and
+# long scan feeds.
+set margin_place         85.0
 set repair_passes         2
 set write_abstract        0
 
@@ -107,15 +114,18 @@ set clock_buffer          BUFx12f_ASAP7_75t_L
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    20
 set clock_cluster_diameter 40
-set margin_cts            0.0
-set hold_margin           2.0
+set margin_cts           60.0
+
+# The stages repair hold to the ECO's margin, so that the ECO does not add
+# hold buffers on paths that the stages judged met
+set hold_margin           4.0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
-set margin_grt            0.0
+set margin_grt           55.0
 set antenna_margin        15
 set antenna_rounds        3
 set route_iterations      64
