@@ -78,7 +78,7 @@ and the test or run that covers it.
      - A placement at -59 ps cannot lead to sign-off
      - medium
      - -59 ps is the exit of the trial placement only, later stages use their measured margins
-     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), run on both levels' sign-off data by ``make signoff`` (run r11): with 0 ps margins the 1,000 worst ends lost up to 207.2 ps from placement and 119.6 ps from the tree in the partition, and 192.8 ps and 140.4 ps at the top, so the margins are not yet set, a listed miss; the partition's routed figure in the flow, once read from its SPEF, equals sign-off's (+7.5 ps, run r09); the +75.1 ps of r05 was timed without wire parasitics (run r05), so the margins must be set from sign-off's extraction
+     - ``scripts/correlate_margins.tcl`` (``make correlate-ant``), run on both levels' sign-off data by ``make signoff`` (run r11): with 0 ps margins the 1,000 worst ends lost up to 207.2 ps from placement and 119.6 ps from the tree in the partition, and 216.2 ps and 156.7 ps at the top once the check timed the partitions by their views; the margins are now set from those runs (partition 60, 45 and 15 ps, top 85, 60 and 55 ps, run r13) and not yet checked on a run of their own; the partition's routed figure in the flow, once read from its SPEF, equals sign-off's (+7.5 ps, run r09); the +75.1 ps of r05 was timed without wire parasitics (run r05), so the margins must be set from sign-off's extraction
    * - R12
      - The top's M8 grid cannot reach the partitions' M6 pins
      - medium

@@ -758,6 +758,80 @@ both levels reads hold inside a partition a few ps worse than the partition
 alone. The slew limit of 60 ps holds at the typical corner, and on the
 routed partition the worst clock pin read 79.7 ps at SS and 67.5 ps at TT.
 
+Correlation
+===========
+
+Every stage before detailed routing times its wires from per-layer R and
+C, M2 to M7, which each block fits to its own extraction
+(``flow/<block>/layer_rc.tcl``, written by ``make layer-rc-fit-ant`` and
+``make layer-rc-fit-top``). For every routed net over 20 um that runs
+mostly on one layer, the extracted total R and C, less the other layers'
+share, gives that layer's unit value, and the table holds the median over
+the block's runs. The partition's table comes from run r09. The top's comes
+from runs r11 and r12 together, because M7 carries under 1% of its wire and
+one layout gives only 22 to 46 nets on it. Against each of those two
+layouts the top's table is within 1.1% on every layer, against the 5% that
+the specification allows.
+
+Each stage repairs setup to its own margin, and its hold repair keeps that
+margin. The loss of an endpoint is the slack that it lost from the stage to
+extracted timing, counted over the 1,000 worst endpoints at the stage and
+the 1,000 worst after extraction, as ``make correlate-ant`` and ``make
+correlate-top`` count it. A partition margin is the largest loss in its
+earlier runs, rounded up to 5 ps. At the top the largest losses come from
+causes that no margin can carry, and a margin of that size would only
+lengthen a repair that already ends below zero, so a top margin covers nine
+in ten of the endpoints. The margins are given in the following table, in
+ps.
+
+======== ========= ===== ======== ============================================
+Block    Placement Clock Global   Source
+                   tree  route
+======== ========= ===== ======== ============================================
+uora_ant 60        45    15       worst loss in r09 and r11: 56.8, 42.8, 12.8
+uora_top 85        60    55       loss of nine in ten ends in r11 and r12:
+                                  83.1, 57.5, 54.5
+======== ========= ===== ======== ============================================
+
+The losses were traced end by end, comparing the stage's worst path to an
+endpoint with the extracted one. The clock part is the change in launch
+less capture arrival, which at placement is the whole skew of the built
+tree, since the clocks are ideal there. The wire part is the delay change
+on cells that both paths hold, and the repair part is the delay of cells
+that later stages added or took out. The causes are given in the following
+table.
+
+======== ========= ===================================================================
+Block    Stage     Cause of the largest losses
+======== ========= ===================================================================
+uora_ant placement skew of the built tree, up to 58.7 ps, on the pass datapath's own
+                   registers (the gated ``pass_clk`` leaves span 42 ps), and wire
+                   estimates up to 40 ps
+uora_ant all       hold buffers added later on nine input port paths (``scan_in`` to
+                   the chain heads, ``tone_data``), up to 258 ps at SS; those on
+                   ``tone_data`` came from the ECO, whose hold margin was 10 ps
+                   against the stages' 6 ps
+uora_top placement skew between register branches, up to 204 ps on the CORDIC
+                   stages (r12)
+uora_top placement about 100 ps on the feed registers: a port's delay counts from a
+                   reference register's late arrival, the capture from its own
+                   early arrival, and on a 500 ps insertion with no common path the
+                   derates alone part them by about 70 ps
+uora_top all       scan feeds from the south edge into the partitions, up to 323 ps
+                   of wire (r11, before the repeaters)
+uora_top all       hold buffers added later behind unbalanced branches (r12), up to
+                   697 ps on ``angle_d``, ``magnitude_s`` and ``u_combine``
+======== ========= ===================================================================
+
+Setting the ideal latency of each register group at placement from an
+earlier run's tree does not help the partition: its groups' means differ by
+20 ps and the spread lies within them, so the 99th percentile of the
+placement loss stays at 55.2 ps. The partition's nine port ends are not
+covered by its margins. At the top the groups moved by up to 75 ps between
+r11 and r12, as the tree changed, so an earlier run's latencies would not
+hold either. The top's tail needs balanced branches, after which its
+margins can be set again from that run.
+
 RTL freeze
 ==========
 

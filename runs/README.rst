@@ -35,6 +35,9 @@ r12    uora_top     clock tree     -165.0       -7,115.8   -0.3      n/a        
 r12    uora_top     global route   -87.7        -672.8     -7.9      0            n/a       (68.29%)
 r12    uora_top     detailed route -61.1        -2,268.9   -26.9     n/a          0         (68.29%)
 r12    uora_top     final (ECO)    -123.6       -9,018.4   -20.8     n/a          0         (68.32%)
+r13    uora_ant     placement      +59.5        0          -12.1     0 (estimate) not run   7,517.6 (52.28%)
+r13    uora_ant     clock tree     +45.0        0          +7.5      n/a          n/a       7,659.3 (52.97%)
+r13    uora_ant     global route   +15.0        0          +10.0     0            n/a       7,664.1 (52.99%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

@@ -127,3 +127,46 @@ clocks and electrical rows carry this run's figures. ``signoff run
 --only slack,power --record`` on this run's data renewed four recorded
 figures in ``runs/signoff.csv`` (power 293.44 mW, setup -185.7 ps, hold
 -7.0 ps, period), so the record check compares against r11 from now on.
+
+Correlation traced
+==================
+
+The 808 drivers without parasitics and the unconstrained ends of the top's
+margin check were both a fault of ``scripts/correlate_margins.tcl``. It
+linked the top's netlist with the partitions as black boxes, and OpenSTA
+gives a black box's bus port the range ``[0:N-1]``, so the first bit of a
+concatenation, the MSB, landed on pin ``[0]``. Every bit of every bus pin
+of ``u_ant0`` to ``u_ant7`` was then joined to the wrong net, and the SPEF
+reader reported each such load::
+
+   Warning 1651: .../SS.spef line 4283126, u_ant1 not connected to net ant_cfg_stf_pmin[0].
+
+The 808 partially annotated drivers were the top drivers of the
+partitions' input buses (1,088 missing loads on ``tone_data``,
+``smp_data``, ``cor_*``, ``cfg_*``, ``cmd_*`` and ``scan_in``). A black box
+also has no timing arcs, so the ends behind a partition went unconstrained,
+although the top's stages had timed them through the partition's Liberty
+view. They are the following.
+
+============================== ======= ====== =====================================
+End                            3_place 4_cts  Path
+============================== ======= ====== =====================================
+``col_lanes[*]$_DFF_P_/D``     68      61     partition ``sum_data`` through the
+                                              column combine adder
+``u_antN/scan_in[*]``          14      41     top scan feed into a partition
+``scan_out[*]``                1       4      partition ``scan_out`` to the port
+============================== ======= ====== =====================================
+
+The check now reads the partitions' slow Liberty view (the one the stages
+read) and links with ``-no_black_boxes`` (commit b731660). Run again on this
+run's data, it found every driver annotated (52 drivers without loads, such
+as the unused ``sum_valid`` of ``u_ant1``, are listed as dangling) and no
+unconstrained end. The losses grew, because the partitions' ports now count:
+
+======== ================== ==================
+Stage    Worst loss before  Worst loss after
+======== ================== ==================
+3_place  192.8 ps           216.2 ps
+4_cts    140.4 ps           156.7 ps
+5_1_grt  52.6 ps            89.5 ps
+======== ================== ==================

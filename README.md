@@ -54,7 +54,7 @@ the run and commit that gave it.
 | Partition utilization | 52% | 52.96% routed | r09 |
 | Channels between partitions | 12 um | 10.15 um | r10 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate, SRAM power from Liberty); top 1.35% (estimate: the partitions count only what their Liberty states) | r11 |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: with the kit's values (r11) M2 R +56.2% to M7 C -29.5% at the top, M3 to M5 C -8.2% to +27.5% in the partition; each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`), and on an independent layout (r12) the top's is within 1.8% on M2 to M6 and M7 R and misses M7 C (-18.7%, 46 nets); the partition's has been checked only on the run it came from. Margins: still 0 ps; the 1,000 worst ends lose up to 207.2 / 119.6 / 9.5 ps (partition) and 192.8 / 140.4 / 52.6 ps (top) from placement / tree / global route; the top's check also found 808 drivers without parasitics, not traced | r11, r12 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: each block fits its layer table to its own extraction; the top's, fitted over r11 and r12, is within 1.1% on every layer of each, and the partition's comes from r09 and was checked only there. Margins, placement / tree / global route: partition 60 / 45 / 15 ps from r09 and r11, which cover every end but nine input port paths that get hold buffers later (up to 285 ps); top 85 / 60 / 55 ps from r11 and r12, which cover nine in ten ends, the rest losing up to 226 / 174 / 130 ps to branch skew, port registers and scan feeds. The partition met its margins through global route (r13); neither level's margins are yet checked against extraction, and the top's have not been run. The 808 drivers without parasitics in the top's check were the check's own fault (partitions linked as black boxes), now fixed | r11, r12, r13 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae |
 
