@@ -150,3 +150,5 @@ the margins themselves, are not checked; that needs routing, the ECO and
 ``make correlate-ant``. The nine port ends are not covered by any margin.
 The top's margins and hold settings have not been run, and its placement
 repair, which ended at -6.7 ps in r12 without a margin, may take longer.
+CI places the partition in full, so its placement lane will also take
+longer, by an amount not measured at CI's thread count.
