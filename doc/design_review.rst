@@ -11,7 +11,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the partition boundary and the corners, the clock, reset and power plans, and
 the design's own hazards. Findings R1 to R12 come from the first review and
-S1 to S4 from a second review of the same plan. The following table gives
+S1 to S4 from a second review of the same plan. P1 to P4 come from a review
+of the ten-stage CORDICs, which took the two spare cycles of the correction
+turnaround after RTL freeze. The following table gives
 each failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it.
 
@@ -104,6 +106,26 @@ and the test or run that covers it.
      - high
      - Control codes have bit 7 set and payload never does, a node ignores bytes up to a header, and a write executes only when its frame is whole
      - Bench run ``ring_reset``
+   * - P1
+     - The ten-stage CORDICs leave pairs of 26-tone units a one-cycle bubble before each pass, which the plan said could not happen: the ready flag and the broadcast register are set in cycle 25 and the command reaches C0 in cycle 28
+     - medium
+     - The bubbles are kept and the plan's example and detection time are corrected; issuing in the update cycle would leave the first read of a pass no cycle to spare
+     - Bench ``detect_cycles`` 3,077 on its slowest case and 3,046 on the pair workload, both within 3,200 (``e05b23a``); ``make turnaround`` measures 18 cycles on 466 turnarounds
+   * - P2
+     - The register stage budget is met at synthesis only, and r11's routing added up to 108 ps to the symbol-lag normalization and magnitude stages, which would put them at 971 and 989 ps against 955 ps; the loop has no cycle left for another register
+     - medium
+     - Loop stages are closed by placement and sizing, and the new RTL is timed through the clock tree and global route before it is accepted
+     - Development run of the top with the ten-stage CORDICs (see runs/README.rst)
+   * - P3
+     - The plan's detection time counted 18 idle cycles at each pass boundary of a lone unit, where it waits 27
+     - low
+     - The derivation is restated: 2,988 + 2 x 27 + about 34 = 3,076 cycles
+     - Bench ``detect_cycles`` 3,077; 6,061 at half rate
+   * - P4
+     - The budget's 525 ps latency and 60 ps skew are assumptions no run had shown: r12's branches reached 585 ps and spread 74 and 95 ps
+     - low
+     - The skew budget is stated for the built tree, and the tree is balanced by subtree and again at global route; the budget is read again from the measured latency
+     - Clock tree figures of the development runs in runs/ (per branch spread at the clock tree stage and global route)
 
 Notes
 =====

@@ -261,23 +261,33 @@ terms are mostly sign bits.
 
 With the last command of unit A at C0 in cycle 0 and a 26-tone unit B
 following, B's commands occupy cycles 1 to 26 and A's last sum is at C9 in
-cycle 9. Its correction reaches the partitions' correction registers in
-cycle 27 and the slot register in cycle 28. A's next first command enters
-C0 in cycle 27 and reads its slot for the phase product in cycle 28, in
-time, so no pair needs a bubble. One more cycle in the loop would cost a
-bubble wherever the second unit of a pair has 26 tones. A lone unit waits
-for its own correction between passes.
+cycle 9. The angle result is valid in cycle 24, and the sequencer's ready
+flag for A's slot and the correction broadcast register are set in cycle
+25. The sequencer issues A's next first command in cycle 25, and it passes
+three registers to enter C0 in cycle 28, so cycle 27 is a bubble. A's
+correction reaches the partitions' correction registers in cycle 27 and
+A's first read (C1) is in cycle 29, one cycle to spare. A pair of 26-tone
+units thus loses two one-cycle bubbles a pass, and a new pair's slot load
+waits two cycles for the old unit's update in the same way. A lone unit
+waits for its own correction between passes.
+
+The bubbles are kept. Letting the sequencer issue in the update cycle
+removes them but leaves the first read of a pass no cycle to spare, and the
+detection time stays within its bound with them (next section).
 
 Detection time
 ==============
 
 Three passes over 996 tones take 2,988 command cycles. The slowest
-allocation is the 996-tone unit alone, which waits twice for its own
-correction (18 cycles each) and adds about 37 cycles of start and report
-latency, for about 3,060 cycles against the bound of 3,200
-from the last HE-LTF tone to the last report. At ``CYCLES_PER_TONE = 2`` the
-same count gives about 6,050 cycles against 6,300. The testbench measures
-the figure as ``detect_cycles``.
+allocation is the 996-tone unit alone, which waits 27 idle cycles at each of
+its two pass boundaries (nine cycles from its last command to its last sum,
+then the 18-cycle turnaround) and adds about 34 cycles of start and
+report latency, for about 3,076 cycles against the bound of 3,200 from the
+last HE-LTF tone to the last report. At ``CYCLES_PER_TONE = 2`` the same
+allocation measures 6,061 cycles against 6,300. The testbench measures the
+figure as ``detect_cycles``, which reads 3,077 on the bench's slowest case
+at ``e05b23a``; with pairs of 26-tone units the bubbles of the previous
+section raise the bench's workload from 2,968 to 3,046 cycles.
 
 Clocking and resets
 ===================
