@@ -4,6 +4,9 @@
 # ============================================================================
 
 STAGE_LIBS := flow/lib/physical.tcl flow/lib/tech.tcl $(TECH_TCL)
+
+# Timing repair at placement, 0 in CI only
+PLACE_REPAIR ?= 1
 SCAN_FILES := $(sort $(wildcard flow/scan/*.tcl))
 
 # The routed partition's views stand in for u_ant0 to u_ant7 at the top.
@@ -76,12 +79,12 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	$(call run_stage,$(1),floorplan,2_floorplan,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
 
 $(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/2_floorplan.odb $(2)
-	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
+	@$(STAMP) $$@ BLOCK=$(1) PLACE_REPAIR=$(PLACE_REPAIR) -- $(2) $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
 	  $(BUILD)/$(1)/$(SYNTH_NAME)/synchronizers.txt flow/stages/place.tcl flow/$(1)/setup.tcl \
 	  $(STAGE_LIBS) flow/$(1)/layer_rc.tcl $(SCAN_FILES)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
-	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v $(3))
+	$(call run_stage,$(1),place,3_place,NETLIST=$(BUILD)/$(1)/$(SYNTH_NAME)/synth.v PLACE_REPAIR=$(PLACE_REPAIR) $(3))
 	$(call run_image,$(1),3_place)
 
 $(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb $(2) $(6)

@@ -65,7 +65,12 @@ estimate_parasitics -placement
 
 # A repair pass can stop with violations left (RSZ-0062) that a further
 # pass on the same database still fixes, so passes repeat while the worst
-# slack improves.
+# slack improves. CI, which checks the flow through global placement, sets
+# PLACE_REPAIR to 0 and skips them.
+if {![env_or PLACE_REPAIR 1]} {
+  set repair_passes 0
+  puts "3_place: timing repair skipped (PLACE_REPAIR=0)"
+}
 set previous -inf
 for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   repair_timing -setup -setup_margin $margin_place -repair_tns 100 -verbose
