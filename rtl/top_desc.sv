@@ -19,7 +19,7 @@ module top_desc
   input  logic        open_next,
   input  logic        cfg_valid,
   input  config_t     cfg_core,
-  output logic        take,
+  output logic        taken,
   output logic        decode_done,
   output logic [3:0]  error_code,
 
@@ -33,7 +33,7 @@ module top_desc
 );
 
   logic [5:0]  b_count;
-  logic        taken;
+  logic        take;
   logic        decode_pending;
   logic [39:0] intake;
 
@@ -43,8 +43,8 @@ module top_desc
 
   // The port lands in a plain register, and the fields and the working set
   // are loaded from it a cycle later, so the 590 ps input path ends at the
-  // first flops. trig_ready falls in the cycle after a take without going
-  // through the sequencer's next state.
+  // first flops. The sequencer reads only taken, a cycle after the take,
+  // and trig_ready falls in the cycle after a take on its own.
   assign take = trig_valid && trig_ready;
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module top_seq
   input  logic            pin_rst_n,
 
   // Descriptor
-  input  logic            take,
+  input  logic            taken,
   input  logic            decode_done,
   input  logic [3:0]      error_code,
   input  logic [6:0]      a_ru,
@@ -288,7 +288,7 @@ module top_seq
     state_next = state;
     case (state)
       S_IDLE:
-        if (take)
+        if (taken)
           state_next = S_DECODE;
       S_DECODE:
         if (decode_done && error_code != '0)
@@ -343,18 +343,14 @@ module top_seq
       start <= state == S_DECODE && state_next == S_ARM;
   end
 
-  // Written without take, so the descriptor port's input path ends at
-  // trig_ready through the intake's own gating only.
-  assign open_next     = state == S_IDLE
+  // The idle state still holds in the cycle after a take, and taken keeps
+  // a second descriptor out of that cycle.
+  assign open_next     = (state == S_IDLE && !taken)
                       || (state == S_ERROR && report_free != '0)
                       || (state == S_TIMEOUT && report_free != '0)
                       || (state == S_DRAIN && written_next == unit_total);
   assign error_write   = state == S_ERROR && report_free != '0;
   assign timeout_write = state == S_TIMEOUT && report_free != '0;
-
-  // The drain's own exit condition, not state_next == S_IDLE, because
-  // synthesis kept the idle state's take term in that compare, which put
-  // the descriptor port on the path to the status crossing.
   assign done_event    = state == S_DRAIN && written_next == unit_total;
 
   always_comb begin

@@ -369,7 +369,7 @@ module uora_top
   // --------------------------------------------------------------------------
 
   logic        open_next;
-  logic        take;
+  logic        taken;
   logic        decode_done;
   logic [3:0]  error_code;
   config_t     work_cfg;
@@ -389,7 +389,7 @@ module uora_top
     .open_next   (open_next),
     .cfg_valid   (cfg_valid),
     .cfg_core    (cfg_core),
-    .take        (take),
+    .taken       (taken),
     .decode_done (decode_done),
     .error_code  (error_code),
     .work_cfg    (work_cfg),
@@ -425,7 +425,7 @@ module uora_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .pin_rst_n       (rst_n),
-    .take            (take),
+    .taken           (taken),
     .decode_done     (decode_done),
     .error_code      (error_code),
     .a_ru            (a_ru),

@@ -44,7 +44,7 @@ module top_desc_pair
   // --------------------------------------------------------------------------
 
   logic       trig_ready_a;
-  logic       take_a;
+  logic       taken_a;
   logic       decode_done_a;
   logic [3:0] error_code_a;
   config_t    work_cfg_a;
@@ -55,7 +55,7 @@ module top_desc_pair
   logic [6:0] unit_total_a;
 
   logic       trig_ready_b;
-  logic       take_b;
+  logic       taken_b;
   logic       decode_done_b;
   logic [3:0] error_code_b;
   config_t    work_cfg_b;
@@ -75,7 +75,7 @@ module top_desc_pair
     .open_next   (open_next),
     .cfg_valid   (cfg_valid),
     .cfg_core    (cfg_core),
-    .take        (take_a),
+    .taken       (taken_a),
     .decode_done (decode_done_a),
     .error_code  (error_code_a),
     .work_cfg    (work_cfg_a),
@@ -96,7 +96,7 @@ module top_desc_pair
     .open_next   (open_next),
     .cfg_valid   (cfg_valid),
     .cfg_core    (cfg_core),
-    .take        (take_b),
+    .taken       (taken_b),
     .decode_done (decode_done_b),
     .error_code  (error_code_b),
     .work_cfg    (work_cfg_b),
@@ -112,8 +112,8 @@ module top_desc_pair
   // --------------------------------------------------------------------------
 
   always_comb begin
-    assert ({trig_ready_a, take_a, decode_done_a, error_code_a, work_cfg_a, tag_a, a_ru_a, a_count_a, b_ru_a, unit_total_a}
-         == {trig_ready_b, take_b, decode_done_b, error_code_b, work_cfg_b, tag_b, a_ru_b, a_count_b, b_ru_b, unit_total_b});
+    assert ({trig_ready_a, taken_a, decode_done_a, error_code_a, work_cfg_a, tag_a, a_ru_a, a_count_a, b_ru_a, unit_total_a}
+         == {trig_ready_b, taken_b, decode_done_b, error_code_b, work_cfg_b, tag_b, a_ru_b, a_count_b, b_ru_b, unit_total_b});
   end
 
 endmodule
