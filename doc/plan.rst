@@ -186,6 +186,30 @@ index of the highest set bit of ``P``.
 Sequencing
 ==========
 
+A detection starts when the descriptor unit ``u_desc``, placed beside the
+MAC pins, takes a descriptor into its intake register. The sequencer reads
+only ``taken``, the take registered in ``u_desc``. Every path from the
+descriptor port, which arrives 590 ps into the cycle, therefore ends at
+``u_desc``'s own registers (the intake, ``taken`` and ``trig_ready``) and
+never crosses to the spine. The sequencer is still idle in the cycle after
+a take, and it holds its request for the next descriptor (``open_next``)
+low in that cycle, so that no second descriptor is taken. The decode needs
+three cycles after the take in any case, so the extra cycle costs nothing,
+and the arm command follows the take by four cycles. The cycles from a take
+at cycle ``t`` are given in the following table.
+
+========= ============================================================
+Cycle     Event
+========= ============================================================
+``t``     ``trig_valid`` and ``trig_ready`` high, the intake is loaded
+``t + 1`` ``taken`` high and ``trig_ready`` low, the fields and the
+          working set are loaded from the intake, the sequencer is idle
+``t + 2`` the sequencer decodes, the error checks run
+``t + 3`` ``decode_done`` high with the error code
+``t + 4`` ``start`` high and the arm command issued, or the error state
+          entered
+========= ============================================================
+
 The top's sequencer runs the units in pairs (A, B), units 0 and 1 first, and
 an odd last unit alone. A pair runs its passes in the order A1, B1, A2, B2,
 A3, B3, and the next pair starts as soon as the last command of B3 is issued.
@@ -922,15 +946,56 @@ lines and 99.3% of branches in the partition (run r08), against the 90%
 required. A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
-One change has been made since, at commit ``e05b23a``. Its reason is the
-sign-off report of run r11, which fails setup at SS by 185.7 ps on 304
-ends, most of them in the symbol-lag CORDIC from stage 1 to stage 2. The
-CORDICs now run in ten stages with both directions of every step selected
+Two changes have been made since. The reason for the first, at commit
+``e05b23a``, is the sign-off report of run r11, which fails setup at SS by
+185.7 ps on 304 ends, most of them in the symbol-lag CORDIC from stage 1 to
+stage 2. The CORDICs now run in ten stages with both directions of every step selected
 by a mask (Correction turnaround, Register stage budget). The arithmetic is
 unchanged, so the reference model and the expected reports stand as they
 were, and the partition's RTL is untouched. On that commit the top's bench
 covers 99.8% of lines and 98.7% of branches, and the mutants check catches
 28 of 30 and 19 of 20, the survivors being those of the following section.
+
+The second, at commit ``f0e1a38``, keeps the descriptor port's input paths
+inside ``u_desc``. Its reason is the final timing report of run r12, in
+which ``trig_valid`` missed setup at SS by 104.3 ps to the sequencer's
+``start`` register and by 30.7 ps to its state register, because the
+sequencer left its idle state on the combinational take. A development
+layout of the top with the MAC pins moved beside the intake still missed
+``trig_valid`` to ``u_desc.intake`` by 74.5 ps at the clock tree, because
+the fanout buffer of ``trig_valid`` was placed in the spine centre, about
+260 um from the intake. The sequencer now leaves its idle state on
+``taken`` (Sequencing). The registers that each MAC input reaches without
+passing a register, traced on the flattened RTL, are given in the following
+table.
+
+============== ================================== ==========================
+Input          Before ``f0e1a38``                 From ``f0e1a38``
+============== ================================== ==========================
+``trig_valid`` ``u_desc``: intake, ``taken``,     ``u_desc``: intake,
+               ``trig_ready``; ``u_seq``: state,  ``taken``, ``trig_ready``
+               ``start``
+``trig_data``  ``u_desc``: intake                 unchanged
+``rpt_ready``  ``u_report``: entries, count,      unchanged
+               reservation count, ``rpt_valid``
+============== ================================== ==========================
+
+The ports behave as before. An SBY proof (PDR) of the former descriptor
+unit and sequencer against the new pair, with the reset synchronizer and
+every other input free, found every output of the pair equal at every step
+from a zero start. It compares against the former RTL, so it was run once
+and is not kept. With the idle term of ``open_next`` no longer held low by
+``taken``, the same proof fails at step 6, where a second descriptor would
+be taken. On that commit the bench passes with ``detect_cycles`` at 3,077
+and a turnaround of 18 cycles, the top's bench covers 99.8% of lines and
+98.7% of branches, and the mutants check catches 28 of 30 and 19 of 20,
+with the survivors of the following section. ``make synth-top`` on that
+commit gives a worst setup slack of 238.4 ps at SS with ideal clocks, in
+the delay-lag CORDIC's normalization. Timed with their input delay of
+590 ps on that netlist, ``trig_valid`` keeps 392.8 ps to the intake and
+``rpt_ready`` 237.8 ps to the report FIFO, whose 513 registers it reaches
+through the FIFO's shift select inside ``u_report``. No layout of this RTL
+has been built yet.
 
 Mutation survivors
 ==================

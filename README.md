@@ -32,11 +32,15 @@ extraction (run r12) reached -61.1 ps after detailed routing and -103.9 ps
 in sign-off's slack check after its ECO, now limited by the spread of the
 register trees. Its changes, and a fix for a cloned branch buffer found
 after it, are committed, so the next `make` rebuilds both levels with
-them. The RTL was frozen at commit 4e8954b and changed once since, at
-e05b23a, because of r11's setup miss. Each CORDIC now runs in ten stages,
-which brings the slowest synthesized top stage from 1,023.4 ps to 923.9 ps
-against a stage budget of 955 ps. No layout of that RTL has been built yet
-(`doc/plan.rst`, RTL freeze and Register stage budget).
+them. The RTL was frozen at commit 4e8954b and changed twice since. At
+e05b23a, because of r11's setup miss, each CORDIC was split into ten
+stages, which brings the slowest synthesized top stage from 1,023.4 ps to
+923.9 ps against a stage budget of 955 ps. At f0e1a38, because r12's
+`trig_valid` paths reached the sequencer in the spine, the sequencer was
+made to read the descriptor unit's registered take, so the descriptor
+port's inputs reach only `u_desc`'s registers, and every port keeps its
+cycles. No layout of either change has been built yet (`doc/plan.rst`, RTL
+freeze and Register stage budget).
 The following table gives each target against the measured figure, with
 the run and commit that gave it.
 
@@ -50,8 +54,8 @@ the run and commit that gave it.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (`runs/signoff.csv` renewed from r11 since) | r11, 3c02114 (`make signoff` on a clean clone) |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup -185.7 ps at SS (304 of 10,446 ends, symbol-lag CORDIC), -47.2 ps at TT (4 ends, `scan_in[41]`), +20.4 ps at FF; hold +2.6 ps at FF in functional mode, -7.0 ps at FF in shift mode (`ring_rst_n`) (r11, sign-off); r12 development run, sign-off's slack check: setup -103.9 ps, hold -20.8 ps | r11, 3c02114; r12, db5924b |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -552.5 ps SS, -234.4 ps FF; hold +10.6 ps SS, +3.8 ps FF; shift: setup met, hold -7.0 ps FF (`ring_rst_n`); no partition end misses hold | r11, `make signoff` |
-| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles | bench `test=workload`, e05b23a |
-| Correction turnaround | 18 cycles | 18 cycles, measured over 466 passes | `make turnaround`, e05b23a |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles | bench `test=workload`, f0e1a38 |
+| Correction turnaround | 18 cycles | 18 cycles, measured over 466 passes | `make turnaround`, f0e1a38 |
 | Partition cells | 28,000 planned | 61,092 synthesized, 63,028 routed | r01, r09 |
 | Top cells | 14,000 planned | 38,899 synthesized, 43,617 routed | r11 |
 | SLVT share of cells | 32% a level | partition 8.4%, top 4.8%, routed | r09, r10 |
@@ -60,7 +64,7 @@ the run and commit that gave it.
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate: each SRAM counts its typical Liberty power plus the specification's 3.0 or 2.0 mW); top 1.35% (estimate: the top's analysis charges each partition its own sign-off power of r11, 35.45 mW at TT, which is 283.6 of the top's 293.4 mW) | r11 |
 | Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: with the kit's values (r11) M2 R +56.2% to M7 C -29.5% at the top, M3 to M5 C -8.2% to +27.5% in the partition; each block now has a fitted layer table (`flow/<block>/layer_rc.tcl`), and on an independent layout (r12) the top's is within 1.8% on M2 to M6 and M7 R and misses M7 C (-18.7%, 46 nets); the partition's has been checked only on the run it came from. Margins: still 0 ps; the 1,000 worst ends lose up to 207.2 / 119.6 / 9.5 ps (partition) and 192.8 / 140.4 / 52.6 ps (top) from placement / tree / global route; the top's check also found 808 drivers without parasitics, not traced | r11, r12 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top 99.8% lines, 98.7% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae; top coverage and mutants e05b23a |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top 99.8% lines, 98.7% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae; top coverage and mutants f0e1a38 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
