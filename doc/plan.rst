@@ -724,14 +724,18 @@ Pins
 ----
 
 The top's pins lie on the die edges as the following table lists. The
-ring pins stay 20 um clear of the keep-out's halo and of the spine, and the
-MAC pins 10 um clear of the spine and of the north core edge.
+ring pins stay 20 um clear of the keep-out's halo and of the spine. The MAC
+pins start 2 um above the spine and follow each other at 0.5 um, so that the
+descriptor intake and the report outputs, which sit at the lower end of the
+north-east strip, lie beside their pins. Spread over the strip's whole
+height as in r12, ``trig_valid`` ran 96 um down to the intake over six
+repeaters.
 
 ===== ===== ================================================ ==========================================
 Edge  Layer Ports                                            Place (um)
 ===== ===== ================================================ ==========================================
 north M7    ``antN_smp_*``, ``antN_tone_*``                  over the partition of antenna ``N``
-east  M6    ``trig_*``, ``rpt_*``                            y = 270.29 to 445.49
+east  M6    ``trig_*``, ``rpt_*``                            y = 262.29 to 327.76
 west  M6    ``ring_*``                                       y = 67.00 to 176.29
 south M7    ``scan_in``, ``scan_out`` bits ``12c`` to        20 to 80 from the west edge of the south
             ``12c+11``                                       partition of column ``c``
@@ -845,7 +849,12 @@ the flops of each clock are stitched by location into chains of at most
 1,000 flops of one clock. A clock's flops are cut into as many vertical slabs
 as it has chains, and each chain runs down one half of its slab and back up
 the other, so both of its ends lie at the edge with the scan ports (north in
-the partition, south at the top).
+the partition, south at the top). In the partition a half slab is walked by
+height. At the top, whose half slabs are about 57 um wide in a spine 64 um
+high, a half slab is walked in bands 4 um high, west to east and back in
+turn, so that neighbours in a chain lie side by side. Walked by height,
+r12's top chains stepped across whole half slabs, and the scan net of
+``col_lanes[296]`` reached 445 ps of slew at its SI pin.
 
 SDFH has only a QN output, and each flop passes QN to the next SI, so every
 stage inverts the shifted bit. A bit reaches ``scan_out`` after as many shift
@@ -917,18 +926,54 @@ in the spine: one drives the clock pins of its two partitions, the other
 top registers under a tree that the builder grows for that branch alone.
 Registers join branches by unit, the first part of their instance name:
 each unit goes to the column nearest most of its registers, so that a
-unit's own paths never cross between branches. ``u_angle`` and ``u_seq``
-hang on column 2, ``u_combine`` and ``u_class`` on column 1 (run r12).
+unit's own paths never cross between branches. A unit whose registers lie
+on average between columns 1 and 2, more than 10 um from both, hangs instead
+from a fifth register branch at the root, so that the loop's centre units
+(``u_angle``, ``u_seq``, ``u_combine``, ``u_class`` and the centre's own
+registers) share one branch below the root. On separate columns, as in r12,
+their paths crossed the trunk's two sides, which drifted 28 ps apart at FF
+once balanced at SS.
 
-Every branch is then brought to one target arrival by delay buffers, the
-tree's own cell, at the root of the branch: the target is the latest of the
-eight branches' mean late arrivals at the slow corner, where a partition
-branch counts the mean clock arrival at the partition's registers, measured
-from its clock pin in the views stage (``uora_ant_CORNER.latency``), and a
-register branch the mean arrival at its registers. A branch stops within
-half a buffer's delay of the target. The register clocks of the top and of
-each partition are thus balanced, as the port budgets assume. The
-``ring_clk`` tree is the builder's own.
+Below its branch buffer, each tree is grown in leaf clusters of at most 12
+sinks within 20 um. The builder balances wire length, not delay, and where
+the full spine pushes its buffers away from their clusters one subtree comes
+out much later than its sibling: in the first run of these trees,
+``u_cordic_d`` stages 3 and 4 were clocked 152 ps apart below
+``clkbuf_reg_2``. So every load of a tree net, a buffer or a sink, is then
+delayed by tree buffers at its input until its latest sink lies within half
+a buffer's delay of the latest among its siblings, from the branch buffer
+down to the leaves, a load's count rounded down so that no load passes its
+latest sibling. The clones that the clock-net repair makes of a branch
+buffer are balanced with it. A buffer on a short load adds 22 to 25 ps,
+less than the kit's smallest clock buffer (about 34 ps), so the tree's own
+cell gives the finer step.
+
+Every branch is then brought to one target arrival by delay buffers at its
+root: the target is the latest of the eight branches' mean late arrivals at
+the slow corner, where a partition branch counts the mean clock arrival at
+the partition's registers, measured from its clock pin in the views stage
+(``uora_ant_CORNER.latency``), and a register branch the mean arrival at its
+registers. A branch stops within half a buffer's delay of the target. The
+register clocks of the top and of each partition are thus balanced, as the
+port budgets assume. Both steps run at the clock tree stage on placement
+estimates and again at global route on routed estimates, because in r12
+register branch 1 came out 64 ps later once routed than its estimate, and
+the other branches up to 18 ps earlier. The ``ring_clk`` tree is the
+builder's own.
+
+The top's registers have a skew budget of 60 ps at SS between the launch and
+capture clocks of any register-to-register path, which the register stage
+budget counts. Hold is repaired at global route, after the balance and the
+setup repair, and not at the clock tree stage, because in r12 that stage's
+hold repair put 410 buffers in before the branches were balanced, some on
+paths that then missed setup. Setup is repaired once more after the hold
+buffers are placed and routed, because they slow down once legalized and
+the cells they displace move: in the first run with hold repaired at global
+route, that step took the stage from -23.4 to -190.4 ps. Global route's
+repair of slew and capacitance keeps 20% in hand at the top, because
+extraction read slews above its estimates (130 pins over 320 ps at SS in
+r12, most of them x1 flops and inverters on 105 to 155 um nets in the
+spine).
 
 Timing ECO
 ==========
@@ -941,9 +986,10 @@ ps in the partition, 58 ps at the top) a clock buffer of its own, repairs
 hold to a margin of 10 ps in the partition and 4 ps at the top, places only
 the new cells and routes again only the nets whose pins changed. The top's
 leaf wires are longer, and their slew changes little between corners, so a
-lower threshold holds its pins under the limit at the typical corner. The partition keeps the larger margin because flat timing across
-both levels reads hold inside a partition a few ps worse than the partition
-alone. The slew limit of 60 ps holds at the typical corner, and on the
+lower threshold holds its pins under the limit at the typical corner. The
+partition keeps the larger margin because flat timing across both levels
+reads hold inside a partition a few ps worse than the partition alone.
+The slew limit of 60 ps holds at the typical corner, and on the
 routed partition the worst clock pin read 79.7 ps at SS and 67.5 ps at TT.
 
 Correlation

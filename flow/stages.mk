@@ -89,7 +89,8 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sha
 
 $(BUILD)/$(1)/cts.sha: FORCE $(BUILD)/$(1)/3_place.odb $(2) $(6)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
-	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl $(6)
+	  flow/stages/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/balance.tcl) \
+	  $(STAGE_LIBS) flow/$(1)/layer_rc.tcl $(6)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call run_stage,$(1),cts,4_cts,$(3))
@@ -97,7 +98,8 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sha
 
 $(BUILD)/$(1)/grt.sha: FORCE $(BUILD)/$(1)/4_cts.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/4_cts.odb constraints/$(1).func.sdc \
-	  flow/stages/grt.tcl flow/$(1)/setup.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
+	  flow/stages/grt.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/balance.tcl) $(STAGE_LIBS) \
+	  flow/$(1)/layer_rc.tcl
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.sha
 	$(call run_stage,$(1),grt,5_1_grt,$(3))

@@ -5,8 +5,8 @@
 
 # Runs on the globally placed block after swap.tcl, with ::tech set and
 # BLOCK and BUILD_DIR in the environment. A caller may set scan_report,
-# scan_synchronizers and scan_edge (north or south, the edge that holds the
-# scan ports) beforehand.
+# scan_synchronizers, scan_edge (north or south, the edge that holds the
+# scan ports) and scan_band (um) beforehand.
 
 set block [ord::get_db_block]
 set build $::env(BUILD_DIR)
@@ -179,6 +179,33 @@ proc split_even {items parts} {
   return $result
 }
 
+# A half-slab is walked in horizontal bands scan_band um high, west to east
+# and back in turn, so that neighbours in a chain lie side by side. Without
+# a band it is walked by height alone, which in r12 left the top's chains
+# stepping across half-slabs 57 um wide and 130 pins over the slew limit.
+proc walk {flops} {
+  global scan_band
+  if {![info exists scan_band] || $scan_band <= 0} {
+    return [lsort -command by_y $flops]
+  }
+  set height [dbu $scan_band]
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex [center $flop] 1] / $height}] $flop
+  }
+  set order {}
+  set eastward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set cells [lsort -command by_x [dict get $rows $row]]
+    if {!$eastward} {
+      set cells [lreverse $cells]
+    }
+    lappend order {*}$cells
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
 # The chain ends face the north edge unless scan_edge says south.
 set port_edge_high [expr {!([info exists scan_edge] && $scan_edge eq "south")}]
 
@@ -194,8 +221,8 @@ dict for {port members} $domains {
   set slabs [split_even [lsort -command by_x $members] [llength $bits]]
   foreach bit $bits slab $slabs {
     lassign [split_even $slab 2] left right
-    set down [lsort -command by_y $left]
-    set up   [lsort -command by_y $right]
+    set down [walk $left]
+    set up   [walk $right]
     if {$port_edge_high} {
       set down [lreverse $down]
     } else {

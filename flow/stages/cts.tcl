@@ -32,7 +32,9 @@ report_clock_latency > $build/reports/4_cts.latency.rpt
 
 repair_timing -setup -setup_margin $margin_cts -repair_tns 100 -verbose
 # Hold buffers must not spend the setup margin bought just above
-repair_timing -hold -hold_margin $hold_margin -setup_margin $margin_cts -verbose
+if {$cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $margin_cts -verbose
+}
 
 legalize
 optimize_mirroring

@@ -122,9 +122,12 @@ puts "ECO: worst hold [format %.1f $hold_before] ps before, [format %.1f [sta::w
 # Placement of the new cells only
 # ----------------------------------------------------------------------------
 
+# A cell that repair resized may move as well, since it may now overlap.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $insts_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

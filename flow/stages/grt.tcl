@@ -32,12 +32,33 @@ proc reroute_changes {} {
 }
 
 estimate_parasitics -global_routing
-repair_design {*}[wire_length_option]
+
+# A block whose clock trunk is built by hand balances its branches again on
+# the routed estimates, before any repair reads the clock arrivals.
+# The legalizer is set up first, since a buffer's insertion places it, and
+# the nets of any cell that it moves are routed again.
+if {[file exists flow/$block/balance.tcl]} {
+  reroute_changes
+  source flow/$block/balance.tcl
+  balance_subtrees 5_1_grt reroute_changes
+  balance_branches 5_1_grt reroute_changes
+}
+
+# Extraction reads slews above these estimates, so the repair keeps the
+# block's slew and capacitance margin (%) in hand.
+repair_design {*}[wire_length_option] -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 reroute_changes
 
 repair_timing -setup -setup_margin $margin_grt -repair_tns 100 -verbose
 # Hold buffers must not spend the setup margin bought just above
 repair_timing -hold -hold_margin $hold_margin -setup_margin $margin_grt -verbose
+reroute_changes
+
+# The hold buffers slow down once legalized and routed, and cells that they
+# displace move, so setup is repaired once more on the new estimates. In the
+# first run with hold repaired here, that step took the stage from -23.4 to
+# -190.4 ps.
+repair_timing -setup -setup_margin $margin_grt -repair_tns 100 -verbose
 reroute_changes
 
 # One diode pass here keeps the detailed router's antenna repair short.

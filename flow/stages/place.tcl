@@ -44,7 +44,7 @@ global_placement {*}$modes -density $place_density -pad_left 1 -pad_right 1
 
 set netlist_dir [file dirname [env_or NETLIST $build/synth/synth.v]]
 run_scan_script flow/scan/stitch.tcl scan_synchronizers $netlist_dir/synchronizers.txt \
-  scan_edge $scan_port_edge
+  scan_edge $scan_port_edge scan_band $scan_band
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -46,6 +46,8 @@ set place_routability     1
 set place_timing_driven   1
 set place_from_centre     0
 set scan_port_edge        north
+# Chains are walked by height alone within each half-slab
+set scan_band             0.0
 
 # Setup margins (ps) above the worst slack that any of the 1,000 worst
 # endpoints of runs r09 and r11 lost from the stage to extraction (56.8,
@@ -73,6 +75,7 @@ set margin_cts           45.0
 # the ECO's margin, because each hold buffer that the ECO adds after them
 # costs up to 200 ps of setup on an input port path at SS.
 set hold_margin          10.0
+set cts_hold_repair       1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -80,6 +83,10 @@ set hold_margin          10.0
 
 set route_adjustment      0.25
 set margin_grt           15.0
+# Global route's slew estimates fell short of extraction on 6 pins (337 ps
+# at SS, limit 320) once the fitted layer table was in use, so its repair
+# keeps 10% in hand.
+set grt_slew_margin      10.0
 set antenna_margin        15
 set antenna_rounds        3
 set route_iterations      64

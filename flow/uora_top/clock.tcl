@@ -14,11 +14,8 @@
 # the top registers beside a partition are clocked with its registers.
 
 # Trunk cells. The branch and delay buffers are the tree's own cell.
-set trunk_buffer       $clock_root_buffer
-set branch_buffer      $clock_buffer
-set balance_max_steps  16
-# A delay buffer's first guess (ps), until one is measured
-set balance_first_step 15.0
+set trunk_buffer  $clock_root_buffer
+set branch_buffer $clock_buffer
 
 tech_set_rc {} $clock_wire_layer
 
@@ -27,26 +24,6 @@ set clock_net  [$db_block findNet clk]
 set clock_port [$db_block findBTerm clk]
 if {$clock_net eq "NULL" || $clock_port eq "NULL"} {
   error "no clk net or port"
-}
-
-# ----------------------------------------------------------------------------
-# Partition latency from the views stage
-# ----------------------------------------------------------------------------
-
-set latency_file [env_or BLOCK_LATENCY ""]
-if {$latency_file eq "" || ![file exists $latency_file]} {
-  error "BLOCK_LATENCY names no file ('$latency_file'): the partition's mean clock arrival is needed"
-}
-set handle [open $latency_file]
-set partition_latency ""
-foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] eq "clk"} {
-    set partition_latency [lindex $line 1]
-  }
-}
-close $handle
-if {![string is double -strict $partition_latency]} {
-  error "$latency_file gives no clk latency"
 }
 
 # ----------------------------------------------------------------------------
@@ -95,7 +72,14 @@ set channel_y [expr {($entry_y + $spine_y) / 2}]
 # Every clk sink but the partitions goes to the column nearest most of its
 # unit's sinks, so that a unit's paths share their branch and lose no skew
 # or derate between branches. In r10 the symbol-lag CORDIC straddled two
-# branches and its worst path launched 155 ps after it was captured.
+# branches and its worst path launched 155 ps after it was captured. A unit
+# whose sinks lie on average between columns 1 and 2, more than
+# centre_margin um from both, goes instead to a fifth branch at the root,
+# so that the loop's centre units share one branch below the root: with
+# u_angle on column 2 and u_combine and u_class on column 1, their paths
+# crossed the trunk's two sides, which drift 28 ps apart at FF once
+# balanced at SS.
+set centre_margin 10.0
 set partition_pins {}
 foreach column $columns {
   foreach inst [lrange $column 1 2] {
@@ -104,6 +88,7 @@ foreach column $columns {
 }
 set unit_votes [dict create]
 set unit_sinks [dict create]
+set unit_xs    [dict create]
 foreach iterm [$clock_net getITerms] {
   if {$iterm in $partition_pins || ![$iterm isInputSignal]} {
     continue
@@ -123,14 +108,22 @@ foreach iterm [$clock_net getITerms] {
     lset votes $best [expr {[lindex $votes $best] + 1}]
   }
   dict lappend unit_sinks $unit $iterm
+  dict lappend unit_xs $unit $x
 }
-set column_sinks [lrepeat 4 {}]
+set centre_low  [expr {[lindex $column_x 1] + [dbu $centre_margin]}]
+set centre_high [expr {[lindex $column_x 2] - [dbu $centre_margin]}]
+set column_sinks [lrepeat 5 {}]
 dict for {unit votes} $unit_votes {
   set best 0
   for {set c 1} {$c < 4} {incr c} {
     if {[lindex $votes $c] > [lindex $votes $best]} {
       set best $c
     }
+  }
+  set xs [dict get $unit_xs $unit]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  if {$mean_x > $centre_low && $mean_x < $centre_high} {
+    set best 4
   }
   lset column_sinks $best [concat [lindex $column_sinks $best] [dict get $unit_sinks $unit]]
   if {[tcl::mathop::+ {*}$votes] >= 100} {
@@ -185,6 +178,12 @@ foreach column $columns c {0 1 2 3} {
   puts "trunk: column $c at x [format %.1f [um $x]] um, [$north getName] and [$south getName],\
     [llength [lindex $column_sinks $c]] top sinks"
 }
+set centre_net [trunk_cell clkbuf_reg_4 $branch_buffer $root_x $spine_y $root_net]
+foreach iterm [lindex $column_sinks 4] {
+  $iterm connect $centre_net
+}
+lappend register_nets [$centre_net getName]
+puts "trunk: centre branch at x [format %.1f [um $root_x]] um, [llength [lindex $column_sinks 4]] top sinks"
 
 # ----------------------------------------------------------------------------
 # Trees below the register branches, and ring_clk
@@ -200,19 +199,17 @@ clock_tree_synthesis -clk_nets [concat $register_nets ring_clk] -buf_list $clock
 # clkbuf_reg_2 fed from the trunk skipped the branch's delay buffers and
 # clocked the core reset synchronizer 300 ps before the mean arrival. Each
 # clone is moved to its branch's input, where the delay buffers go in.
-set branch_clones [dict create]
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
   if {![string match clone_*clkbuf_* $name]} {
     continue
   }
-  if {![regexp {^clone_[0-9]+_(clkbuf_(reg|part)_[0-3])$} $name -> branch]} {
+  if {![regexp {^clone_[0-9]+_(clkbuf_(reg_[0-4]|part_[0-3]))$} $name -> branch]} {
     error "trunk cell $name was cloned"
   }
   set pin [$inst findITerm A]
   $pin disconnect
   $pin connect [[[$db_block findInst $branch] findITerm A] getNet]
-  dict lappend branch_clones $branch $name
   puts "trunk: clone $name moved to the input of $branch"
 }
 
@@ -220,100 +217,12 @@ foreach inst [$db_block getInsts] {
 # Balance against the partitions
 # ----------------------------------------------------------------------------
 
-# The constraints are read again by the stage once the tree is done; here
-# only the clocks' arrivals are needed.
+# Every branch, registers and partitions of every column, is brought to the
+# latest of them, so that paths between columns see no skew from the trunk
+# either. The constraints are read again by the stage once the tree is done;
+# here only the clocks' arrivals are needed.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Timer pins by database pin, for the registers and the partitions
-set sta_pins [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  dict set sta_pins [sta::sta_to_db_pin $pin] $pin
-}
-foreach column $columns {
-  foreach inst [lrange $column 1 2] {
-    dict set sta_pins [$inst findITerm clk] [get_pins [$inst getName]/clk]
-  }
-}
-
-proc arrival_ps {iterm} {
-  set pin [dict get $::sta_pins $iterm]
-  return [expr {[get_property $pin arrival_max_rise] * 1.0}]
-}
-
-# Mean late arrival (ps, slowest corner) of the column's registers and of
-# its partitions' registers.
-proc column_arrivals {c} {
-  global columns column_sinks partition_latency
-  lassign [lindex $columns $c] x north south
-  set partition [expr {([arrival_ps [$north findITerm clk]] + [arrival_ps [$south findITerm clk]]) / 2.0 \
-    + $partition_latency}]
-  set sum 0.0
-  set count 0
-  foreach iterm [lindex $column_sinks $c] {
-    set sum [expr {$sum + [arrival_ps $iterm]}]
-    incr count
-  }
-  return [list [expr {$sum / $count}] $partition]
-}
-
-# Clock pins of the column's top sinks now lie below the built tree, on
-# nets of their own, but keep their iterms, so the lists still hold.
-#
-# Every branch, registers and partitions of every column, is brought to one
-# target, the latest of them, so that paths between columns see no skew
-# from the trunk either. A branch gets delay buffers at its root until it
-# lies within half a buffer's delay of the target.
-set first [lmap c {0 1 2 3} {column_arrivals $c}]
-set target 0.0
-foreach pair $first {
-  set target [tcl::mathfunc::max $target {*}$pair]
-}
-
-proc delay_branch {c branch kind target} {
-  global db_block columns spine_y branch_buffer balance_first_step balance_max_steps branch_clones
-  set x [lindex $columns $c 0]
-  set index [expr {$kind eq "registers" ? 0 : 1}]
-  set arrival [lindex [column_arrivals $c] $index]
-  set step_ps $balance_first_step
-  set steps 0
-  set loads [list $branch/A]
-  if {[dict exists $branch_clones $branch]} {
-    foreach clone [dict get $branch_clones $branch] {
-      lappend loads $clone/A
-    }
-  }
-  while {$steps < $balance_max_steps && $target - $arrival > $step_ps / 2.0} {
-    set input [[$db_block findInst $branch] findITerm A]
-    incr steps
-    set name clkbuf_delay_${c}_[string index $kind 0]$steps
-    insert_buffer -buffer_cell $branch_buffer -net [[$input getNet] getName] -load_pins [get_pins $loads] \
-      -location [list [um $x] [um $spine_y]] -buffer_name $name -net_name clknet_[string range $name 7 end]
-    estimate_parasitics -placement
-    set before $arrival
-    set arrival [lindex [column_arrivals $c] $index]
-    if {$arrival - $before > 0.5} {
-      set step_ps [expr {$arrival - $before}]
-    }
-  }
-  return $steps
-}
-
-set report [open $build/reports/4_cts.trunk.rpt w]
-puts $report "Partition mean clock arrival from its clock pin: $partition_latency ps"
-puts $report "Target: [format %.1f $target] ps (slowest corner, late)"
-puts $report [format "%-8s %12s %12s %8s %12s %12s %8s" column registers partitions delays \
-  "registers" "partitions" delays]
-foreach c {0 1 2 3} {
-  set register_steps  [delay_branch $c clkbuf_reg_$c registers $target]
-  set partition_steps [delay_branch $c clkbuf_part_$c partitions $target]
-  lassign [lindex $first $c] first_registers first_partitions
-  lassign [column_arrivals $c] registers partitions
-  puts $report [format "%-8d %12.1f %12.1f %8s %12.1f %12.1f %8s" $c $first_registers $first_partitions "" \
-    $registers $partitions "$register_steps/$partition_steps"]
-  puts "trunk: column $c registers [format %.1f $registers] ps, partitions [format %.1f $partitions] ps,\
-    target [format %.1f $target] ps, with $register_steps and $partition_steps delay buffers\
-    (from [format %.1f $first_registers] and [format %.1f $first_partitions])"
-}
-puts $report "\nBefore and after the delay buffers on the register and partition branches; mean late arrival, ps"
-close $report
+source flow/$block/balance.tcl
+balance_subtrees 4_cts {estimate_parasitics -placement}
+balance_branches 4_cts {estimate_parasitics -placement}

@@ -104,9 +104,17 @@ for {set antenna 0} {$antenna < 8} {incr antenna} {
     north $pin_layer_vertical $from $to]
 }
 
-# MAC pins beside the north-east strip, ring pins above the keep-out
+# MAC pins beside the north-east strip, from the spine up and at a close
+# step, so that the descriptor intake and the report outputs, which sit in
+# the strip's lower end, lie beside their pins. Spread over the whole strip
+# in r12, trig_valid ran 96 um to the intake registers over six repeaters.
+set mac_pin_step  0.5
+set mac_pin_count [expr {[llength [block_terms trig_*]] + [llength [block_terms rpt_*]]}]
+set mac_pin_start [expr {$north_row_y + 2.0}]
 incr placed [place_pin_row {trig_* rpt_*} east $pin_layer_horizontal \
-  [expr {$north_row_y + 10.0}] [expr {$core_y1 - 10.0}]]
+  $mac_pin_start [expr {$mac_pin_start + $mac_pin_step * ($mac_pin_count - 1)}]]
+
+# Ring pins above the keep-out
 incr placed [place_pin_row {ring_*} west $pin_layer_horizontal \
   [expr {$keepout + 20.0}] [expr {$spine_y0 - 20.0}]]
 

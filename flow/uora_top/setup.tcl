@@ -89,6 +89,8 @@ set place_from_centre     1
 # the nearest row can be a whole partition away
 set legal_displacement    {200 200}
 set scan_port_edge        south
+# Chains are walked in 4 um bands within each half-slab
+set scan_band             4.0
 # Repair judged the long wires over the partitions within the slew limit
 # and sized up their drivers instead of adding repeaters, and 360 um feeds
 # reached 586 ps at the far end once extracted. A repeater every 200 um
@@ -112,13 +114,20 @@ set write_abstract        0
 set clock_wire_layer      M5
 set clock_buffer          BUFx12f_ASAP7_75t_L
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
-set clock_cluster_size    20
-set clock_cluster_diameter 40
+# Leaf clusters of 20 sinks over 40 um left clock pins of u_class and
+# u_angle 22 to 97 um from their leaf buffers in r12, and the ECO's buffers
+# on those pins then clocked them 50 to 100 ps late.
+set clock_cluster_size    12
+set clock_cluster_diameter 20
 set margin_cts           60.0
 
 # The stages repair hold to the ECO's margin, so that the ECO does not add
-# hold buffers on paths that the stages judged met
+# hold buffers on paths that the stages judged met. The clock tree stage
+# leaves hold to global route, where the branches are balanced on routed
+# estimates and setup is repaired first, because in r12 its hold repair put
+# 410 buffers in, some on paths that then missed setup.
 set hold_margin           4.0
+set cts_hold_repair       0
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -126,6 +135,9 @@ set hold_margin           4.0
 
 set route_adjustment      0.25
 set margin_grt           55.0
+# Global route's estimates let drivers pass that extraction put over the
+# slew limit, 130 pins at SS in r12, so its repair keeps 20% in hand.
+set grt_slew_margin      20.0
 set antenna_margin        15
 set antenna_rounds        3
 set route_iterations      64
