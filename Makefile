@@ -119,6 +119,7 @@ $(eval $(call synth_rules,uora_top))
 -include flow/correlation.mk
 -include flow/final_checks.mk
 -include flow/scan_sim.mk
+-include flow/scan_proof.mk
 -include flow/formal.mk
 -include flow/handoff.mk
 -include flow/signoff.mk

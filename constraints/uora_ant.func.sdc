@@ -58,8 +58,21 @@ set_input_delay  {*}$core -min 0   $spine_inputs
 set_output_delay {*}$core -max 790 [get_ports sum_*]
 set_output_delay {*}$core -min 0   [get_ports sum_*]
 
-# Scan chains, quiet in this mode but kept timed
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
 set_input_delay  {*}$core -max 790 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 790 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+# Setup from and to the scan ports is cut in this mode and timed in shift.
+# With scan_en held at 0 no flop loads SI, although the kit's SDFH keeps an
+# SI setup arc that case analysis leaves in place, and the top reads scan_out
+# only into its own scan_out. make scan-port-proof proves both on the final
+# netlists. Hold stays timed, as in shift, because the flow repairs hold in
+# this mode only. The maximum delays keep the ports' budgets and bind
+# nothing here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]

@@ -57,18 +57,6 @@ set_input_delay  {*}$core -min 0   $mac_inputs
 set_output_delay {*}$core -max 590 $mac_outputs
 set_output_delay {*}$core -min 0   $mac_outputs
 
-# Scan chains 0 to 52, quiet in this mode but kept timed at half the period
-set core_scan_in  {}
-set core_scan_out {}
-for {set chain 0} {$chain < 53} {incr chain} {
-  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
-  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
-}
-set_input_delay  {*}$core -max 588 $core_scan_in
-set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 588 $core_scan_out
-set_output_delay {*}$core -min 0   $core_scan_out
-
 # ----------------------------------------------------------------------------
 # Ring clock interfaces
 # ----------------------------------------------------------------------------
@@ -81,11 +69,39 @@ set_input_delay  {*}$ring -min 0    [get_ports ring_in*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0    [get_ports ring_out*]
 
-# Scan chain 53 holds the ring registers
-set_input_delay  {*}$ring -max 5000 [get_ports {scan_in[53]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[53]}]
-set_output_delay {*}$ring -max 5000 [get_ports {scan_out[53]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[53]}]
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 52 are clocked by clk and chain 53 holds the ring registers
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 53} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_in  [get_ports {scan_in[53]}]
+set ring_scan_out [get_ports {scan_out[53]}]
+
+set_input_delay  {*}$core -max 588  $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 588  $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
+set_input_delay  {*}$ring -max 5000 $ring_scan_in
+set_input_delay  {*}$ring -min 0    $ring_scan_in
+set_output_delay {*}$ring -max 5000 $ring_scan_out
+set_output_delay {*}$ring -min 0    $ring_scan_out
+
+# Setup from and to the scan ports is cut in this mode and timed in shift.
+# With scan_en held at 0 no flop loads SI, although the kit's SDFH keeps an
+# SI setup arc that case analysis leaves in place. make scan-port-proof
+# proves on the final netlists that no register or output then depends on
+# scan_in, and that the partitions' scan_out reach only scan_out, which the
+# interface specification has read only in shift. Hold stays timed, as in
+# shift, because the flow repairs hold in this mode only. The maximum delays
+# keep the ports' budgets and bind nothing here.
+set_false_path -setup -from [concat $core_scan_in $ring_scan_in]
+set_false_path -setup -to   [concat $core_scan_out $ring_scan_out]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -43,6 +43,11 @@ and tones carry no reset value and are read only in a cycle with their valid
 high. Samples arrive at most once every four cycles on each antenna. Tones may
 arrive in every cycle.
 
+``scan_en`` and ``test_mode`` must be held low in functional operation and
+high while the chains shift. In functional operation every ``scan_in`` bit is
+ignored, and every ``scan_out`` bit follows the last flop of its chain and
+must not be read.
+
 The parameter ``RING_NODE`` (default 0) sets the node number that the ring
 header must carry.
 

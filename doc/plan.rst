@@ -345,21 +345,40 @@ Ports                                                        Dir Partition Top  
 The partition thus keeps 561 ps for an input path from its pin to its input
 register and 351 ps for a sum path from its output register to its pin.
 
-The scan ports are not registered and run from the die edge to the partition.
-In the functional mode they are quiet, since ``scan_en`` is low, but they
-stay timed. The top gives each scan port half the period of its clock
-(588 ps on ``clk``), and its wiring from the south edge to a partition pin
-takes about 200 ps, so ``scan_in`` and ``scan_out`` of the partition have
-790 ps each way. In the shift mode the top has 2.5 ns on every port, and
-0.5 ns is added for its wiring, so every partition port has 3.0 ns.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes and have
-no budget.
-
 The top's own feed paths are checked the same way. The south row's feeds
 reach their spine registers over about 200 um of unbuffered M7, which adds
 about 30 ps. With the BUFx4 driver on that wire and the register's setup, a
 feed needs about 105 ps after its 530 ps input delay and keeps about 500 ps of
 slack.
+
+The scan ports are not registered and run from the die edge to the
+partitions. In the shift mode the top has 2.5 ns on every port, and 0.5 ns is
+added for its wiring, so every partition port has 3.0 ns. In the functional
+mode they keep budgets of half the period of their clock at the top (588 ps
+on ``clk``) and 790 ps at the partition, which leaves about 200 ps for the
+top's wiring from the south edge, but only their hold check is timed.
+``scan_en`` is held low there, so every scan flop loads D and ignores SI, and
+``scan_out`` carries chain data only in shift. The kit's SDFH has an SI setup
+arc with no condition on SE, which the case analysis does not remove, so the
+functional constraints of both levels cut setup from ``scan_in`` and to
+``scan_out``. Timed at 850 MHz, the long wires from the south edge to the
+north row missed (``scan_in[41]`` to ``u_ant6``, -47.2 ps at TT in run r11)
+and gave the worst flat path of run r10. Hold stays timed, because it is the
+same check as in shift and the flow repairs hold in the functional mode only.
+``make scan-port-proof`` proves on the final netlists that, with ``scan_en``
+low, no register, output or SRAM input depends on a ``scan_in`` port, and
+that the top reads a partition's ``scan_out`` only into its own
+``scan_out``, which the interface specification has read only in shift. The
+budgets are kept because the sign-off command requires one above zero on
+every top input that enters a partition.
+
+``scan_en`` and ``test_mode`` are static in each mode and are held by case
+analysis, low in the functional mode and high in shift, so they have no port
+delay. The change of ``scan_en`` between shift and capture is therefore timed
+in neither mode. On the placed databases of run r13 (SS, estimated wires) it
+reaches the top's last SE pin 2.02 ns after the port and a partition's pin
+after at most 1.23 ns, and inside the partition it takes 1.31 ns more, so
+every flop sees it within about 2.5 ns, a quarter of the 10 ns shift period.
 
 Partition floorplan
 ===================

@@ -18,7 +18,7 @@ SYNTH_TOP     ?= $(BUILD)/uora_top/synth/synth.v
 # Two lanes run side by side: the partition's flow with the checks on its
 # placed database, and the checks that need only the sources or a netlist.
 CI_PLACE_LANE  := ci-place-ant ci-check-place ci-check-place-bad ci-floorplan ci-early-ant
-CI_SOURCE_LANE := ci-model ci-xprop ci-xprop-bad ci-mutant-proofs ci-scan-sim-bad ci-floorplan-bad ci-signoff-ant ci-signoff-top ci-synth-top ci-early-top
+CI_SOURCE_LANE := ci-model ci-xprop ci-xprop-bad ci-mutant-proofs ci-scan-sim-bad ci-scan-port-proof-bad ci-floorplan-bad ci-signoff-ant ci-signoff-top ci-synth-top ci-early-top
 CI_STEPS       := $(CI_PLACE_LANE) $(CI_SOURCE_LANE)
 
 .PHONY: ci ci-lane $(CI_STEPS) check-place-bad check-floorplan-bad
@@ -73,6 +73,9 @@ ci-mutant-proofs:
 
 ci-scan-sim-bad:
 	$(MAKE) --no-print-directory scan-sim-bad
+
+ci-scan-port-proof-bad:
+	$(MAKE) --no-print-directory scan-port-proof-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off on the sources

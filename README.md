@@ -82,7 +82,7 @@ failed` (the top's sign-off, flat timing and both correlations).
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: `tech/`, `synth/`, `scan/`, `stages/`, `lib/`, and per-block `uora_ant/`, `uora_top/` |
 | `signoff/` | sign-off configuration of each level, locked limits and open items |
-| `scripts/` | the project's own checks: floorplan and final layout, scan shift, flat timing, correlation |
+| `scripts/` | the project's own checks: floorplan and final layout, scan shift, scan-port proof, flat timing, correlation |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
 
@@ -98,8 +98,9 @@ Only SIGNOFF PASS counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, the four-state reset check, the mutant proofs, `signoff --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with its checks, `signoff --early` on both levels; it ends with a line `N passed, N failed` |
+| `make ci` | the test command that `.ci/run` calls: model tests, the four-state reset check, the mutant proofs, the scan-port proof's bad input, `signoff --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with its checks, `signoff --early` on both levels; it ends with a line `N passed, N failed` |
 | `make xprop` | four-state Icarus simulation from unknown state; `make xprop-bad` shows it failing on a broken copy |
+| `make scan-port-proof` | proves on the final netlists (Yosys SAT) that with `scan_en` low no register, output or macro input depends on a `scan_in` port, and that the top reads a partition's `scan_out` only into its own; `make scan-port-proof-bad` shows it failing on `tests/cases/scan_port_bad.v` |
 | `make mutant-proofs` | proves the top's mutants 28 and 92 equivalent to the RTL (Yosys SAT and SBY PDR under `build/formal/`), runs a control for each that must fail, and ends with `MUTANT PROOFS PASS` or `FAIL` |
 | `make tech` | technology set-up under `build/tech/` from the installed kit |
 | `make synth-ant synth-top` | netlists under `build/<block>/synth/` |
@@ -107,7 +108,7 @@ Only SIGNOFF PASS counts as signed off.
 | `make final-ant gds-ant views-ant` | the partition's clock tree, global and detailed routing, timing ECO on the routed database (`eco-ant`), fill, final database, netlist, SPEF, GDS, and its LEF, Liberty views (slow, typical and fast, one session each) and mean clock arrival per corner under `build/uora_ant/views/` |
 | `make final-top gds-top` | the same stages for the top, on the partition's views |
 | `make layer-rc-fit-ant layer-rc-fit-top` | fit the block's pre-route layer R and C (`flow/<block>/layer_rc.tcl`, read by every stage) to the extraction of its routed database |
-| `make signoff` | rebuilds both levels to GDS from a clean checkout, runs `signoff` on the partition and then the top, and the project's own checks (scan shift, final layout, turnaround, flat timing, correlation), each also on its bad input; it ends with a line `make signoff: N passed, N failed` |
+| `make signoff` | rebuilds both levels to GDS from a clean checkout, runs `signoff` on the partition and then the top, and the project's own checks (scan shift, scan-port proofs, final layout, turnaround, flat timing, correlation), each also on its bad input; it ends with a line `make signoff: N passed, N failed` |
 
 `THREADS` (default 4) sets the threads of every tool, and a stage is rebuilt
 when the content of its inputs changes.
