@@ -35,6 +35,8 @@ r12    uora_top     clock tree     -165.0       -7,115.8   -0.3      n/a        
 r12    uora_top     global route   -87.7        -672.8     -7.9      0            n/a       (68.29%)
 r12    uora_top     detailed route -61.1        -2,268.9   -26.9     n/a          0         (68.29%)
 r12    uora_top     final (ECO)    -123.6       -9,018.4   -20.8     n/a          0         (68.32%)
+r13    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
+r13    uora_top     placement      -7.1         -7.1       not run   769 (est.)   not run   5,919.8 (68.19%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
