@@ -132,6 +132,7 @@ stage-delays-top: $(STAGE_NETLIST) $(TECH_TCL)
 -include flow/correlation.mk
 -include flow/final_checks.mk
 -include flow/scan_sim.mk
+-include flow/scan_proof.mk
 -include flow/formal.mk
 -include flow/handoff.mk
 -include flow/signoff.mk

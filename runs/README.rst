@@ -38,6 +38,8 @@ r12    uora_top     final (ECO)    -123.6       -9,018.4   -20.8     n/a        
 r13    uora_ant     placement      +59.5        0          -12.1     0 (estimate) not run   7,517.6 (52.28%)
 r13    uora_ant     clock tree     +45.0        0          +7.5      n/a          n/a       7,659.3 (52.97%)
 r13    uora_ant     global route   +15.0        0          +10.0     0            n/a       7,664.1 (52.99%)
+r14    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
+r14    uora_top     placement      -7.1         -7.1       not run   769 (est.)   not run   5,919.8 (68.19%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
