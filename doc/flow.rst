@@ -35,7 +35,8 @@ Path                      Content
                           ``tech.tcl`` (kit views, layer R and C, layer and cell
                           restrictions)
 ``flow/<block>/``         the block's own files (Block files below)
-``Makefile``              kit set-up and synthesis, and the make files below
+``Makefile``              kit set-up and synthesis, ``make stage-delays-top``, and the make
+                          files below
 ``flow/stages.mk``        the stages of each block, its views and its GDS
 ``flow/handoff.mk``       ``make views``, the hand-off views of both levels
 ``flow/checks.mk``        ``make ci``
@@ -43,6 +44,8 @@ Path                      Content
 ``flow/correlation.mk``   flat timing, R and C correlation, stage margins, layer fits
 ``flow/final_checks.mk``  final layout targets and the correction turnaround
 ``flow/scan_sim.mk``      scan shift simulation of the final netlists
+``flow/scan_proof.mk``    ``make scan-port-proof``, the proof that the scan ports are quiet
+                          in the functional mode
 ``flow/formal.mk``,       mutant proofs and the four-state reset check
 ``flow/xprop.mk``
 ========================= ==================================================================
@@ -53,8 +56,7 @@ Stages
 Every physical stage opens the previous stage's database (the floorplan
 opens the netlist) with the block's functional constraints and both corners,
 sources the block's ``setup.tcl``, and writes its database and a report under
-``build/<block>/``.
-The stages are listed in the following table.
+``build/<block>/``. The stages are listed in the following table.
 
 ================= ======================================================================
 Target            Work
@@ -62,11 +64,15 @@ Target            Work
 ``floorplan-*``   outline, tracks, scan swap, the block's ``floorplan.tcl`` (macros,
                   pins, keep-outs, regions), taps, the block's ``pdn.tcl``
 ``place-*``       ties, port buffers, global placement, scan stitch, repair of slew
-                  and wires, setup repair to ``margin_place``
+                  and wires, setup repair to ``margin_place`` in up to
+                  ``repair_passes`` passes
 ``cts-*``         the block's ``clock.tcl``, constraints read again on the built tree,
-                  setup repair to ``margin_cts``, hold repair to ``hold_margin``
-``grt-*``         global route, repair on routed estimates to ``margin_grt`` and
-                  ``hold_margin``, one antenna pass
+                  setup repair to ``margin_cts``, hold repair to ``hold_margin`` where
+                  ``cts_hold_repair`` is 1
+``grt-*``         global route, the clock branches balanced again where the block has
+                  a ``balance.tcl``, repair of slew and capacitance with
+                  ``grt_slew_margin`` in hand, setup repair to ``margin_grt``, hold
+                  repair to ``hold_margin``, setup repair once more, one antenna pass
 ``route-*``       detailed route, antenna repair, extraction after the database is
                   written
 ``eco-*``         extraction in a tool run of its own, then clock-pin buffers over
@@ -74,9 +80,19 @@ Target            Work
                   the changed nets routed again
 ``final-*``       fill, final database, DEF, netlist, SPEF and SDC
 ``gds-*``         GDS streamed from the DEF with the kit's and the blocks' GDS
-``views-ant``     Liberty views one corner a tool run, LEF, mean clock arrival per
-                  corner (``<block>_<corner>.latency``)
+``views-ant``     Liberty views one corner a tool run (Timing views below), LEF, mean
+                  clock arrival per corner (``<block>_<corner>.latency``)
+``views``         the hand-off views of both levels in ``build/handoff/<block>/``
 ================= ======================================================================
+
+Every hold repair keeps its stage's setup margin, so that hold buffers do
+not spend the slack that the setup repair has just bought.
+
+``make place-ant PLACE_REPAIR=0`` skips the placement's timing repair. CI
+sets it, because it checks the flow only through global placement and the
+repair took most of the 35 minutes of its partition placement. The value
+is part of the placement's stamp, so a later make without it places the
+block again rather than build on the unrepaired placement.
 
 Block files
 ===========
@@ -88,20 +104,23 @@ own folder.
 ================= ==========================================================================
 File              Content
 ================= ==========================================================================
-``setup.tcl``     settings by stage: outline, grids, pin groups, placement, clock tree,
-                  routing, margins
+``setup.tcl``     settings by stage: outline, grids, pin groups, placement, scan
+                  stitch, clock tree, routing, margins
 ``floorplan.tcl`` macro placement, pin rows, keep-outs and placement regions, found by
                   query on the netlist
 ``pdn.tcl``       power grid, supply pin layer and macro grids
 ``clock.tcl``     clock tree (the partition runs the tree builder, the top builds its
-                  trunk and branches and balances them)
+                  trunk and branches and sources ``balance.tcl``)
+``balance.tcl``   delay buffers that balance a hand-built tree, its subtrees and then
+                  its branches, sourced by ``clock.tcl`` and again by the global route
+                  stage (the top only)
 ``eco.tcl``       clock-pin slew threshold and hold margin of the timing ECO
 ``layer_rc.tcl``  pre-route layer R and C, written by ``make layer-rc-fit-<block>``
-                  and committed with its generator
+                  from one or more routed runs and committed with its generator
 ================= ==========================================================================
 
 Besides these files, a block is named in the places that the following
-table lists, which a new block must extend.
+table lists, which a new block must extend or check.
 
 ============================== ===========================================================
 File                           Entry
@@ -114,6 +133,11 @@ File                           Entry
 ``flow/scan/stitch.tcl``       chain plan: clock port to chain bits
 ``flow/stages.mk`` and the     one ``$(eval ...)`` line a level, views of a hardened block
 other make files               for its parent
+``flow/correlation.mk``        one ``correlate_rules`` and one ``fit_rules`` line a level,
+                               with the slow Liberty views of its hardened blocks
+``flow/scan_proof.mk``         one proof a level, with the scan pins of its hardened
+                               blocks cut (``CUT``) or not compared (``IGNORED``)
+``flow/stages/views.tcl``      ``data_slew`` and ``clock_slew`` of the timing views
 ``scripts/check_floorplan.py`` ``LEVELS`` (top signal layer, chain count, checks), pin
                                sides and rows of the top, the floorplan targets
 ``signoff/``                   ``<block>.toml`` and ``<block>.limits.toml``
@@ -159,6 +183,14 @@ the layer's tracks, one wire wide and four pitches deep. It fails when the
 pins do not fit at two pitches apart, and the floorplan fails when a signal
 port is left without a pin.
 
+The top packs its 132 MAC pins (``trig_*`` and ``rpt_*``) on the east edge
+from 2 um above the spine at a step of 0.5 um (``mac_pin_step``), which
+puts them at y = 262.29 to 327.76 um, beside the descriptor intake and the
+report outputs at the lower end of the north-east strip. In r12 they were
+spread over the whole strip, and ``trig_valid`` ran 96 um to the intake
+over six repeaters. A new block places the pins of a registered interface
+beside the unit that registers them in the same way.
+
 Layer R and C
 -------------
 
@@ -168,20 +200,26 @@ the block's values win. ``make layer-rc-fit-<block>`` extracts the block's
 routed database with the kit's rule file and fits each layer so that the
 median error is zero on routed nets longer than 20 um that run mostly (60%)
 on that layer. A layer with fewer than 20 such nets keeps the kit's value.
-Each block fits its own table, because the neighbours of a wire, and so its
-capacitance, differ between the levels. The partition's table comes from r09
-(5,325 nets) and the top's from r10 (8,742 nets). The values are given in the following table, R in
-ohm/um and C in fF/um.
+Earlier runs join the fit through ``LAYER_FIT_MORE``, as pairs of routed
+database and SPEF. Each block fits its own table, because the neighbours of
+a wire, and so its capacitance, differ between the levels.
+
+The partition's table comes from r09 (5,325 nets). The top's first table
+came from r10 alone and had M7 C at 0.162 fF/um from 22 nets, 18.7% under
+r12's extraction, because M7 carries under 1% of the top's wire. The top's
+table now comes from r11 and r12 together (17,599 nets, 75 of them on M7)
+and is within 1.1% of each of the two layouts on every layer. The values
+are given in the following table, R in ohm/um and C in fF/um.
 
 ===== ====== ====== ============== ============== ============== ==============
 Layer Kit R  Kit C  ``uora_ant`` R ``uora_ant`` C ``uora_top`` R ``uora_top`` C
 ===== ====== ====== ============== ============== ============== ==============
-M2    46.2   0.185  30.2           0.185          29.8           0.158
-M3    36.3   0.154  32.0           0.170          31.3           0.163
+M2    46.2   0.185  30.2           0.185          29.8           0.157
+M3    36.3   0.154  32.0           0.170          31.3           0.162
 M4    20.3   0.189  18.1           0.151          18.1           0.189
-M5    19.3   0.172  19.1           0.135          19.0           0.129
-M6    11.9   0.176  kit            kit            11.9           0.204
-M7    12.5   0.147                                12.5           0.162
+M5    19.3   0.172  19.1           0.135          19.0           0.130
+M6    11.9   0.176  kit            kit            11.9           0.203
+M7    12.5   0.147                                12.5           0.199
 ===== ====== ====== ============== ============== ============== ==============
 
 ``make correlate-<block>`` holds the median error of every layer from M2 to
@@ -200,10 +238,9 @@ M6    not judged         not judged         +0.3%              -12.0%
 M7                                          +0.0%              -29.5%
 ===== ================== ================== ================== ==================
 
-On r12, a layout that did not supply the fit, the top's table was within
-1.8% on M2 to M6 and on M7 R, and missed M7 C by -18.7% on 46 nets. The
-partition's table has been checked only on the run it came from. A new block
-fits its table on its first routed run and checks it on the next one.
+Neither table has yet been checked on a layout that did not supply it. A
+new block fits its table on its first routed run, adds its later runs to
+the fit while a layer has few nets, and checks it on the next run.
 
 Stage margins
 -------------
@@ -213,26 +250,56 @@ Each stage repairs setup to a margin, ``margin_place``, ``margin_cts`` and
 extracted timing that closes. ``scripts/correlate_margins.tcl`` (in
 ``make correlate-<block>``) compares the 1,000 worst endpoints of each stage
 with the extracted final timing at SS and fails when one loses more than
-that stage's margin. The margins of both levels are still 0 ps, and the check
-fails at both levels in r11, as the following table gives.
+that stage's margin. At the top it times the partitions by their slow
+Liberty views, as the stages do. Until commit b731660 it linked them as
+black boxes. OpenSTA gives a black box's bus the range ``[0:N-1]``, so the
+MSB landed on bit 0 and every partition bus pin was joined to the wrong
+net. That fault gave r11's 808
+drivers without parasitics and the ends that were missing or unconstrained
+after extraction.
 
-============== ======================== ========================
-Stage          ``uora_ant`` worst loss  ``uora_top`` worst loss
-               (endpoints over)         (endpoints over)
-============== ======================== ========================
-placement      207.2 ps (457)           192.8 ps (640)
-clock tree     119.6 ps (270)           140.4 ps (421)
-global route   9.5 ps (5)               52.6 ps (369)
-============== ======================== ========================
+The margins are given in the following table, in ps (``plan.rst``,
+Correlation).
 
-The top's check also found 808 drivers without parasitics and 83 to 106
-endpoints missing or unconstrained after extraction, which were not traced.
-r11 ran with the kit's layer values, so its losses include their error. The
-margins must be set from a run with the fitted tables, as each stage's worst
-loss there, and checked on the run after it.
+============ ========= ===== ======== ===============================================
+Block        Placement Clock Global   Derived from
+                       tree  route
+============ ========= ===== ======== ===============================================
+``uora_ant`` 60        45    15       the largest loss of any of the 1,000 worst
+                                      ends from the stage to extraction in r09 and
+                                      r11 (56.8, 42.8 and 12.8 ps), rounded up to
+                                      5 ps
+``uora_top`` 85        60    55       the loss that nine in ten of the 1,000 worst
+                                      ends stay within in r11 and r12 (83.1, 57.5
+                                      and 54.5 ps), rounded up to 5 ps
+============ ========= ===== ======== ===============================================
 
-Timing ECO
-----------
+The top's margins cover nine ends in ten and not all, because its largest
+losses (up to 226, 174 and 130 ps) come from unbalanced register branches,
+early port registers and long scan feeds, which a margin cannot carry. A
+margin of that size would only lengthen a repair that already ends below
+zero. The partition's margins leave out nine input port ends that got hold
+buffers after their stage and lost up to 285 ps. Run with these margins on
+the data of the runs that supplied them, the corrected check counts the
+following ends over their margins.
+
+===== ============ ================ ================ ================
+Run   Level        Placement        Clock tree       Global route
+===== ============ ================ ================ ================
+r11   ``uora_ant`` 6 (worst 207.2)  2 (worst 119.6)  0 (worst 3.3)
+r11   ``uora_top`` 46 (worst 216.2) 46 (worst 156.7) 5 (worst 89.5)
+r12   ``uora_top`` 48 (worst 181.1) 18 (worst 153.5) 75 (worst 163.7)
+===== ============ ================ ================ ================
+
+In r13 the partition met its margins through global route (+59.5, +45.0
+and +15.0 ps at SS) with 0.37% more cell area than r11. r13 stopped at
+global route, so the margins are not yet checked against extraction, and
+the top's margins have not been run through extraction either. A new block
+sets its margins from the losses of its own first runs, and the top's must
+be set again once its branches are balanced.
+
+Hold and timing ECO
+-------------------
 
 The ECO on the routed database gives a flop whose clock pin is over
 ``eco_clock_slew`` at SS a clock buffer of its own, and repairs hold to
@@ -253,9 +320,23 @@ Setting             ``uora_ant`` ``uora_top`` Derived from
                                               alone. The top times the partitions by their
                                               Liberty views, which flat timing reads within a
                                               few ps.
-``hold_margin``     6 ps         2 ps         the same reason, at the clock tree and global
-                                              route
+``hold_margin``     10 ps        4 ps         The ECO's margin, so that the ECO adds no hold
+                                              buffer on a path that the stages judged met. In
+                                              r11 the stages repaired the partition to 6 ps,
+                                              the ECO put hold buffers on ``tone_data`` ends
+                                              left at 9.7 ps, and one of them takes 191.2 ps
+                                              on the setup path at SS.
+``cts_hold_repair`` 1            0            The top repairs hold at global route only, after
+                                              its branches are balanced on routed estimates. In
+                                              r12 the clock tree stage's hold repair put 410
+                                              buffers in before the balance, some on paths
+                                              that then missed setup.
 =================== ============ ============ =================================================
+
+Global route repairs setup once more after its hold repair, because the
+hold buffers slow down once legalized and routed and the cells that they
+displace move. In the first development run of the top with hold repaired
+at global route, that step took the stage from -23.4 to -190.4 ps.
 
 In r11 the partition read 54.1 ps of clock-pin slew at TT and +4.1 ps of hold
 at FF. The top, built with 66 ps, read 61.6 ps at TT on 12 pins, and r12 with
@@ -263,17 +344,22 @@ at FF. The top, built with 66 ps, read 61.6 ps at TT on 12 pins, and r12 with
 not yet right. The ECO repairs hold in the functional mode only, and r11's
 top missed hold by 7.0 ps at FF in the shift mode on ``ring_rst_n``.
 
-Repeater spacing
-----------------
+Repeaters and slew
+------------------
 
 ``max_wire_length`` in ``setup.tcl`` sets the longest wire that repair leaves
 without a repeater. The top sets 200 um and the partition leaves the tool's
 own. In r10 the repair judged the long wires over the partitions within the
 slew limit and sized up their drivers instead, and a 360 um feed from
 ``scan_in[24]`` to ``u_ant4`` reached 586 ps at its far end once extracted. A
-repeater every 200 um holds such a wire near 150 ps at SS. With it, r12 still
-had 130 pins over 0.32 ns at SS, so the rest of the top's slew misses is not
-traced yet.
+repeater every 200 um holds such a wire near 150 ps at SS.
+
+Global route's repair of slew and capacitance keeps ``grt_slew_margin`` in
+hand, 10% in the partition and 20% at the top, because extraction reads
+slews above its estimates. r12 had 130 top pins over 320 ps at SS, most of
+them x1 flops and inverters on 105 to 155 um nets in the spine. The
+partition's estimates fell short on 6 pins (337 ps at SS) once its fitted
+layer table was in use. Neither margin has yet been through extraction.
 
 Clock trees
 -----------
@@ -282,36 +368,70 @@ The partition's tree is the tree builder's, with the settings in the
 following table. The SRAMs' clock pins are taken off before the builder runs
 and joined afterwards to the nearest leaf, and a sink more than
 ``far_sink_distance`` from its driver gets a buffer of its own beside it.
+The top's settings are those of the builder's trees below its register
+branches and of its balance.
 
-========================== ======================== ======================== ==================================
-Setting                    ``uora_ant``             ``uora_top``             Derived from
-========================== ======================== ======================== ==================================
-``clock_buffer``           BUFx12f_ASAP7_75t_L      BUFx12f_ASAP7_75t_L      LVT clock buffers of the kit set-up
-``clock_root_buffer``      BUFx16f_ASAP7_75t_L      BUFx16f_ASAP7_75t_L
-``clock_wire_layer``       M5                       M5                       layer of the clock trunks
-``clock_cluster_size``     20                       20
-``clock_cluster_diameter`` 40 um                    40 um
-``far_sink_distance``      50 um                                             a flop hung 77 um from a trunk
-                                                                             driver read 156 ps of clock slew
-========================== ======================== ======================== ==================================
+========================== ===================== ===================== ==========================================
+Setting                    ``uora_ant``          ``uora_top``          Derived from
+========================== ===================== ===================== ==========================================
+``clock_buffer``           BUFx12f_ASAP7_75t_L   BUFx12f_ASAP7_75t_L   LVT clock buffers of the kit set-up
+``clock_root_buffer``      BUFx16f_ASAP7_75t_L   BUFx16f_ASAP7_75t_L
+``clock_wire_layer``       M5                    M5                    layer of the clock trunks
+``clock_cluster_size``     20                    12                    top: clusters of 20 sinks over 40 um left
+                                                                       clock pins of ``u_class`` and ``u_angle``
+                                                                       22 to 97 um from their leaf buffers in
+                                                                       r12, and the ECO's buffers on those pins
+                                                                       then clocked them 50 to 100 ps late
+``clock_cluster_diameter`` 40 um                 20 um                 as for the cluster size
+``far_sink_distance``      50 um                                       a flop hung 77 um from a trunk driver
+                                                                       read 156 ps of clock slew
+``centre_margin``                                10 um                 in ``clock.tcl``, see below
+``skew_first_step``                              17 ps                 in ``balance.tcl``, about the delay that
+                                                                       the tree's own buffer adds on a short
+                                                                       load, until one is measured
+``balance_first_step``                           15 ps                 in ``balance.tcl``, first guess of a
+                                                                       delay buffer at a branch root
+``balance_max_steps``                            16                    in ``balance.tcl``, delay buffers a branch
+========================== ===================== ===================== ==========================================
 
 The top builds its own trunk from ``clk`` to the spine and one tap a column,
 each with a partition branch and a register branch, and grows the builder's
 tree below each register branch. Every register of a unit joins the column
 nearest most of that unit's registers, so that a unit's own paths never
-cross between branches (since r12, whereas r11 joined each register to the
-column nearest it in x). Every branch is then brought to one target by delay buffers at its
-root. The target is the latest of the eight branches' mean late arrivals at
-SS, where a partition branch counts the partition's own mean clock arrival
-from its views (``uora_ant_slow.latency``, 217.20 ps in r11). A branch stops
-within half a buffer's delay of the target, with a first guess of 15 ps a
-buffer (``balance_first_step``) and at most 16 buffers
-(``balance_max_steps``). In r11 the target was 566.3 ps, and the columns took
-9, 9, 8 and 8 delay buffers on their register branches and 2, 2, 0 and 2 on
-their partition branches. A new block with hardened parts sets its branches
-the same way from its own views. On r12's tree the register branches' own
-spread reached 95.2 ps, which now decides the top's setup and hold, so each
-branch tree still has to be balanced.
+cross between branches (since r12). A unit whose registers lie on average
+between columns 1 and 2, more than ``centre_margin`` from both, hangs from a
+fifth register branch at the root instead. In r12 ``u_angle`` hung on
+column 2 and ``u_combine`` and ``u_class`` on column 1, and their paths
+crossed the trunk's two sides, which drift 28 ps apart at FF once balanced
+at SS.
+
+``balance.tcl`` then balances the tree in two steps, at the clock tree stage
+on placement estimates and again at global route on routed estimates. In
+r12, balanced only at the clock tree stage, register branch 1 came out 64 ps
+later once routed than its estimate, and the other branches up to 18 ps
+earlier. The two steps are as follows:
+
+- Every load of a register tree net, a buffer or a sink, is delayed by the
+  tree's own buffer at its input until its latest sink lies within about
+  half a buffer of the latest among its siblings, from the branch buffer
+  and its clones down to the leaves. The builder balances wire length, not
+  delay, and in r12, the first run with one branch a unit, a stage of
+  ``u_cordic_d`` below ``clkbuf_reg_2`` launched 152 ps later than the next
+  stage captured.
+- Every branch is brought to the latest of the nine branches' mean late
+  arrivals at SS by delay buffers at its root, within half a buffer. A
+  partition branch counts the partition's own mean clock arrival from its
+  views (``uora_ant_slow.latency``).
+
+In r11, with four register branches and the branch step only, the target
+was 566.3 ps at the clock tree stage, and the columns took 9, 9, 8 and 8
+delay buffers on their register branches and 2, 2, 0 and 2 on their
+partition branches. A development run of the top with the current clock
+flow, on r11's partition under the current views (230.87 ps), brought the
+spread inside the register branches from 24 to 93 ps down to 8 to 41 ps at
+the clock tree stage, and every branch to within 7 ps of a target of
+530.4 ps. At global route the target rose to 656.4 ps. A new block with
+hardened parts balances its branches the same way from its own views.
 
 Scan chains
 -----------
@@ -331,9 +451,76 @@ Level        Clock        Chain bits     Derived from (r01)             As built
 ``uora_top`` ``ring_clk`` 53             238 flops                      239 flops
 ============ ============ ============== ============================== ==========================
 
-Bits 0 to 47 of the top are the partitions' chains, bit ``6p + i`` for chain
-``i`` of ``u_antp``. ``scan_port_edge`` puts both ends of every chain at the
-edge with the scan ports (north in the partition, south at the top).
+The ten-stage CORDICs of commit e05b23a raise the top's flops to 4,920 at
+synthesis, so each of its ``clk`` chains will hold 936 or 937 flops, within
+the limit. Bits 0 to 47 of the top are the partitions' chains, bit ``6p + i``
+for chain ``i`` of ``u_antp``. ``scan_port_edge`` puts both ends of every
+chain at the edge with the scan ports (north in the partition, south at the
+top).
+
+Each chain takes a slab of its clock's flops by x and runs down one half of
+the slab and up the other. ``scan_band`` sets how a half-slab is walked. At
+0 it is walked by height alone, and otherwise in horizontal bands of that
+height in um, west to east and back in turn, so that neighbours in a chain
+lie side by side. The partition's six chains share a core 110 um wide, so
+its half-slabs average about 9 um, and it keeps 0. The top's are about
+57 um wide, and it sets 4 um, because in r12, walked by height alone, its
+chains stepped across them and the scan net of ``col_lanes[296]`` reached
+445 ps of slew at its SI pin.
+
+Scan ports in the functional mode
+---------------------------------
+
+The functional constraints of both levels cut setup from every ``scan_in``
+port and to every ``scan_out`` port, and keep the port delays, the hold
+check and the port budgets. With ``scan_en`` held low no flop loads SI, but
+the kit's SDFH carries an SI setup arc without a condition on SE, which case
+analysis leaves in place. Timed at 850 MHz, the long scan wires from the
+top's south edge missed (``scan_in[41]`` to ``u_ant6``, -47.2 ps at TT in
+r11) and gave r10's worst flat path. Hold stays timed, because it is the
+check that the shift mode makes as well and the flow repairs hold in the
+functional mode only. The budgets stay because the sign-off command requires
+one above zero on every top input that enters a partition.
+
+``make scan-port-proof`` proves the cut on the final netlists with Yosys
+SAT: with ``scan_en`` low, no register, output or SRAM input depends on
+``scan_in``, and at the top a partition's ``scan_out`` reaches only
+``scan_out``. ``make signoff`` runs it with the own checks, and CI runs
+``scan-port-proof-bad``, which must fail on ``tests/cases/scan_port_bad.v``.
+In r14 both proofs passed on placed netlists (about 3.5 minutes each), and
+only scan-port ends lost their setup check. A new block cuts these paths
+only with such a proof of its own netlists.
+
+Timing views
+------------
+
+``flow/stages/views.tcl`` writes each level's Liberty view from its final
+database, one corner a tool run. The model's arcs are scalar, computed at
+the input slews given in the following table, and every data input pin of
+the slow, typical and fast views gets a ``max_transition`` of 320 ps, which
+the model leaves out, so that the level above repairs and checks the wires
+that it drives into the block.
+
+============== ============== ======= ============================================
+Setting        Slow, typical  Fast    Derived from
+============== ============== ======= ============================================
+``data_slew``  320 ps         0       the kit's slew limit, so that a setup arc
+                                      holds for any slew that the level above may
+                                      deliver. In r11 the arcs, built at zero
+                                      slew, hid 343 ps of the 1.1 ns slew that the
+                                      top delivered to ``scan_in`` pins.
+``clock_slew`` 76 ps          0       the slew of the top's tree at the
+                                      partitions' clock pins, 66 to 76 ps at SS in
+                                      r11
+============== ============== ======= ============================================
+
+The fast view times hold, so it keeps zero slew. Both values are set in the
+library script and serve both levels, so a new block with a different tree
+or slew limit changes them there. The clock slew also moves each level's
+mean clock arrival. Read on r11's final databases with the current script,
+the partition's arrival is 230.87 ps at SS and 177.82 ps at TT, against
+217.20 and 168.09 ps in r11, and the top's ``clk`` arrival 508.57 and
+401.69 ps against 491.91 and 388.81 ps.
 
 IR drop split
 -------------
@@ -374,7 +561,8 @@ unrestricted. The flow keeps to that as follows:
   (without taps, fillers and decaps) at 32% or less on the placed partition in
   CI and on both final layouts in ``make signoff``
 
-In r11 the final shares were 8.4% in the partition and 4.8% at the top. The
+In r11 the final shares were 8.4% in the partition and 4.8% at the top. With
+its stage margins the partition reached 12.3% at global route in r13. The
 don't-use list of the kit set-up bars falling-edge flops, flops with
 asynchronous set and reset, Q-output flops without a scan twin, fractional
 drives (hold cells excepted) and the RVT XOR and XNOR cells whose FF view has
@@ -412,8 +600,10 @@ Setting                   ``uora_ant`` ``uora_top`` Reason
 Open at hand-over
 =================
 
-Requirement 8 is not met. The fitted layer tables have not yet run in a
-``make signoff``, the stage margins are 0 ps, and the correlation check fails
-at both levels in r11. The top is not signed off in r11 (setup -185.7 ps at
-SS, clock-pin slew, long-wire slew), and the open items stand in
-``signoff/pending`` with their figures.
+Requirement 8 is not met yet. Both levels now have fitted layer tables and
+stage margins, but neither has been through a ``make signoff`` with them.
+The partition met its margins through global route in r13, and the top's
+margins, balanced trees, MAC pins, chain bands and slew margin have been
+run only in development runs that stopped before extraction. The top is not
+signed off in r11 (setup -185.7 ps at SS, clock-pin slew, long-wire slew),
+and the open items stand in ``signoff/pending`` with their figures.

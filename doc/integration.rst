@@ -13,13 +13,22 @@ to ``u_ant7``). Its function, ports, formats and registers are given in the
 interface specification (``interface.rst``), and its floorplan and clocking in
 the design specification (``plan.rst``).
 
-Every figure below comes from run r11, one ``make signoff`` on a clean clone
-at commit 3c02114, and names that run so that a later release run can replace
-it. In r11 the partition ends SIGNOFF PASS and the top SIGNOFF FAIL. The top
-misses setup by 185.7 ps at SS and still has the clock-pin slew and
-electrical misses listed in ``signoff/pending``, so its views describe a
-layout that is not signed off. Pins, power shapes and placements were read
+Every figure below, except in the notes on the next release, comes from run
+r11, one ``make signoff`` on a clean clone at commit 3c02114, and names that
+run so that a later release run can replace it. In r11 the partition ends
+SIGNOFF PASS and the top SIGNOFF FAIL. The top misses setup by 185.7 ps at
+SS and still has the clock-pin slew and electrical misses listed in
+``signoff/pending``, so its views describe a layout that is not signed off. Pins, power shapes and placements were read
 from r11's final databases with OpenROAD, without writing them.
+
+The head of the repository changes the block in a few points for the next
+release, and each is noted in the section that it concerns. The RTL has
+ten-stage CORDICs, with a correction turnaround of 18 cycles, and a
+descriptor intake whose input paths end in ``u_desc`` (``plan.rst``,
+Correction turnaround and Sequencing). The ports, formats, registers and
+reset behaviour stay as the interface specification gives them. A note
+gives a figure only where one was measured, and says on what. Every other
+figure of the next release is left to that release's own run.
 
 Outlines
 ========
@@ -106,6 +115,13 @@ Antenna Partition   Pin span x (um)
 
 ``clk`` is at x = 285.968 um on the south edge, in the channel between
 ``u_ant3`` and ``u_ant5`` and below the spine centre.
+
+In the next release the MAC pins are packed from 2 um above the spine at a
+step of 0.5 um, in the same order, at y = 262.29 to 327.76 um on the east
+edge, so that they lie beside the descriptor intake and the report outputs
+at the lower end of the north-east strip. The span was read from a
+development placement of the top with the current floorplan script. The
+other pin rows do not change.
 
 Partition pins
 --------------
@@ -250,6 +266,31 @@ clocks check reads the mean arrival of the top's ``clk`` registers as 499.7,
 394.1 and 334.1 ps (r11), within 8 ps of the views' figures. The difference
 was not traced.
 
+Two changes move these figures in the next release. First, its timing
+views are built at 76 ps of slew on the clock pins at SS and TT (Views),
+which slows each level's first clock buffers. The current view script,
+run on r11's final databases with its output kept apart from the run,
+gives the mean arrivals in the following table, in ps. FF is built at zero
+slew as before.
+
+============ ============ ======= ============== ======= ==============
+Level        Clock        SS, r11 SS, current    TT, r11 TT, current
+                                  views                  views
+============ ============ ======= ============== ======= ==============
+``uora_top`` ``clk``      491.91  508.57         388.81  401.69
+``uora_top`` ``ring_clk`` 80.91   95.16          64.19   74.43
+``uora_ant`` ``clk``      217.20  230.87         168.09  177.82
+============ ============ ======= ============== ======= ==============
+
+Second, the top's balanced trees (Top clock tree) lengthen its ``clk`` tree.
+A development run of the top with the current clock flow, on r11's
+partition under the current views, brought every branch to 651 to 661 ps
+at SS at global route, on estimated wires (target 656.4 ps). This is not a
+final figure: in r11 the clock tree stage's target was 566.3 ps, and the
+final layout read 491.9 ps. The insertion delay of the next release will be
+measured on its final layout, and the chip's tree must take it from that
+release's ``.latency`` files.
+
 The top's Liberty views give ``clk`` a ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of 298.7 to 323.7 ps at SS, 244.5 to 270.5 ps at TT and
 213.3 to 238.6 ps at FF, which is close to the arrival at the partitions'
@@ -286,6 +327,15 @@ Port registers of the top lie within 37.7 ps of the mean at SS in the
 functional mode (limit 58.8 ps). The ``ring_clk`` tree is the tree builder's
 own.
 
+In the next release the loop's centre units (``u_angle``, ``u_seq``,
+``u_combine``, ``u_class`` and the centre's own registers) hang from a
+fifth register branch at the root. Each register tree is grown in leaf
+clusters of at most 12 sinks within 20 um, every subtree is delayed to its
+latest sibling, and the nine branches are balanced at the clock tree stage
+and again at global route (``flow.rst``, Clock trees). The arrivals at the
+partitions' clock pins and the skew at the port registers will be measured
+on that release.
+
 Port budgets and constraints
 ============================
 
@@ -320,8 +370,21 @@ Ports                                                 Dir    Functional Shift (1
 each feeds only a three-stage synchronizer. Their setup is bounded to one
 core period (1,176 ps) and their hold check is dropped. The same bound and
 exception apply to every path between ``clk`` and ``ring_clk``, which are
-asynchronous. The scan ports are quiet in the functional mode but kept timed
-at half the period.
+asynchronous. In r11 the scan ports are quiet in the functional mode but
+kept timed at half the period.
+
+In the next release the functional constraints of both levels cut setup
+from every ``scan_in`` port and to every ``scan_out`` port. The port delays
+of the table, the hold check and the shift mode do not change. With
+``scan_en`` low no flop loads SI, but the kit's scan flop keeps an SI setup
+arc that case analysis leaves in place, and in r11 that arc timed the long
+scan wires from the south edge at 850 MHz (``scan_in[41]`` to ``u_ant6``,
+-47.2 ps at TT). ``make scan-port-proof`` proves on the final netlists
+that, with ``scan_en`` low, no register, output or SRAM input depends on
+``scan_in``, and that a partition's ``scan_out`` reaches only the top's
+``scan_out``. The chip must therefore hold ``scan_en`` and ``test_mode``
+low in functional operation and read no ``scan_out`` bit there, as the
+interface specification requires (section 1, Top-level ports).
 
 Partition
 ---------
@@ -329,7 +392,8 @@ Partition
 The partition's budgets split the cycle between a partition register and a
 top register in the spine (``plan.rst``, Port budgets). They are given in the
 following table and count from the mean clock arrival at the partition's
-registers.
+registers. In the next release the partition's functional constraints cut
+setup on its scan ports in the same way as the top's.
 
 ===================================================== ====== ========== =============
 Ports                                                 Dir    Functional Shift
@@ -360,7 +424,9 @@ scan shift  ``uora_ant/uora_ant.shift.sdc``  ``clk`` 10 ns, ``scan_en`` = 1, ``t
 =========== ================================ ===================================================
 
 Both modes use 35 ps of setup and 8 ps of hold uncertainty and 5% early and
-late derates on cells and nets, with 10% on the SRAMs. No capture mode
+late derates on cells and nets, with 10% on the SRAMs. In the next release
+each functional file holds two more exceptions, the setup cuts on the scan
+ports (Top). No capture mode
 (``test_mode`` = 1, ``scan_en`` = 0 at speed) is constrained or checked.
 ``make views`` writes each file with ``write_sdc`` from the final database,
 so each port delay names a register clock pin at the mean arrival as its
@@ -423,6 +489,14 @@ chain of the final netlists, simulated with the kit's cell models, and checks
 each chain's length and inversion. In r11 it passed 6 of 6 partition chains
 and 54 of 54 chains of the top with the partitions, and it rejected its bad
 input.
+
+In the next release the ten-stage CORDICs raise the top's flops to 4,920 at
+synthesis (commit e05b23a), so chains 48 to 52 will hold 936 or 937 flops,
+and the longest chain will need about 937 shift cycles. The inversion of
+each chain follows from its final count. The top's chains are also walked
+in 4 um bands, which changes the order of the flops within a chain but not
+the pins at its ends. The lengths of the next release will be measured on
+its final netlists.
 
 Keep-out
 ========
@@ -487,4 +561,16 @@ File                            Content
 The kit has one extraction rule set, so the three SPEF files of a level carry
 the same parasitics. The timing models are written one corner a run of the
 tool and without the clock port's driving cell, which would otherwise count
-into every arc.
+into every arc. Their arcs are scalar, and in r11 they were built at zero
+input slew.
+
+In the next release the slow and typical models of both levels are built at
+an input slew of 320 ps on every data pin and 76 ps on the clock pins, and
+the fast model, which times hold, at zero slew. 320 ps is the kit's slew
+limit, so a setup arc at a data pin holds for any slew within it, and 76 ps
+is the slew of the top's tree at the partitions' clock pins (66 to 76 ps at
+SS in r11). The arcs from a clock pin assume 76 ps there. Every data input
+pin of every model also carries a ``max_transition`` of 320 ps, which the
+r11 models lack, so that the chip's timing checks the slew that it drives
+into the block. The change of the mean clock arrivals is given under
+Insertion delay.
