@@ -123,13 +123,20 @@ set model [read $handle]
 close $handle
 set limited 0
 set current ""
+set supply_names {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supply_names [$net getName]
+  }
+}
 set edited {}
 foreach line [split $model \n] {
   lappend edited $line
   if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent pin_name]} {
     set current $pin_name
     set pin_indent $indent
-  } elseif {[regexp {^\s*direction : input;$} $line] && $current ni $clock_names} {
+  } elseif {[regexp {^\s*direction : input;$} $line] && $current ni $clock_names
+      && $current ni $supply_names} {
     lappend edited "$pin_indent  max_transition : $data_slew;"
     incr limited
   }
