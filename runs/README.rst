@@ -40,6 +40,13 @@ r13    uora_ant     clock tree     +45.0        0          +7.5      n/a        
 r13    uora_ant     global route   +15.0        0          +10.0     0            n/a       7,664.1 (52.99%)
 r14    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
 r14    uora_top     placement      -7.1         -7.1       not run   769 (est.)   not run   5,919.8 (68.19%)
+r16c   uora_top     placement      +0.3         0          not run   n/a          not run   (68.18%)
+r16c   uora_top     clock tree     -81.2        -3,822.1   not run   n/a          n/a       (68.25%)
+r16c   uora_top     global route   -152.2       -2,967.7   see text  0            n/a       (68.29%)
+r16d   uora_top     placement      -44.8        -201.5     not run   n/a          not run   (68.25%)
+r16d   uora_top     clock tree     -267.9       -31,370.6  not run   n/a          n/a       (68.33%)
+r16e   uora_top     clock tree     -151.2       -3,522.4   not run   n/a          n/a       (68.32%)
+r16e   uora_top     global route   -137.2       -1,836.2   +1.3      0            n/a       (68.36%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
