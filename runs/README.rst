@@ -40,6 +40,8 @@ r13    uora_ant     clock tree     +45.0        0          +7.5      n/a        
 r13    uora_ant     global route   +15.0        0          +10.0     0            n/a       7,664.1 (52.99%)
 r14    uora_ant     placement      +1.8         0          not run   n/a          n/a       7,494.0 (52.16%)
 r14    uora_top     placement      -7.1         -7.1       not run   769 (est.)   not run   5,919.8 (68.19%)
+r15    uora_ant     final (ECO)    +0.3 (so)    0          +6.2 (so) n/a          0         7,658.7 (52.96%), stopped
+r15    uora_top     placement      -7.1         -7.1       not run   n/a          not run   (68.19%), stopped
 r16c   uora_top     placement      +0.3         0          not run   n/a          not run   (68.18%)
 r16c   uora_top     clock tree     -81.2        -3,822.1   not run   n/a          n/a       (68.25%)
 r16c   uora_top     global route   -152.2       -2,967.7   see text  0            n/a       (68.29%)
