@@ -21,26 +21,43 @@ what covers each.
 
 ## Status
 
-The design is not signed off. The partition is: `signoff` ends SIGNOFF PASS
-on it (runs r09 and r11). One `make signoff` on a clean clone at 3c02114
-(run r11) rebuilt both levels to GDS in 5 hours 10 minutes, repeated the
-partition to the figure, and ended SIGNOFF FAIL on the top, which misses
-setup by 185.7 ps at SS and has the other misses listed in
-`signoff/pending`. A development run of the top with one register branch
-per unit, repeaters on the long wires and layer values fitted to its own
-extraction (run r12) reached -61.1 ps after detailed routing and -103.9 ps
-in sign-off's slack check after its ECO, now limited by the spread of the
-register trees. Its changes, and a fix for a cloned branch buffer found
-after it, are committed, so the next `make` rebuilds both levels with
-them. The RTL was frozen at commit 4e8954b and changed twice since. At
-e05b23a, because of r11's setup miss, each CORDIC was split into ten
-stages, which brings the slowest synthesized top stage from 1,023.4 ps to
-923.9 ps against a stage budget of 955 ps. At f0e1a38, because r12's
-`trig_valid` paths reached the sequencer in the spine, the sequencer was
-made to read the descriptor unit's registered take, so the descriptor
-port's inputs reach only `u_desc`'s registers, and every port keeps its
-cycles. No layout of either change has been built yet (`doc/plan.rst`, RTL
-freeze and Register stage budget).
+The design is not signed off, and release 1.0 is not made. The last
+complete `make signoff` is run r11 (clean clone at 3c02114): SIGNOFF PASS on
+the partition, SIGNOFF FAIL on the top (setup -185.7 ps at SS), with flat
+timing and both correlations failing. The release candidate r15 (clean
+clone at 2bc2cb0) rebuilt the partition with its fitted layer table and
+ended SIGNOFF FAIL on it, on one 89 um net 5% over the slew limit (6 pins,
+337 ps at SS), and was stopped during the top's placement, because the
+fixes below had made its top obsolete and `signoff --release` could not
+follow it within the session.
+
+Since r11 the design and flow changed at the causes of r11's misses, each
+judged on a development run and listed in `runs/`:
+
+- RTL (frozen at 4e8954b): ten-stage CORDICs at e05b23a (turnaround 18 of
+  18 cycles, slowest synthesized top stage 923.9 ps against a 955 ps
+  budget), and the sequencer reads the descriptor unit's registered take at
+  f0e1a38, so the descriptor port reaches only `u_desc`'s registers. Both
+  keep the bench bit-exact and every port's cycles (`doc/plan.rst`, RTL
+  freeze; review P1 to P4 in `doc/design_review.rst`).
+- Top clock trees: every subtree delayed to its latest sibling, the branches
+  balanced again at global route, a fifth branch at the root for the
+  loop's centre units, hold repaired at global route only (r16). On the
+  ten-stage netlist (r16e) global route left only scan-input and
+  `trig_valid` ends under the margin, both fixed since.
+- Scan ports are no longer timed for setup in the functional mode, proved
+  by `make scan-port-proof` (r14); partition views carry the slews that
+  the top delivers and a slew limit on every data pin, which explains and
+  removes most of r11's flat-timing gap (`runs/r11_flat_paths.rst`).
+- Requirement 8: stage margins for both levels and a fixed margin check
+  (r13); the top's layer table fitted over r11 and r12.
+- MAC pins beside the descriptor intake, scan chains walked in bands,
+  slew margin at global route.
+
+None of this has been through one `make signoff` yet; the next session
+starts with that run as the release run. The own checks that r11 failed
+are listed in `signoff/pending` with what has changed since.
+
 The following table gives each target against the measured figure, with
 the run and commit that gave it.
 
