@@ -64,8 +64,8 @@ the run and commit that gave it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
-| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (r10); -6.7 ps with unit branches and repeaters (r12, development run) | r10, 8df5e25; r12, db5924b |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS | r09, 707642f; e02a921 |
+| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (r10); -6.7 ps with unit branches and repeaters (r12, development run); +0.3 ps, TNS 0 with the MAC pins by the spine and chains in bands (r16c, development run) | r10, 8df5e25; r12, db5924b; r16c, 6a2aa84 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS (r09, r11); with the fitted layer table SIGNOFF FAIL, 27 passed, electrical: 6 pins of one net at 337 ps (limit 320), setup +0.3 ps, hold +6.2 ps (r15) | r09, 707642f; e02a921; r11, 3c02114; r15, 2bc2cb0 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
 | Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (`runs/signoff.csv` renewed from r11 since) | r11, 3c02114 (`make signoff` on a clean clone) |
