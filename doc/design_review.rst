@@ -13,7 +13,9 @@ the partition boundary and the corners, the clock, reset and power plans, and
 the design's own hazards. Findings R1 to R12 come from the first review and
 S1 to S4 from a second review of the same plan. P1 to P4 come from a review
 of the ten-stage CORDICs, which took the two spare cycles of the correction
-turnaround after RTL freeze. The following table gives
+turnaround after RTL freeze, and C1 to C10 from a review of the top's
+rebalanced clock trees, packed MAC pins, banded scan chains and ECO
+changes. The following table gives
 each failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it.
 
@@ -126,6 +128,56 @@ and the test or run that covers it.
      - low
      - The skew budget is stated for the built tree, and the tree is balanced by subtree and again at global route; the budget is read again from the measured latency
      - Clock tree figures of the development runs in runs/ (per branch spread at the clock tree stage and global route)
+   * - C1
+     - Hold repair at global route, with nothing after it, took setup from -23.4 to -190.4 ps: its buffers slowed once legalized and rerouted and displaced cells up to 46 um
+     - high
+     - Setup is repaired once more after the hold repair and its reroute
+     - r16e: global route ends with only scan-input and ``trig_valid`` ends under the margin; r17
+   * - C2
+     - The ECO's shift-mode hold pass read the shift constraints over the functional ones, so the functional false path hid its own target and functional setup was invisible to it
+     - high
+     - The pass is removed; shift-mode hold stays a listed miss (``signoff/pending``)
+     - ``flow/stages/eco.tcl`` at 6a2aa84; r11's shift-mode figure stands until the next ``make signoff``
+   * - C3
+     - Balanced at SS only, the trunk's two sides drifted 28 ps apart at FF, which put 651 hold violations on paths between the centre units split between them
+     - medium
+     - The loop's centre units hang from a fifth branch at the root
+     - r16e and r17: hold at global route repaired to its margin with 2 buffers (r16e)
+   * - C4
+     - Clock latency only rose: subtree counts rounded to nearest passed the latest sibling, and branches kept their earlier delay buffers (530 to 673 ps)
+     - medium
+     - Counts round down with a quarter-step allowance; the register stage budget is to be read again from the measured latency
+     - r16e: 651 to 661 ps at global route; r17
+   * - C5
+     - A clone of ``clkbuf_reg_2`` clocked the core reset synchronizer 164 ps early and neither the balance nor its report saw it
+     - medium
+     - A branch buffer's clones are balanced and reported with it
+     - ``flow/uora_top/balance.tcl``; r16e, r17 skew reports
+   * - C6
+     - The ECO's slew repair on SPEF fell back to wire-load models and reported 384 slew violations against 12 real ones
+     - medium
+     - The ECO's slew repair is removed; global route's repair keeps a slew margin (top 20%, partition 10%)
+     - r17, sign-off's electrical check on the next ``make signoff``
+   * - C7
+     - Chain 52's right half lies in the north-east strip and the chain ends there, far from ``scan_out[52]`` on the south edge
+     - low
+     - None yet; the chain's last wire is repaired for slew like any other
+     - Open; scan shift simulation covers the chain's function
+   * - C8
+     - The banded walk ignores clock branches: 228 links cross branches and need hold buffers on SI
+     - low
+     - None yet
+     - Open; hold repair at global route and in the ECO
+   * - C9
+     - Later legalizations leave 20 of 378 leaf clusters over 20 um
+     - low
+     - None yet
+     - Open; the ECO's clock-pin slew repair
+   * - C10
+     - The plan gave a subtree delay step of 17 ps where BUFx12f measured 22 to 25 ps
+     - low
+     - The plan gives the measured step
+     - ``doc/plan.rst``, Clock trees
 
 Notes
 =====
