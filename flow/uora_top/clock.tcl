@@ -224,5 +224,13 @@ foreach inst [$db_block getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/$block/balance.tcl
-balance_subtrees 4_cts {estimate_parasitics -placement}
-balance_branches 4_cts {estimate_parasitics -placement}
+# Each pass is measured on legal places, because a branch's delay buffers
+# all go in at its branch buffer and the legalizer then spreads them: in
+# r17 the centre branch's 13, stacked at the spine centre, came out 190 ps
+# later at global route than at this stage.
+proc settle {} {
+  legalize
+  estimate_parasitics -placement
+}
+balance_subtrees 4_cts settle
+balance_branches 4_cts settle
