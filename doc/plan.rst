@@ -975,7 +975,9 @@ the partition's registers, measured from its clock pin in the views stage
 registers. A branch stops within half a buffer's delay of the target. The
 register clocks of the top and of each partition are thus balanced, as the
 port budgets assume. Both steps run at the clock tree stage on placement
-estimates and again at global route on routed estimates, because in r12
+estimates, each pass measured after legalization because the legalizer
+spreads a branch's stacked delay buffers, and again at global route on
+routed estimates, because in r12
 register branch 1 came out 64 ps later once routed than its estimate, and
 the other branches up to 18 ps earlier. The ``ring_clk`` tree is the
 builder's own.
