@@ -49,6 +49,9 @@ r16d   uora_top     placement      -44.8        -201.5     not run   n/a        
 r16d   uora_top     clock tree     -267.9       -31,370.6  not run   n/a          n/a       (68.33%)
 r16e   uora_top     clock tree     -151.2       -3,522.4   not run   n/a          n/a       (68.32%)
 r16e   uora_top     global route   -137.2       -1,836.2   +1.3      0            n/a       (68.36%)
+r17    uora_top     placement      +82.9        0          not run   n/a          not run   (68.22%)
+r17    uora_top     clock tree     +59.9        0          not run   n/a          n/a       (68.28%)
+r17    uora_top     global route   +51.4        0          +4.0      0            n/a       (68.31%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
