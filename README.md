@@ -54,8 +54,11 @@ judged on a development run and listed in `runs/`:
 - MAC pins beside the descriptor intake, scan chains walked in bands,
   slew margin at global route.
 
-None of this has been through one `make signoff` yet; the next session
-starts with that run as the release run. The own checks that r11 failed
+At the head of the flow, a development run of the top (r17, on partition
+views written from r11's layout) meets setup at placement, clock tree and
+global route, +82.9, +59.9 and +51.4 ps at SS with TNS 0, and hold after
+its repair at global route. None of this has been through one `make
+signoff` yet; the next session starts with that run as the release run. The own checks that r11 failed
 are listed in `signoff/pending` with what has changed since.
 
 The following table gives each target against the measured figure, with
@@ -64,7 +67,7 @@ the run and commit that gave it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
-| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (r10); -6.7 ps with unit branches and repeaters (r12, development run); +0.3 ps, TNS 0 with the MAC pins by the spine and chains in bands (r16c, development run) | r10, 8df5e25; r12, db5924b; r16c, 6a2aa84 |
+| Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (r10); -6.7 ps with unit branches and repeaters (r12, development run); +0.3 ps, TNS 0 with the MAC pins by the spine and chains in bands (r16c, development run); +82.9 ps, TNS 0 at the head flow, and +51.4 ps at global route (r17, development run) | r10, 8df5e25; r12, db5924b; r16c, 6a2aa84; r17, dc92bc7 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS (r09, r11); with the fitted layer table SIGNOFF FAIL, 27 passed, electrical: 6 pins of one net at 337 ps (limit 320), setup +0.3 ps, hold +6.2 ps (r15) | r09, 707642f; e02a921; r11, 3c02114; r15, 2bc2cb0 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
 | Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
