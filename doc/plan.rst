@@ -982,6 +982,14 @@ register branch 1 came out 64 ps later once routed than its estimate, and
 the other branches up to 18 ps earlier. The ``ring_clk`` tree is the
 builder's own.
 
+The partition's own insertion delay, from its clock pin to the mean of its
+registers, is 230.9 ps at SS and 177.8 ps at TT on r11's
+layout with the top tree's 76 ps clock slew at the pin, and 141.3 ps at FF
+with the fast view's zero slew. It no longer sets
+the top's latency: in r17 the partition branches needed 11 to 14 delay
+buffers at global route to reach the top's own centre branch, so a
+shallower partition tree would not shorten the top's clock.
+
 The top's registers have a skew budget of 60 ps at SS between the launch and
 capture clocks of any register-to-register path, which the register stage
 budget counts. Hold is repaired at global route, after the balance and the
