@@ -52,6 +52,8 @@ r16e   uora_top     global route   -137.2       -1,836.2   +1.3      0          
 r17    uora_top     placement      +82.9        0          not run   n/a          not run   (68.22%)
 r17    uora_top     clock tree     +59.9        0          not run   n/a          n/a       (68.28%)
 r17    uora_top     global route   +51.4        0          +4.0      0            n/a       (68.31%)
+r18    uora_top     clock tree     +30.6        0          not run   n/a          n/a       (68.28%)
+r18    uora_top     global route   +55.0        0          +4.0      0            n/a       (68.30%)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

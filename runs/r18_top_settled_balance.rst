@@ -1,0 +1,52 @@
+============================================================
+ Run r18: the top with the balance measured on legal places
+============================================================
+
+This development run repeated r17 from r17's placement with one change,
+cdbf552: at the clock tree stage each balance pass is measured after
+legalization, so that the spread of a branch's stacked delay buffers is
+in the figure. Everything else is as in r17: the RTL at f0e1a38, the flow
+at the head, partition views written from r11's layout, five threads, the
+flow's stage scripts run one by one in a checkout of its own.
+
+Clock tree
+==========
+
+At the clock tree stage the nine branches came within 7 ps of each other,
+as in r17, and the subtree balance left the register branches 10 to 49 ps
+wide. At global route they now stood within 21 ps, so the second balance
+added four delay buffers instead of r17's 95, and the latency stayed near
+585 ps instead of rising to 800 ps::
+
+   balance: 5_1_grt reg_4 from 581.7 to 581.7 ps with 0 delay buffers, target 584.3 ps
+   balance: 5_1_grt reg_3 from 584.3 to 584.3 ps with 0 delay buffers, target 584.3 ps
+   balance: 5_1_grt reg_1 from 563.1 to 579.8 ps with 1 delay buffers, target 584.3 ps
+
+The branch spreads at global route before and after the subtree balance
+are given in the following table, in ps at SS.
+
+========= ======= ======= ======= ======= =======
+Spread    reg_0   reg_1   reg_2   reg_3   reg_4
+========= ======= ======= ======= ======= =======
+before    30.2    15.6    11.1    156.5   57.0
+after     18.3    15.6    11.1    25.3    42.2
+========= ======= ======= ======= ======= =======
+
+Stages
+======
+
+The stage figures at SS are given in the following table beside r17's.
+
+============== ============== ============== ==============
+Stage          r17 WNS (ps)   r18 WNS (ps)   r18 TNS (ps)
+============== ============== ============== ==============
+placement      +82.9          +82.9 (r17's)  0
+clock tree     +59.9          +30.6          0
+global route   +51.4          +55.0          0
+============== ============== ============== ==============
+
+The clock tree stage reads lower than r17's, because its figure now
+includes the legalized delay buffers that r17 met only at global route.
+Global route met its 55 ps margin exactly and ended with 0 overflow. Hold
+repair found 197 ends under 4 ps and placed 196 buffers, after which the
+second setup repair held +55.0 ps.
