@@ -406,7 +406,8 @@ crossed the trunk's two sides, which drift 28 ps apart at FF once balanced
 at SS.
 
 ``balance.tcl`` then balances the tree in two steps, at the clock tree stage
-on placement estimates and again at global route on routed estimates. In
+on placement estimates, each pass measured after legalization, and again
+at global route on routed estimates. In
 r12, balanced only at the clock tree stage, register branch 1 came out 64 ps
 later once routed than its estimate, and the other branches up to 18 ps
 earlier. The two steps are as follows:
@@ -430,8 +431,12 @@ partition branches. A development run of the top with the current clock
 flow, on r11's partition under the current views (230.87 ps), brought the
 spread inside the register branches from 24 to 93 ps down to 8 to 41 ps at
 the clock tree stage, and every branch to within 7 ps of a target of
-530.4 ps. At global route the target rose to 656.4 ps. A new block with
-hardened parts balances its branches the same way from its own views.
+530.4 ps. At global route the target rose to 656.4 ps, and in r17 to
+800 ps, because the clock tree stage had measured its passes with each
+branch's delay buffers still stacked before legalization; measured after
+legalization, r18's branches stood within 21 ps at global route and the
+latency stayed near 585 ps. A new block with hardened parts balances its
+branches the same way from its own views.
 
 Scan chains
 -----------
