@@ -68,9 +68,9 @@ the run and commit that gave it.
 |---|---|---|---|
 | Partition, placed slow-corner setup slack | -59 ps or better | +1.7 ps, TNS 0 | r02, c22de97 |
 | Top, placed slow-corner setup slack | -59 ps or better | -15.7 ps, TNS -43.5 ps (r10); -6.7 ps with unit branches and repeaters (r12, development run); +0.3 ps, TNS 0 with the MAC pins by the spine and chains in bands (r16c, development run); +82.9 ps, TNS 0 at the head flow, and +51.4 ps at global route (r17, development run) | r10, 8df5e25; r12, db5924b; r16c, 6a2aa84; r17, dc92bc7 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; 28 on the restreamed GDS (r09, r11); with the fitted layer table SIGNOFF FAIL, 27 passed, electrical: 6 pins of one net at 337 ps (limit 320), setup +0.3 ps, hold +6.2 ps (r15) | r09, 707642f; e02a921; r11, 3c02114; r15, 2bc2cb0 |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +7.5 ps (SS), hold +4.1 ps (FF) | r09, 707642f |
-| Partition clock-pin slew at typical | 60 ps | 54.1 ps | r09 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, at the head flow (`make signoff-ant` on a clean clone, r19); before: SIGNOFF PASS in r09 and r11, and SIGNOFF FAIL on 6 pins of one net at 337 ps with the fitted table but no slew margin (r15) | r19, 6a2aa84; r11, 3c02114; r15, 2bc2cb0 |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +23.1 ps (SS), hold +9.3 ps (FF) | r19, 6a2aa84 |
+| Partition clock-pin slew at typical | 60 ps | 51.6 ps | r19 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (`runs/signoff.csv` renewed from r11 since) | r11, 3c02114 (`make signoff` on a clean clone) |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup -185.7 ps at SS (304 of 10,446 ends, symbol-lag CORDIC), -47.2 ps at TT (4 ends, `scan_in[41]`), +20.4 ps at FF; hold +2.6 ps at FF in functional mode, -7.0 ps at FF in shift mode (`ring_rst_n`) (r11, sign-off); r12 development run, sign-off's slack check: setup -103.9 ps, hold -20.8 ps | r11, 3c02114; r12, db5924b |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -552.5 ps SS, -234.4 ps FF; hold +10.6 ps SS, +3.8 ps FF; shift: setup met, hold -7.0 ps FF (`ring_rst_n`); no partition end misses hold | r11, `make signoff` |
@@ -79,10 +79,10 @@ the run and commit that gave it.
 | Partition cells | 28,000 planned | 61,092 synthesized, 63,028 routed | r01, r09 |
 | Top cells | 14,000 planned | 38,899 synthesized, 43,617 routed | r11 |
 | SLVT share of cells | 32% a level | partition 8.4%, top 4.8%, routed | r09, r10 |
-| Partition utilization | 52% | 52.96% routed | r09 |
+| Partition utilization | 52% | 53.03% routed (52.96% in r09 and r11) | r19 |
 | Channels between partitions | 12 um | 10.15 um | r10 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate: each SRAM counts its typical Liberty power plus the specification's 3.0 or 2.0 mW); top 1.35% (estimate: the top's analysis charges each partition its own sign-off power of r11, 35.45 mW at TT, which is 283.6 of the top's 293.4 mW) | r11 |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: each block fits its layer table to its own extraction; the top's, fitted over r11 and r12, is within 1.1% on every layer of each, and the partition's comes from r09 and was checked only there. Margins, placement / tree / global route: partition 60 / 45 / 15 ps from r09 and r11, which cover every end but nine input port paths that get hold buffers later (up to 285 ps); top 85 / 60 / 55 ps from r11 and r12, which cover nine in ten ends, the rest losing up to 226 / 174 / 130 ps to branch skew, port registers and scan feeds. The partition met its margins through global route (r13); neither level's margins are yet checked against extraction, and the top's have not been run. The 808 drivers without parasitics in the top's check were the check's own fault (partitions linked as black boxes), now fixed | r11, r12, r13 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: each block fits its layer table to its own extraction; the top's, fitted over r11 and r12, is within 1.1% on every layer of each, and the partition's comes from r09 and was checked only there. Margins, placement / tree / global route: partition 60 / 45 / 15 ps from r09 and r11, which cover every end but nine input port paths that get hold buffers later (up to 285 ps); top 85 / 60 / 55 ps from r11 and r12, which cover nine in ten ends, the rest losing up to 226 / 174 / 130 ps to branch skew, port registers and scan feeds. The partition met its margins through global route (r13); against its extraction (r19) its layer table holds within 1.2% on M2 to M5 (PASS), and 25 / 3 / 9 of the 1,000 worst ends lose more than the margins (up to 249.7 / 119.7 / 53.2 ps), mostly scan ports since cut from setup, hold-buffered `tone_value` inputs and `u_pass` slot registers under ideal clocks at placement; the top's margins are met at every stage before routing in r17 and r18, not yet checked against extraction. The 808 drivers without parasitics in the top's check were the check's own fault (partitions linked as black boxes), now fixed | r11, r12, r13 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top 99.8% lines, 98.7% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae; top coverage and mutants f0e1a38 |
 
