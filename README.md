@@ -82,7 +82,7 @@ the run and commit that gave it.
 | Partition utilization | 52% | 53.03% routed (52.96% in r09 and r11) | r19 |
 | Channels between partitions | 12 um | 10.15 um | r10 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (estimate: each SRAM counts its typical Liberty power plus the specification's 3.0 or 2.0 mW); top 1.35% (estimate: the top's analysis charges each partition its own sign-off power of r11, 35.45 mW at TT, which is 283.6 of the top's 293.4 mW) | r11 |
-| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: each block fits its layer table to its own extraction; the top's, fitted over r11 and r12, is within 1.1% on every layer of each, and the partition's comes from r09 and was checked only there. Margins, placement / tree / global route: partition 60 / 45 / 15 ps from r09 and r11, which cover every end but nine input port paths that get hold buffers later (up to 285 ps); top 85 / 60 / 55 ps from r11 and r12, which cover nine in ten ends, the rest losing up to 226 / 174 / 130 ps to branch skew, port registers and scan feeds. The partition met its margins through global route (r13); against its extraction (r19) its layer table holds within 1.2% on M2 to M5 (PASS), and 25 / 3 / 9 of the 1,000 worst ends lose more than the margins (up to 249.7 / 119.7 / 53.2 ps), mostly scan ports since cut from setup, hold-buffered `tone_value` inputs and `u_pass` slot registers under ideal clocks at placement; the top's margins are met at every stage before routing in r17 and r18, not yet checked against extraction. The 808 drivers without parasitics in the top's check were the check's own fault (partitions linked as black boxes), now fixed | r11, r12, r13 |
+| Requirement 8 (R and C correlation, stage margins) | 5% median, per-stage margins | not met. R and C: each block fits its layer table to its own extraction; the top's, fitted over r11 and r12, is within 1.1% on every layer of each, and the partition's, from r09, holds within 1.2% on the independent layout of r19. Margins, placement / tree / global route: partition 60 / 45 / 15 ps from r09 and r11, which cover every end but nine input port paths that get hold buffers later (up to 285 ps); top 85 / 60 / 55 ps from r11 and r12, which cover nine in ten ends, the rest losing up to 226 / 174 / 130 ps to branch skew, port registers and scan feeds. The partition met its margins through global route (r13); against its extraction (r19) its layer table holds within 1.2% on M2 to M5 (PASS), and 25 / 3 / 9 of the 1,000 worst ends lose more than the margins (up to 249.7 / 119.7 / 53.2 ps), mostly scan ports since cut from setup, hold-buffered `tone_value` inputs and `u_pass` slot registers under ideal clocks at placement; the top's margins are met at every stage before routing in r17 and r18, not yet checked against extraction. The 808 drivers without parasitics in the top's check were the check's own fault (partitions linked as black boxes), now fixed | r11, r12, r13, r19 |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions | r11, `make signoff` |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches; top 99.8% lines, 98.7% branches; top mutants 28 of 30 and 19 of 20, the three survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) | r09, r10, 3eb7cae; top coverage and mutants f0e1a38 |
 
