@@ -54,10 +54,12 @@ judged on a development run and listed in `runs/`:
 - MAC pins beside the descriptor intake, scan chains walked in bands,
   slew margin at global route.
 
-At the head of the flow, a development run of the top (r17, on partition
-views written from r11's layout) meets setup at placement, clock tree and
-global route, +82.9, +59.9 and +51.4 ps at SS with TNS 0, and hold after
-its repair at global route. None of this has been through one `make
+At the head of the flow, `make signoff-ant` on a clean clone signs the
+partition off again (r19: SIGNOFF PASS, setup +23.1 ps, hold +9.3 ps), and
+development runs of the top (r17, r18, on partition views written from
+r11's layout) meet setup at placement, clock tree and global route with
+TNS 0 (r18: +82.9, +30.6 and +55.0 ps at SS) and hold after its repair at
+global route. None of this has been through one `make
 signoff` yet; the next session starts with that run as the release run. The own checks that r11 failed
 are listed in `signoff/pending` with what has changed since.
 
