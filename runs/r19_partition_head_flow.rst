@@ -76,6 +76,11 @@ slot registers that lose 63 to 77 ps from placement, where the clocks are
 ideal. The last two classes are the open part of requirement 8 in the
 partition.
 
+``make handoff-uora_ant`` then wrote the partition's hand-off views from
+this build into ``build/handoff/uora_ant``: GDS, LEF, three Liberty views,
+the netlist, the SPEF under three corner names, both modes' resolved SDC
+and the MANIFEST, 11 files.
+
 Not run
 =======
 
