@@ -61,8 +61,10 @@ the full centre region. The flow now legalizes before each measurement
 path between branches about 20 ps of derate (5% late and 5% early on some
 200 ps), which the stage margins absorbed here.
 
-Not run yet
-===========
+Not run
+=======
 
-Detailed routing, the ECO, the final database and sign-off's checks, which
-the run goes on to. The figures above rest on estimated wires.
+Detailed routing was killed by the kernel for memory 50 minutes in, at
+1,522 violations after its second iteration, while another top route, a
+partition sign-off and CI shared the machine's 47 GB. r18 goes on from the
+same placement. The figures above rest on estimated wires.
