@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_top routed, run r10](runs/img/uora_top_route.png)
+![uora_top routed, run r18 (development run at the head flow)](runs/img/uora_top_route.png)
 
 ![uora_ant routed, run r09](runs/img/uora_ant_route.png)
 
