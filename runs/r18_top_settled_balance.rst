@@ -50,3 +50,37 @@ includes the legalized delay buffers that r17 met only at global route.
 Global route met its 55 ps margin exactly and ended with 0 overflow. Hold
 repair found 197 ends under 4 ps and placed 196 buffers, after which the
 second setup repair held +55.0 ps.
+
+Detailed route and ECO
+======================
+
+Detailed routing ended with 0 violations and +19.6 ps on its own
+extraction. The ECO found no clock pin over its 58 ps threshold at SS, so
+it added no clock buffer, and repaired hold from -28.5 to +4.0 ps with 36
+buffers, routing 114 nets again. The final database reads::
+
+   6_final: WNS 19.699464360756565 ps, TNS 0.0 ps, utilization 68.31%, 43851 cells, SLVT 2.6%
+
+Skew on the built tree
+======================
+
+The clock arrivals of the 4,681 top registers on ``clk``, read from the
+final database with its SPEF one corner at a time, are given in the
+following table, in ps.
+
+====== ======= ======= ======= ======= ====================================
+Corner Minimum Median  Maximum Spread  Spread without the core reset
+                                       synchronizer's two stages
+====== ======= ======= ======= ======= ====================================
+SS     517.5   537.6   590.6   73.1    47.8
+FF     327.3   351.8   410.2   83.0    42.4
+====== ======= ======= ======= ======= ====================================
+
+Every register but two lies within the 60 ps budget of any other at both
+corners. The core reset synchronizer's two stages (``u_core_reset``) sit
+25 ps at SS and 37 ps at FF after the next latest register. They are
+placed by the reset pin at the south edge, about 225 um from the spine,
+below a clone of ``clkbuf_reg_3`` that the clock-net repair put beside
+them. The subtree balance put 13 delay buffers ahead of that clone and
+left it late; why it overshot was not traced. The spread covers every pair
+of registers, so any register-to-register path sees less.
