@@ -84,3 +84,44 @@ below a clone of ``clkbuf_reg_3`` that the clock-net repair put beside
 them. The subtree balance put 13 delay buffers ahead of that clone and
 left it late; why it overshot was not traced. The spread covers every pair
 of registers, so any register-to-register path sees less.
+
+Sign-off's checks
+=================
+
+``signoff run signoff/uora_top.toml --only slack,clocks,electrical`` on the
+final database, with the pending rows of r11, ended::
+
+   SIGNOFF FAIL uora_top (not signed off): 0 passed; failed: clocks; open: slack, electrical
+
+Clocks failed only on its pending row, under which nothing fails any more:
+clock-pin slew 47.7 ps at TT (limit 60, r11: 61.6 ps) and port-register
+skew 21.0 ps at SS (limit 58.8 ps). The other figures are given in the
+following table.
+
+============================== ================== =================
+Item                           r11 (make signoff) r18
+============================== ================== =================
+setup, func, SS                -185.7 ps          +19.7 ps
+setup, func, TT                -47.2 ps           +147.7 ps
+setup, func, FF                +20.4 ps           +201.5 ps
+hold, func, FF                 +2.6 ps            -2.3 ps, 1 end
+hold, shift, FF                -7.0 ps            -78.8 ps, 3 ends
+slew over 320 ps, SS           110 pins           66 pins
+clock-pin slew, TT             61.6 ps            47.7 ps
+============================== ================== =================
+
+Setup is met at every corner. The functional hold miss is one SI pin
+(``col_lanes[148]`` to ``u_combine.pair_lanes[86]``). The shift-mode hold
+misses run from ``rst_n`` to ``u_core_reset.stage1``, the synchronizer
+clocked late (above), which the ECO, repairing hold in the functional mode
+only, does not see. Of the 66 slew pins, 55 are inputs of BUFx6f repeaters
+that repair put in the channels on the north-edge feeds, hops of 159 to
+188 um over the north partitions, read at up to 413.8 ps; the rest are six
+INVx1 and three AND3x1 drivers on 68 to 75 um spine nets.
+
+Not run
+=======
+
+Every other check of sign-off, flat timing, correlation and the scan
+checks, and anything on the partition that the flow now builds (r19),
+whose views the top did not use.
