@@ -73,8 +73,8 @@ the run and commit that gave it.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, at the head flow (`make signoff-ant` on a clean clone, r19); before: SIGNOFF PASS in r09 and r11, and SIGNOFF FAIL on 6 pins of one net at 337 ps with the fitted table but no slew margin (r15) | r19, 6a2aa84; r11, 3c02114; r15, 2bc2cb0 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +23.1 ps (SS), hold +9.3 ps (FF) | r19, 6a2aa84 |
 | Partition clock-pin slew at typical | 60 ps | 51.6 ps | r19 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (levels, LVS, DRC, IR, routing, power, equivalence, gatesim, bench, coverage, mutants among them); open in `signoff/pending`: slack, clocks, electrical; failed: crossings, only because its pending row named nothing that still fails (row removed since), and record, because power now counts the partitions' own 35.45 mW each and setup moved (`runs/signoff.csv` renewed from r11 since) | r11, 3c02114 (`make signoff` on a clean clone) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup -185.7 ps at SS (304 of 10,446 ends, symbol-lag CORDIC), -47.2 ps at TT (4 ends, `scan_in[41]`), +20.4 ps at FF; hold +2.6 ps at FF in functional mode, -7.0 ps at FF in shift mode (`ring_rst_n`) (r11, sign-off); r12 development run, sign-off's slack check: setup -103.9 ps, hold -20.8 ps | r11, 3c02114; r12, db5924b |
+| Top sign-off | SIGNOFF PASS | last `make signoff` (r11): SIGNOFF FAIL, 24 checks passed, open slack, clocks, electrical; at the head flow, sign-off's slack, clocks and electrical on a development run's final database (r18): setup met at every corner, clocks pass (clock-pin slew 47.7 ps at TT, port skew 21.0 ps), open hold (one SI pin -2.3 ps at FF, `rst_n` to the core reset synchronizer -78.8 ps in shift mode) and slew (66 pins, repeater hops over the north partitions); the other checks were not run on it | r11, 3c02114; r18, cdbf552 |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +19.7 ps at SS, +147.7 ps at TT, +201.5 ps at FF; hold -2.3 ps at FF on one SI pin in the functional mode, -78.8 ps at FF in shift mode (`rst_n` to `u_core_reset.stage1`) (r18, sign-off's slack check, development run on partition views from r11's layout); r11: setup -185.7 ps at SS | r18, cdbf552; r11, 3c02114 |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | func: setup -552.5 ps SS, -234.4 ps FF; hold +10.6 ps SS, +3.8 ps FF; shift: setup met, hold -7.0 ps FF (`ring_rst_n`); no partition end misses hold | r11, `make signoff` |
 | Detection time, last tone to last report | 3,200 cycles | 3,077 cycles | bench `test=workload`, f0e1a38 |
 | Correction turnaround | 18 cycles | 18 cycles, measured over 466 passes | `make turnaround`, f0e1a38 |
