@@ -55,7 +55,7 @@ r17    uora_top     global route   +51.4        0          +4.0      0          
 r18    uora_top     clock tree     +30.6        0          not run   n/a          n/a       (68.28%)
 r18    uora_top     global route   +55.0        0          +4.0      0            n/a       (68.30%)
 r18    uora_top     detailed route +19.6        0          -28.5     n/a          0         (68.30%)
-r18    uora_top     final (ECO)    +19.7        0          +4.0      n/a          0         (68.31%)
+r18    uora_top     final (ECO)    +19.7 (so)   0          -2.3 (so) n/a          0         (68.31%)
 r19    uora_ant     final (ECO)    +23.1 (so)   0          +9.3 (so) n/a          0         7,673.0 (53.03%), make signoff-ant
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 

@@ -55,11 +55,14 @@ judged on a development run and listed in `runs/`:
   slew margin at global route.
 
 At the head of the flow, `make signoff-ant` on a clean clone signs the
-partition off again (r19: SIGNOFF PASS, setup +23.1 ps, hold +9.3 ps), and
-development runs of the top (r17, r18, on partition views written from
-r11's layout) meet setup at placement, clock tree and global route with
-TNS 0 (r18: +82.9, +30.6 and +55.0 ps at SS) and hold after its repair at
-global route. None of this has been through one `make
+partition off again (r19: SIGNOFF PASS, setup +23.1 ps, hold +9.3 ps). A
+development run of the top (r18, on partition views written from r11's
+layout) met setup at every stage with TNS 0 and, on its final database,
+sign-off's slack check reads setup met at every corner (+19.7 ps at SS)
+and its clock check passes (clock-pin slew 47.7 ps). Left at the top: hold
+on one SI pin (-2.3 ps at FF), shift-mode hold from `rst_n` into the core
+reset synchronizer (-78.8 ps at FF), and 66 slew pins on repeater hops over
+the north partitions (`signoff/pending`, `runs/r18_top_settled_balance.rst`). None of this has been through one `make
 signoff` yet; the next session starts with that run as the release run. The own checks that r11 failed
 are listed in `signoff/pending` with what has changed since.
 
