@@ -81,3 +81,13 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# rst_n and ring_rst_n only feed three-stage synchronizers and are held by the
+# tester through a shift, so their hold check is dropped as in the functional
+# mode. In r18 the core synchronizer, placed by the reset pin and clocked
+# 51 ps after the mean, read -78.8 ps of hold from rst_n at FF in this mode.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
