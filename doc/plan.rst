@@ -329,6 +329,11 @@ top passes the synchronized core reset to each partition through one
 register. Datapath registers have no reset. The reset lengths and the ports'
 behaviour in and after reset are given in the interface specification.
 
+Since ``rst_n`` and ``ring_rst_n`` feed nothing but the synchronizers' first
+stages, the constraints of both modes bound their setup to one core period
+and drop their hold check. The bench's reset runs release them in every
+cycle of a transfer, which is what the synchronizers must absorb.
+
 Memories
 ========
 

@@ -61,8 +61,10 @@ layout) met setup at every stage with TNS 0 and, on its final database,
 sign-off's slack check reads setup met at every corner (+19.7 ps at SS)
 and its clock check passes (clock-pin slew 47.7 ps). Left at the top: hold
 on one SI pin (-2.3 ps at FF), shift-mode hold from `rst_n` into the core
-reset synchronizer (-78.8 ps at FF), and 66 slew pins on repeater hops over
-the north partitions (`signoff/pending`, `runs/r18_top_settled_balance.rst`). None of this has been through one `make
+reset synchronizer (-78.8 ps at FF; the shift constraints now drop that
+check as the functional ones do, not yet rerun by sign-off), and 66 slew
+pins on repeater hops over the north partitions (`signoff/pending`,
+`runs/r18_top_settled_balance.rst`). None of this has been through one `make
 signoff` yet; the next session starts with that run as the release run. The own checks that r11 failed
 are listed in `signoff/pending` with what has changed since.
 
