@@ -44,7 +44,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set core_inputs  [get_ports {ant* trig_data* trig_valid rpt_ready rst_n}]
+set core_inputs  [get_ports {ant* trig_data* trig_valid rpt_ready}]
 set core_outputs [get_ports {trig_ready rpt_data* rpt_valid}]
 for {set chain 0} {$chain < 53} {incr chain} {
   lappend core_inputs  [get_ports "scan_in\[$chain\]"]
@@ -62,7 +62,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 
 set ring [at_mean_arrival ring_clk]
 
-set ring_inputs  [get_ports {ring_in* ring_rst_n scan_in[53]}]
+set ring_inputs  [get_ports {ring_in* scan_in[53]}]
 set ring_outputs [get_ports {ring_out* scan_out[53]}]
 
 set_input_delay  {*}$ring -max 2500 $ring_inputs
@@ -86,8 +86,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Resets
 # ----------------------------------------------------------------------------
 
+set_input_delay 0 -clock clk      [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
 # rst_n and ring_rst_n only feed three-stage synchronizers and are held by the
-# tester through a shift, so their hold check is dropped as in the functional
-# mode. In r18 the core synchronizer, placed by the reset pin and clocked
-# 51 ps after the mean, read -78.8 ps of hold from rst_n at FF in this mode.
+# tester through a shift, so they are constrained as in the functional mode:
+# setup bounded to one core period and hold dropped. In r18 the core
+# synchronizer, placed by the reset pin and clocked 51 ps after the mean,
+# read -78.8 ps of hold from rst_n at FF in this mode.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
