@@ -84,4 +84,11 @@ de8fce4). A clean clone at 3e0029a ran it in 32 minutes and ended
 in 33 minutes and ended ``15 passed, 0 failed``. One at cfbc377, with the
 fitted layer tables and the top's new clock and repeater settings, ended
 ``15 passed, 0 failed`` in 39 minutes; its partition placement gave r11's
-figures (+1.8 ps, 52.16%).
+figures (+1.8 ps, 52.16%). With the partition placed without timing
+repair in CI, clones at ef4b010 and f4b0f4b ran it in 27 minutes beside
+development runs and each ended ``16 passed, 0 failed``. One at 43543a3
+failed ``ci-early-top``: the shift constraints cut the reset ports' hold
+while timing their setup against a clock, which sign-off's constrained
+check refuses; fa6c958 gives them the functional mode's exceptions whole,
+and a clone at fa6c958 ran it on an otherwise idle machine in 20 minutes
+and ended ``16 passed, 0 failed``.
