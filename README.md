@@ -64,9 +64,11 @@ on one SI pin (-2.3 ps at FF), shift-mode hold from `rst_n` into the core
 reset synchronizer (-78.8 ps at FF; the shift constraints now drop that
 check as the functional ones do, not yet rerun by sign-off), and 66 slew
 pins on repeater hops over the north partitions (`signoff/pending`,
-`runs/r18_top_settled_balance.rst`). None of this has been through one `make
-signoff` yet; the next session starts with that run as the release run. The own checks that r11 failed
-are listed in `signoff/pending` with what has changed since.
+`runs/r18_top_settled_balance.rst`). None of this has been through one
+`make signoff` yet; the next session starts with that run as the release
+run. The own checks that r11 failed are listed in `signoff/pending` with
+what has changed since. CI (`.ci/run`, which calls `make ci`) ended
+`16 passed, 0 failed` in 20 minutes on a clean clone at fa6c958.
 
 The following table gives each target against the measured figure, with
 the run and commit that gave it.
