@@ -6,11 +6,11 @@
 commit with ``make views``, as the candidate for release 1.0. It was the
 first ``make`` of the flow of r12 (fitted layer tables, unit branches,
 repeaters every 200 um) and of the partition with its fitted table. It was
-stopped during the top's placement, 2 h 50 min in, once the top's fixes of
-the same session (ten-stage CORDICs, the descriptor intake, the balanced
-clock trees, the scan-port cuts) had made its top obsolete, and because
-``signoff --release`` on both levels could no longer follow it within the
-session. Release 1.0 is therefore not made.
+stopped during the top's placement, 2 h 50 min in, once the top's fixes
+committed while it ran (ten-stage CORDICs, the descriptor intake, the
+balanced clock trees, the scan-port cuts) had made its top obsolete, and
+because the run and ``signoff --release`` on both levels could no longer
+both finish in the time left. Release 1.0 is therefore not made.
 
 Partition
 =========

@@ -28,8 +28,8 @@ timing and both correlations failing. The release candidate r15 (clean
 clone at 2bc2cb0) rebuilt the partition with its fitted layer table and
 ended SIGNOFF FAIL on it, on one 89 um net 5% over the slew limit (6 pins,
 337 ps at SS), and was stopped during the top's placement, because the
-fixes below had made its top obsolete and `signoff --release` could not
-follow it within the session.
+fixes below had made its top obsolete and the run and `signoff --release`
+on both levels could not both finish in the time left.
 
 Since r11 the design and flow changed at the causes of r11's misses, each
 judged on a development run and listed in `runs/`:
@@ -65,8 +65,8 @@ reset synchronizer (-78.8 ps at FF; the shift constraints now drop that
 check as the functional ones do, not yet rerun by sign-off), and 66 slew
 pins on repeater hops over the north partitions (`signoff/pending`,
 `runs/r18_top_settled_balance.rst`). None of this has been through one
-`make signoff` yet; the next session starts with that run as the release
-run. The own checks that r11 failed are listed in `signoff/pending` with
+`make signoff` yet; the next such run on a clean clone is to be the
+release run. The own checks that r11 failed are listed in `signoff/pending` with
 what has changed since. CI (`.ci/run`, which calls `make ci`) ended
 `16 passed, 0 failed` in 20 minutes on a clean clone at fa6c958.
 
