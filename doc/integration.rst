@@ -13,49 +13,50 @@ to ``u_ant7``). Its function, ports, formats and registers are given in the
 interface specification (``interface.rst``), and its floorplan and clocking in
 the design specification (``plan.rst``).
 
-Release 1.0 is commit ce2880a. Its release run is r20, one ``make
-signoff THREADS=8`` on a clean clone at that commit, and every figure below
-comes from r20 unless it names r11, the earlier ``make signoff`` at commit
+Release 1.1 is commit b133ba4. Its release run is r24, one ``make signoff
+THREADS=8`` on a clean clone at that commit, and every figure below comes
+from r24 unless it names r20 or r11. Release 1.0 was commit ce2880a, with
+r20 as its release run, and r11 is the earlier ``make signoff`` at commit
 3c02114. Pins, power shapes, placements and clock arrivals were read from
-r20's final databases and SPEF with OpenROAD, the scan chains from its final
+r24's final databases and SPEF with OpenROAD, the scan chains from its final
 netlists and the views from its hand-off folder, without writing them.
 
-Both levels end SIGNOFF FAIL in r20, so the views of both describe layouts
-that are not signed off. Setup and hold are met at every corner in both
-modes, with a setup slack at SS of +25.1 ps in the partition and +24.6 ps at
-the top, and the flat timing of the top with the partitions reads the same
-+24.6 ps. The checks that do not pass are given in the following table, as
-each level's ``report.json`` gives them.
+In r24 the partition ends SIGNOFF PASS and the top SIGNOFF FAIL, so the
+views of the top describe a layout that is not signed off. Setup and hold
+are met at every corner in both modes, with a setup slack at SS of +25.1 ps
+in the partition and +20.1 ps at the top, and the flat timing of the top
+with the partitions reads the same +20.1 ps. The checks that do not pass are
+given in the following table, as the top's ``report.json`` gives them.
 
 ============ ================== ========================================================
-Level        Check              Result in r20
+Level        Check              Result in r24
 ============ ================== ========================================================
-``uora_ant`` electrical         2 data pins at 321 ps of slew at SS (limit 320 ps)
-``uora_ant`` record             6 exceptions and 12 excepted ends, where
-                                ``runs/signoff.csv`` holds 4 and 0 from before the
-                                scan-port and reset-port exceptions
-``uora_top`` ir                 VSS drop 2.005% (limit 2.0%, Static IR drop)
-``uora_top`` crossings          48 paths from ``scan_in[0]`` to ``[47]`` into the
-                                partitions' ``scan_in`` with no crossing entry, because
-                                the functional constraints cut these ports from setup
-``uora_top`` electrical (open)  51 pins over 320 ps of slew at SS (worst 415.5 ps), a
-                                miss that ``signoff/pending`` lists
-``uora_top`` slack              a row of ``signoff/pending`` under which nothing fails
-``uora_top`` levels             the partition's verdict
-``uora_top`` record             exceptions, setup slack, timed ends and wire length
-                                recorded before this release
+``uora_top`` ir (open)          VSS drop 2.006% (limit 2.0%, Static IR drop), a miss
+                                that ``signoff/pending`` lists
+``uora_top`` record             cell area, exceptions, excepted ends, setup slack, timed
+                                ends and wire length, against r11's figures in
+                                ``runs/signoff.csv``
 ============ ================== ========================================================
 
-Of the 19 steps of ``make signoff``, 15 pass. Besides the two sign-off runs,
-the correlation checks of both levels fail, which concern the flow's
+The misses of r20 that r24 no longer has are these. The partition's two
+data pins at 321 ps of slew are repaired by its ECO, and r24 reads no pin
+over 320 ps at either level, with the worst at 305.6 ps in the partition
+and 299.4 ps at the top (both at SS). The top's 48 paths from ``scan_in[0]``
+to ``[47]`` into the partitions are listed as a static crossing, so its
+crossings check passes. Its slack check has no pending row left, and its
+levels check passes on the partition's verdict.
+
+Of the 19 steps of ``make signoff``, 16 pass. Besides the top's sign-off
+run, the correlation checks of both levels fail, which concern the flow's
 estimates rather than the hand-off.
 
-The RTL of release 1.0 has ten-stage CORDICs, with a correction turnaround
-of 18 cycles, and a descriptor intake whose input paths end in ``u_desc``
-(``plan.rst``, Correction turnaround and Sequencing). The ports, formats,
-registers and reset behaviour are as the interface specification gives
-them. Later commits change the ECO's repairs, the top's crossing list and
-layer table, and the notes; none of them is part of release 1.0.
+The RTL of release 1.1 is that of release 1.0. It has ten-stage CORDICs,
+with a correction turnaround of 18 cycles, and a descriptor intake whose
+input paths end in ``u_desc`` (``plan.rst``, Correction turnaround and
+Sequencing). The ports, formats, registers and reset behaviour are as the
+interface specification gives them. Release 1.1 differs from release 1.0
+in the ECO of both levels, which now also repairs data slew, in the top's
+crossing list and in the top's layer table.
 
 Outlines
 ========
@@ -76,8 +77,9 @@ Level        Outline (um)          Core (um)                  Area (um2)
 ============ ===================== ========================== =====================
 
 The partitions stand in two rows of four about a horizontal spine at y =
-196.29 to 260.29 um, with 10.152 um channels. Their places in r20 are given in
-the following table, as the lower-left corner of each instance.
+196.29 to 260.29 um, with 10.152 um channels. Their places in r24, which are
+those of r20, are given in the following table, as the lower-left corner of
+each instance.
 
 =========== ============ ===================== ========
 Instance    Orientation  Lower left (um)       Column
@@ -99,11 +101,11 @@ Top pins
 --------
 
 The top has 758 signal pins, placed by ``flow/uora_top/floorplan.tcl``. They
-are listed in the following table as read from r20's final database. Pins on
-M7 are 0.032 um wide and 0.256 um deep, and pins on M6 0.256 um deep and
-0.032 um wide. Within a group the pins run in the order given, each bus from
-bit 0, west to east on the north and south edges and south to north on the
-east and west edges.
+are listed in the following table as read from r24's final database, which
+places every pin as r20's did. Pins on M7 are 0.032 um wide and 0.256 um
+deep, and pins on M6 0.256 um deep and 0.032 um wide. Within a group the
+pins run in the order given, each bus from bit 0, west to east on the north
+and south edges and south to north on the east and west edges.
 
 ====== ===== ================================================== ======================= ====
 Edge   Layer Ports, in order                                    Place (um)              Pins
@@ -151,11 +153,11 @@ to 445.520 um.
 Partition pins
 --------------
 
-The partition has 287 signal pins, all on its north edge on M5, 0.024 um wide
-and 0.192 um deep, placed by ``flow/uora_ant/setup.tcl`` (``pin_groups``).
-They are listed in the following table as read from r20's final database,
-west to east in R0. In the north row (MX) the same edge faces south, so in
-both rows it faces the spine.
+The partition has 287 signal pins, all on its north edge on M5, 0.024 um
+wide and 0.192 um deep, placed by ``flow/uora_ant/setup.tcl``
+(``pin_groups``). They are listed in the following table as read from r24's
+final database, west to east in R0, and are placed as in r20. In the north
+row (MX) the same edge faces south, so in both rows it faces the spine.
 
 =================================================== ================= ====
 Ports                                               x (um)            Pins
@@ -178,9 +180,10 @@ Layers
 ------
 
 The levels use the metal layers as the following table gives. The top's
-abstract LEF obstructs M1 to M9 over its whole outline, so a chip router sees
-no free track over the block. The partition's obstructs M1 to M6 from x =
-0.499 um and y = 1.057 um to its north-east corner.
+abstract LEF obstructs M1 to M9 over its whole outline, so a chip router
+sees no free track over the block. The partition's obstructs M1 to M6 from
+(0.499, 1.057) um to (110.592, 190.080) um. Both read the same in r20 and
+r24.
 
 ============ ============== ============= =============== ============ ==============
 Level        Signal routing Clock routing Signal pins     Supply pins  LEF obstructs
@@ -214,8 +217,9 @@ M6    E-W       0.288      0.096        5.4        spine and strips
 M5    N-S       0.120      0.072        5.4        spine and strips
 ===== ========= ========== ============ ========== ==========================
 
-The positions of the stripes in r20's final database are given in the
-following table as the centre line of each stripe, for ``k`` from 0.
+The positions of the stripes in r24's final database, the same as in r20's,
+are given in the following table as the centre line of each stripe, for
+``k`` from 0.
 
 ===== ===================================== =====================================
 Layer VSS                                   VDD
@@ -242,37 +246,38 @@ The specification allows a static drop of 3% a rail and shares it as 2.0%
 at the top and 1.0% in the partition, since the drops of the two levels add.
 ``signoff`` analyses both at the typical corner (0.70 V) on the testbench's
 ``test=workload`` run, with ideal supplies on the level's own supply pins. The
-r20 results are given in the following table.
+r24 results are given in the following table.
 
 =================== ============================ =================== =================== =====
 Level               Fed at                       VDD drop            VSS drop            Limit
 =================== ============================ =================== =================== =====
 ``uora_ant``        35 M6 pins a net             0.30% (2.09 mV)     0.34% (2.38 mV)     1.0%
-``uora_top``        26 VDD and 27 VSS M9 pins    1.41% (9.84 mV)     2.005% (14.04 mV)   2.0%
-both levels                                      1.70% (11.93 mV)    2.34% (16.41 mV)    3.0%
-left of the 3%                                   1.30% (9.07 mV)     0.66% (4.59 mV)
+``uora_top``        26 VDD and 27 VSS M9 pins    1.40% (9.83 mV)     2.006% (14.04 mV)   2.0%
+both levels                                      1.70% (11.92 mV)    2.35% (16.42 mV)    3.0%
+left of the 3%                                   1.30% (9.08 mV)     0.65% (4.58 mV)
 =================== ============================ =================== =================== =====
 
-The top's VSS drop exceeds its share by 0.005%, so the top fails sign-off's
-IR check, while the sum of both levels stays within the 3%. The worst drop in
-the partition is at ``u_hist.u_ram`` on VDD and at ``hold20634`` (21.8,
-71.8 um) on VSS. At the top it is at two leaf buffers of the centre units'
-clock branch beside the spine, ``clkbuf_leaf_160_clknet_reg_4`` on VDD
-(288.1, 195.8 um, between ``u_ant3`` and ``u_ant5``) and
-``clkbuf_leaf_59_clknet_reg_4`` on VSS (242.2, 261.4 um, between ``u_ant2``
-and ``u_ant4``). The top's analysis charges each of the eight partition
-instances with that partition's own sign-off power of r20, 35.55 mW at TT,
-which is 284.4 mW of the top's 296.7 mW. Of each partition's 35.55 mW,
-26.10 mW is its five SRAMs, each charged its typical Liberty power (2.42 mW)
-plus the specification's figure (3.0 mW for a 256x64, 2.0 mW for a 128x64),
-which the partition's limits add. By the level budgets the 3% is used up, so
-nothing is left to the chip. Measured in r20, 1.30% of the 3% (9.1 mV) on
-VDD and 0.66% (4.6 mV) on VSS is left for the chip's grid up to the M9 pins,
-if the chip counts the 3% from its bumps. These figures rest on the SRAMs'
-typical-only views and are estimates. The partition's analysis feeds its M6
-pins along their whole length, while the top lands on them only under its M7
-stripes, so the drop along up to 5.4 um of M6 strap between two landings is
-counted at neither level.
+The top's VSS drop exceeds its share by 0.006% (0.005% in r20), so
+sign-off's IR check of the top reads a miss, which stays open on its row of
+``signoff/pending``, while the sum of both levels stays within the 3%. As in
+r20, the worst drop in the partition is at ``u_hist.u_ram`` on VDD and at
+``hold20634`` (21.8, 71.8 um) on VSS. At the top it is at two leaf buffers
+of the centre units' clock branch beside the spine,
+``clkbuf_leaf_160_clknet_reg_4`` on VDD (288.1, 195.8 um, between ``u_ant3``
+and ``u_ant5``) and ``clkbuf_leaf_59_clknet_reg_4`` on VSS (242.2, 261.4 um,
+between ``u_ant2`` and ``u_ant4``). The top's analysis charges each of the
+eight partition instances with that partition's own sign-off power of r24,
+35.56 mW at TT, which is 284.4 mW of the top's 296.7 mW. Of each partition's
+35.56 mW, 26.10 mW is its five SRAMs, each charged its typical Liberty power
+(2.42 mW) plus the specification's figure (3.0 mW for a 256x64, 2.0 mW for a
+128x64), which the partition's limits add. By the level budgets the 3% is
+used up, so nothing is left to the chip. Measured in r24, 1.30% of the 3%
+(9.1 mV) on VDD and 0.65% (4.6 mV) on VSS is left for the chip's grid up to
+the M9 pins, if the chip counts the 3% from its bumps. These figures rest on
+the SRAMs' typical-only views and are estimates. The partition's analysis
+feeds its M6 pins along their whole length, while the top lands on them only
+under its M7 stripes, so the drop along up to 5.4 um of M6 strap between two
+landings is counted at neither level.
 
 Clocks
 ======
@@ -282,27 +287,31 @@ Insertion delay
 
 Each level's port budgets count from the mean clock arrival at its own
 registers. The ``views`` stage writes that arrival for every corner into
-``build/<block>/views/<block>_<corner>.latency``. The r20 figures are given
+``build/<block>/views/<block>_<corner>.latency``. The r24 figures are given
 in the following table, in ps from the clock pin.
 
 ============ ============ ======= ======= =======
 Level        Clock        SS      TT      FF
 ============ ============ ======= ======= =======
-``uora_top`` ``clk``      531.37  413.13  336.07
-``uora_top`` ``ring_clk`` 97.86   76.46   56.59
-``uora_ant`` ``clk``      238.21  182.33  143.68
+``uora_top`` ``clk``      528.87  410.90  334.05
+``uora_top`` ``ring_clk`` 97.40   76.06   56.07
+``uora_ant`` ``clk``      237.64  181.94  143.37
 ============ ============ ======= ======= =======
 
-The chip's tree must treat the top's ``clk`` pin as a sink with the insertion
-delay of this table (531.4 ps at SS) and clock its own registers at the
-antenna, descriptor and report ports at that arrival, because the top's port
-budgets assume it. The same holds for ``ring_clk`` with 97.9 ps. Sign-off's
-clocks check reads the mean arrival of the top's ``clk`` registers as 522.4,
-405.4 and 340.1 ps, and of the partition's as 248.3, 186.9 and 153.0 ps. The
-difference lies in the drive of the clock pin. The views set 76 ps of slew
-there at SS and TT and none at FF, while sign-off keeps the constraints'
-``BUFx4_ASAP7_75t_L`` driving cell. Read on the final databases with that
-cell in place of the slew, the arrivals equal sign-off's at every corner.
+The chip's tree must treat the top's ``clk`` pin as a sink with the
+insertion delay of this table (528.9 ps at SS) and clock its own registers
+at the antenna, descriptor and report ports at that arrival, because the
+top's port budgets assume it. The same holds for ``ring_clk`` with 97.4 ps.
+Read again from the top's final database and SPEF, one corner a run of the
+tool, its arrivals come out identical. In r20 the top's ``clk`` arrival was
+531.37, 413.13 and 336.07 ps and the partition's 238.21, 182.33 and
+143.68 ps. Sign-off's clocks check reads the mean arrival of the top's ``clk``
+registers as 519.9, 403.2 and 338.1 ps, and of the partition's as 247.7,
+186.5 and 152.7 ps. The difference lies in the drive of the clock pin. The
+views set 76 ps of slew there at SS and TT and none at FF, while sign-off
+keeps the constraints' ``BUFx4_ASAP7_75t_L`` driving cell. Read on the final
+databases with that cell in place of the slew, the arrivals equal sign-off's
+at every corner.
 
 In r11 the top's ``clk`` arrival was 491.9, 388.8 and 330.1 ps. Since then
 the timing views are built at 76 ps of slew on the clock pins at SS and TT
@@ -310,15 +319,15 @@ the timing views are built at 76 ps of slew on the clock pins at SS and TT
 balanced trees (Top clock tree) lengthen its ``clk`` tree.
 
 The top's Liberty views give ``clk`` a ``min_clock_tree_path`` and
-``max_clock_tree_path`` for a rising edge of 295.7 to 322.1 ps at SS, 237.3
-to 257.3 ps at TT and 193.2 to 211.4 ps at FF. This is close to the arrival
-at the partitions' clock pins below and 209 to 236 ps short of the registers'
+``max_clock_tree_path`` for a rising edge of 280.5 to 321.6 ps at SS, 225.5
+to 256.6 ps at TT and 184.1 to 209.6 ps at FF. This is close to the arrival
+at the partitions' clock pins below and 207 to 248 ps short of the registers'
 mean at SS. A chip tree that takes its insertion delay from those Liberty
-values would clock the top's registers up to 236 ps after its own, which the
+values would clock the top's registers up to 248 ps after its own, which the
 port budgets do not allow. Which sinks the timing model's clock-tree path
-covers was not established. Note also that for a falling edge the typical
-view gives a larger minimum (415.5 ps) than maximum (276.6 ps), which was not
-traced.
+covers was not established. For a falling edge the typical view of r24
+gives 243.1 to 275.8 ps. In r20 that view gave a larger minimum (415.5 ps)
+than maximum (276.6 ps), which was not traced.
 
 Top clock tree
 --------------
@@ -334,25 +343,28 @@ the centre's own registers) hang from a fifth register branch at the root.
 Each register tree is grown in leaf clusters of at most 12 sinks within
 20 um, every subtree is delayed to its latest sibling, and the nine branches
 are balanced at the clock tree stage and again at global route
-(``flow.rst``, Clock trees). In r20 the target was 558.6 ps at the clock
-tree stage and 602.6 ps at global route, both late arrivals on estimated
-wires. The arrival at the partitions' clock pins in r20's final layout is
-given in the following table, as the late arrival with the 5% derate from
-r20's SPEF, read with OpenROAD on the final database under the set-up of
-the timing views (76 ps of slew at the ``clk`` pin at SS and TT).
+(``flow.rst``, Clock trees). In r24 the target was 552.9 ps at the clock
+tree stage and 598.2 ps at global route (558.6 and 602.6 ps in r20), both
+late arrivals on estimated wires. The arrival at the partitions' clock pins
+in r24's final layout is given in the following table, as the late arrival
+with the 5% derate from r24's SPEF, read with OpenROAD on the final database
+under the set-up of the timing views (76 ps of slew at the ``clk`` pin at SS
+and TT).
 
 ====== ================ ================ ================
 Corner Earliest (ps)    Latest (ps)      Partition
                                          latency (ps)
 ====== ================ ================ ================
-SS     319.5 (u_ant0)   338.3 (u_ant5)   238.21
-TT     256.4 (u_ant0)   270.2 (u_ant5)   182.33
-FF     209.2 (u_ant0)   222.0 (u_ant7)   143.68
+SS     303.8 (u_ant6)   337.7 (u_ant5)   237.64
+TT     244.4 (u_ant6)   269.5 (u_ant5)   181.94
+FF     199.9 (u_ant6)   220.1 (u_ant3)   143.37
 ====== ================ ================ ================
 
-Port registers of the top lie within 19.7 ps of the mean at SS in the
-functional mode (limit 58.8 ps). The ``ring_clk`` tree is the tree builder's
-own.
+The spread between the partitions is 33.9 ps at SS, against 18.8 ps in
+r20 (319.5 to 338.3 ps), because ``u_ant6`` and ``u_ant7`` now arrive 19 ps
+earlier. Port registers of the top lie within 33.2 ps of the mean at SS in
+the functional mode (limit 58.8 ps), against 19.7 ps in r20. The
+``ring_clk`` tree is the tree builder's own.
 
 Port budgets and constraints
 ============================
@@ -396,16 +408,19 @@ check and the shift mode are not affected. With ``scan_en`` low no flop
 loads SI, but the kit's scan flop keeps an SI setup arc that case analysis
 leaves in place. In r11, which still timed these ports at half the period,
 that arc timed the long scan wires from the south edge at 850 MHz
-(``scan_in[41]`` to ``u_ant6``, -47.2 ps at TT). In r20 the top's worst
-functional setup slack at TT is +157.4 ps, from ``ant4_smp_data[6]``.
+(``scan_in[41]`` to ``u_ant6``, -47.2 ps at TT). In r24 the top's worst
+functional setup slack at TT is +197.2 ps, from ``ant4_smp_data[7]``
+(+157.4 ps from ``ant4_smp_data[6]`` in r20).
 ``make scan-port-proof`` proves on the final netlists that, with
 ``scan_en`` low, no register, output or SRAM input depends on ``scan_in``,
 and that a partition's ``scan_out`` reaches only the top's ``scan_out``. It
-passed at both levels in r20. The chip must therefore hold ``scan_en`` and
+passed at both levels in r24. The chip must therefore hold ``scan_en`` and
 ``test_mode`` low in functional operation and read no ``scan_out`` bit
 there, as the interface specification requires (section 1, Top-level
 ports). Because of the cut, sign-off's crossings check takes ``scan_in[0]``
-to ``[47]`` as asynchronous inputs of the partitions (Design).
+to ``[47]`` as asynchronous inputs of the partitions. In r20 it failed on
+these 48 paths. The top's sign-off configuration now lists them as a
+static crossing, with the proof as its reason, and in r24 the check passes.
 
 Partition
 ---------
@@ -450,12 +465,15 @@ also holds the setup cuts on the scan ports (Top). No capture mode
 (``test_mode`` = 1, ``scan_en`` = 0 at speed) is constrained or checked.
 ``make views`` writes each file with ``write_sdc`` from the final database,
 so each port delay names a register clock pin at the mean arrival as its
-reference pin. In r20's shift file of the top these are
-``u_combine.pair_lanes[130]$_DFF_P_/CLK`` for ``clk`` and
-``reg_address[0]$_DFFE_PP_/CLK`` for ``ring_clk``. The hand-off folder of
+reference pin. In r24's shift file of the top these are
+``u_angle.u_cordic_d.g_stage[0].u_stage.x_in[20]$_DFF_P_/CLK`` for ``clk``
+(``u_combine.pair_lanes[130]$_DFF_P_/CLK`` in r20) and, as in r20,
+``reg_address[0]$_DFFE_PP_/CLK`` for ``ring_clk``. The partition's files
+name ``command_last$_DFF_P_/CLK``, as in r20. The hand-off folder of
 r11 held the SDC files of ``constraints/`` instead, which source the
 sign-off command's ``sdc.tcl`` (``at_mean_arrival``) and can be read only
-where that command is installed. r20's holds the written files.
+where that command is installed. The hand-off folders of r20 and r24 hold
+the written files.
 
 Resets
 ======
@@ -480,11 +498,11 @@ Reset            Minimum low time       Alone
 Scan
 ====
 
-Every flop is a scan flop, every clock gate opens with ``test_mode``, and the
-chains are stitched by location after global placement. The top has 54
-chains, listed in the following table with their lengths as traced in r20's
-final netlists. Chain ``6p + i`` of the top is chain ``i`` of ``u_antp`` and
-passes through the top without a register.
+Every flop is a scan flop, every clock gate opens with ``test_mode``, and
+the chains are stitched by location after global placement. The top has 54
+chains, listed in the following table with their lengths as traced in r24's
+final netlists, which are the same as in r20. Chain ``6p + i`` of the top is
+chain ``i`` of ``u_antp`` and passes through the top without a register.
 
 ============================== ============ ====== ======== =============================
 Top chains                     Clock        Flops  Output   Pins
@@ -507,7 +525,7 @@ inverted. The longest chain needs 937 shift cycles. The shift mode runs
 No chain ends on a synchronizer stage that feeds another stage, so no such
 flop reaches a scan output. ``make scan-sim`` shifts a pattern through every
 chain of the final netlists, simulated with the kit's cell models, and checks
-each chain's length and inversion. In r20 it passed 6 of 6 partition chains
+each chain's length and inversion. In r24 it passed 6 of 6 partition chains
 and 54 of 54 chains of the top with the partitions, and it rejected its bad
 input.
 
@@ -523,12 +541,12 @@ The 45 um square at the south-west corner of the top (x and y from 0 to
 45 um) is for the chip's process monitor. The square and a 2 um halo around it
 hold no cells, taps or macros of the top, and M1 to M4 are obstructed from 0
 to 47 um in x and y. The rows that pass the square start at x = 47.034 um. In
-r20's final layout (read from its DEF) the square holds no signal wire of
+r24's final layout (read from its DEF) the square holds no signal wire of
 the top, and above M4 it holds the top's power grid, the VDD and VSS stripes
 on M5 to M9. In the halo one net runs on M5 and M6, the buffered input of
 chain 0 (``scan_in[0]``) on its way from the south edge to a repeater north
-of the square. ``make check-final-top`` holds these rules on the final
-layout and passed in r20.
+of the square, as in r20. ``make check-final-top`` holds these rules on the
+final layout and passed in r24.
 
 The monitor may therefore use M1 to M4 inside the square. The top has no pins
 on the west edge below y = 67.0 um or on the south edge west of x = 67.1 um.
@@ -588,11 +606,11 @@ The slow and typical models of both levels are built at an input slew of
 which times hold, at zero slew. 320 ps is the kit's slew limit, so a setup
 arc at a data pin holds for any slew within it. The 76 ps was the slew of
 the top's tree at the partitions' clock pins in r11 (66 to 76 ps at SS). In
-r20 it is 67.3 to 86.0 ps at SS and over 76 ps at ``u_ant1``, ``u_ant2``,
-``u_ant3``, ``u_ant5`` and ``u_ant7``, so there the partition's arcs from
-its clock pin assume an edge up to 10 ps faster than the top delivers. Every
-data input pin of every model also carries a ``max_transition`` of 320 ps,
-which the r11 models lack, so that the chip's timing checks the slew that it
-drives into the block. r20's models carry it on all 148 data inputs of the
-partition and all 628 of the top. The change of the mean clock arrivals is
-given under Insertion delay.
+r24 it is 67.3 to 85.8 ps at SS (67.3 to 86.0 ps in r20) and over 76 ps at
+``u_ant1``, ``u_ant2``, ``u_ant3``, ``u_ant5`` and ``u_ant7``, so there the
+partition's arcs from its clock pin assume an edge up to 10 ps faster than
+the top delivers. Every data input pin of every model also carries a
+``max_transition`` of 320 ps, which the r11 models lack, so that the chip's
+timing checks the slew that it drives into the block. r24's models carry it
+on all 148 data inputs of the partition and all 628 of the top, as r20's
+did. The change of the mean clock arrivals is given under Insertion delay.
