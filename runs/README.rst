@@ -67,6 +67,13 @@ r20    uora_top     final (ECO)    +24.6 (so)   0          +1.5 (so) n/a        
 r21    uora_top     final (ECO)    +24.3 (so)   0          +6.7 (so) n/a          not run   (68.32%), r18 routed
 r22    uora_ant     final (ECO)    +25.1 (so)   0          +8.8 (so) n/a          0         7,671.1 (53.02%), r20 routed
 r23    uora_ant     final (ECO)    +11.5 (so)   0          +6.6 (so) n/a          not run   (52.85%), no synthesis buffers
+r24    uora_ant     placement      +59.9        0          not run   n/a          n/a       (52.26%), release 1.1
+r24    uora_ant     final (ECO)    +25.1 (so)   0          +8.8 (so) n/a          0         7,671.1 (53.02%), release 1.1
+r24    uora_top     placement      +85.3        0          not run   n/a          n/a       (68.21%), release 1.1
+r24    uora_top     clock tree     +37.4        0          not run   n/a          n/a       (68.28%), release 1.1
+r24    uora_top     global route   +55.9        0          +3.7      0            n/a       (68.31%), release 1.1
+r24    uora_top     detailed route +20.1        0          -18.8     n/a          0         (68.31%), release 1.1
+r24    uora_top     final (ECO)    +20.1 (so)   0          +6.8 (so) n/a          0         6,276.8 (68.33%), release 1.1
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

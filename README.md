@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_top routed, release run r20](runs/img/uora_top_route.png)
+![uora_top routed, release run r24](runs/img/uora_top_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -19,75 +19,62 @@ what covers each.
 
 ## Status
 
-Release 1.0 is commit ce2880a. Run r20 built it with one `make signoff
-THREADS=8` on a clean clone, and `signoff run signoff/NAME.toml --release`
-then ran on that build. Both ended SIGNOFF FAIL on the same items as in
-`make signoff`; the release bars turn the top's open slew item into a
-failure as well. **Release 1.0 is not signed off.**
-Each level ends SIGNOFF FAIL, and requirement 8 is not met at either
-level. The hand-off views are built from r20's final databases. The
-verdicts are given in the following table (`runs/r20_release_1_0.rst`).
+Release 1.1 is commit b133ba4. Run r24 built it with one `make signoff
+THREADS=8` on a clean clone (`runs/r24_release_1_1.rst`). **The partition
+is signed off**: `signoff` ends SIGNOFF PASS uora_ant with 28 checks
+passed, its run record included. **The top is not signed off**: it ends
+SIGNOFF FAIL with 27 checks passed. Its one technical miss is the static
+IR drop on VSS, 2.006% against the top's 2.0% share, which stays open on
+its pending row. The record check also fails, because `runs/signoff.csv`
+still held r11's figures for the top when the run started. Requirement 8
+is not met at either level. The verdicts are given in the following table.
 
-| Level or check | r20 verdict | What failed, and why |
+| Level or check | r24 verdict | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF FAIL, 26 passed | slew 321.0 and 320.6 ps at SS on two loads of one INVx1 net (limit 320 ps), since the ECO of ce2880a repairs no data slew; run record (exception counts from before the scan-port and reset exceptions) |
-| `uora_top` sign-off | SIGNOFF FAIL, 23 passed | crossings: the 48 scan inputs into the partitions, untimed for setup in the functional mode, have no crossing entry; IR drop 2.005% on VSS against the top's 2.0% share (VDD 1.41%), at a clock buffer of the spine's centre branch, not traced; slow-corner slew on 51 pins (channel hops of the north-edge feeds); levels (the partition's verdict); run record. Setup and hold are met at every corner in both modes (+24.6 ps setup at SS, +1.5 ps hold at SS, +3.0 ps at FF) |
-| flat timing, both levels | PASS | setup +24.6 ps at SS and +198.8 ps at FF, hold +1.5 ps at SS and +3.9 ps at FF, both modes |
-| requirement 8, partition | FAIL | layer R and C within 4.5% on M2 to M5 (pass); 1 / 1 / 2 of the 1,000 worst ends lose more than the 60 / 45 / 15 ps margins, by 2.5, at least 0.3 and 3.6 ps (a `u_pass` slot register, a hold-buffered `tone_value` input, the `sum_data[109]` output) |
-| requirement 8, top | FAIL | M5 capacitance +8.04% (limit 5%), every other layer within 3.2%; 17 / 1 / 4 ends over the 85 / 60 / 55 ps margins, by at most 24.3, 15.9 and 4.3 ps, all in `u_report`'s entries and `rpt_data` |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed | nothing |
+| `uora_top` sign-off | SIGNOFF FAIL, 27 passed, IR open | run record (r11's figures in `runs/signoff.csv`); IR drop 2.006% on VSS at the clock leaf buffers at the foot of the channel between `u_ant2` and `u_ant4`, which holds one VSS strap 5 um away from them (open on its pending row). Setup and hold are met at every corner in both modes (+20.1 ps setup and +14.5 ps hold at SS, +6.8 ps hold at FF), no pin is over the slew limit, and crossings and levels pass |
+| flat timing, both levels | PASS | setup +20.1 ps at SS and +229.9 ps at FF, hold +12.5 ps at SS and +4.0 ps at FF, both modes |
+| requirement 8, partition | FAIL | layer R and C pass; 1 / 0 / 2 of the 1,000 worst ends lose more than the 60 / 45 / 15 ps margins, worst 62.5 / 42.8 / 17.8 ps (a `u_pass` slot register, the `tone_value[2]` input, the `sum_data[109]` output) |
+| requirement 8, top | FAIL | M5 capacitance -5.96% (limit 5%), every other layer within 1.7%; 29 / 8 / 9 ends over the 85 / 60 / 55 ps margins, worst 112.2 / 77.6 / 68.2 ps, in `u_report`, `rpt_data`, one `col_lanes` register and `u_desc`'s intake |
 | final layout, turnaround, scan shift, scan-port proofs, each with its bad input | PASS | every step passed: final layout checks of both levels, turnaround 18 cycles, scan shift through 6 of 6 partition chains and 54 of 54 top chains, scan-port proofs of both levels |
 
-Since release 1.0, main carries three fixes, judged on development runs but
-not yet through one `make signoff`:
+Since release 1.1, the development run r25 tries three changes on the top
+(`runs/r25_top_grid_margins.rst`): M5 straps every 2.7 um, so that every
+channel holds straps of both nets; stage margins set from the worst losses
+of r20 (115 / 80 / 65 ps), with each stage repairing to its margin; and the
+ECO routing the nets on the cells beside its new cells again. They are on
+main only where r25 judged them, as that record says. CI (`.ci/run`, which
+calls `make ci`) last ended `16 passed, 0 failed` on a clean clone at
+992404b.
 
-- The ECO puts a repeater on each net with an input over 290 ps at SS, on
-  its own extraction, and the top's ECO repairs hold to 10 ps. On r18's
-  routed top sign-off's slack, clocks and electrical checks then met every
-  item (r21: setup +24.3 ps, hold +6.7 ps, no slew pin over); on r20's
-  routed partition every check passed but the run record (r22).
-- The scan inputs into the partitions are listed as a static crossing in
-  the functional mode, with `make scan-port-proof` as the reason; with it
-  sign-off's crossings check passes on r20's top.
-- The ECO's detailed route, when it stops on a pin without access point,
-  removes that net's wire and routes again (the first trial of the ECO on
-  r20's top stopped so).
+The following table gives each target against release 1.1's figure, from
+run r24 at b133ba4 unless the row names another run.
 
-The top's layer table is fitted again over the two `make signoff` runs r11
-and r20, which brings its M5 capacitance within 4.3% of r20's extraction.
-What is still open at the head: the top's VSS drop at 2.005%, requirement 8's
-stage margins at both levels (the top's `u_report` ends, the partition's
-four ends), and the items below the table. CI (`.ci/run`,
-which calls `make ci`) ended `16 passed, 0 failed` in 16 minutes on a
-clean clone at 992404b, beside the release run's sign-off runs.
-
-The following table gives each target against release 1.0's figure, from
-run r20 at ce2880a unless the row names another run.
-
-| Target | Limit | Measured (r20 unless named) |
+| Target | Limit | Measured (r24 unless named) |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed (slew on 2 pins at 321.0 ps, run record); at the head ECO on r20's layout every check but the run record passes (r22, 3a6f653); last PASS r19 (6a2aa84) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed (crossings, IR drop, levels, run record, 51 slew pins); at the head ECO on r18's layout slack, clocks and electrical pass (r21, b5ca854) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (run record; IR drop open on its pending row) |
 | Partition, placed slow-corner setup slack | -59 ps or better | +59.9 ps, TNS 0 |
 | Top, placed slow-corner setup slack | -59 ps or better | +85.3 ps, TNS 0 |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +25.1 ps (SS), +219.5 ps (TT), +247.6 ps (FF); hold +8.8 ps (FF) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup +24.6 ps (SS), +157.4 ps (TT), +209.4 ps (FF); hold +1.5 ps (SS), +3.0 ps (FF) |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +24.6 ps (SS), +198.8 ps (FF); hold +1.5 ps (SS), +3.9 ps (FF); both modes |
-| Slew at SS | 320 ps | partition 2 pins over (321.0 ps); top 51 pins over (415.5 ps) |
-| Clock-pin slew at TT | 60 ps | partition 58.1 ps, top 48.3 ps |
-| Port registers' skew to the mean at SS | 58.8 ps | partition 34.2 ps, top 19.7 ps |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +25.1 ps (SS), +219.4 ps (TT), +247.3 ps (FF); hold +8.8 ps (FF) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +20.1 ps (SS), +197.2 ps (TT), +251.4 ps (FF); hold +14.5 ps (SS), +6.8 ps (FF) |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes |
+| Slew at SS | 320 ps | no pin over at either level |
+| Clock-pin slew at TT | 60 ps | partition 58.0 ps, top 47.5 ps |
+| Port registers' skew to the mean at SS | 58.8 ps | partition 34.8 ps, top 33.2 ps |
 | Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`) |
 | Correction turnaround | 18 cycles | 18 cycles (`make turnaround`) |
-| Partition cells | 28,000 planned | 61,092 synthesized, 63,072 routed |
-| Top cells | 14,000 planned | 38,750 synthesized, 43,846 routed |
+| Partition cells | 28,000 planned | 61,092 synthesized, 63,074 routed |
+| Top cells | 14,000 planned | 38,750 synthesized, 44,261 routed |
 | SLVT share of cells | 32% a level | partition 10.5%, top 2.4%, routed |
 | Partition utilization | 52% | 53.02% routed |
-| Channels between partitions | 12 um | 10.15 um (r10, unchanged floorplan) |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.34%; top 1.41% on VDD and 2.005% on VSS, over its share (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.55 mW at TT, which is 284.4 of the top's 296.7 mW) |
-| Power at TT on the bench's workload | none | partition 35.55 mW, top 296.7 mW with the partitions (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.5% on M2 to M5 (M6 and M7 carry too little wire to judge); top within 3.2% but M5 C +8.04% |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 60 / 45 / 15 ps: 1 / 1 / 2 ends over, worst 62.5 / >45.3 / 18.6 ps; top 85 / 60 / 55 ps: 17 / 1 / 4 ends over, worst 109.3 / 75.9 / 59.3 ps |
+| Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.34%; top 2.006% on VSS, over its share (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.56 mW at TT, which is 284.4 of the top's 296.7 mW) |
+| Power at TT on the bench's workload | none | partition 35.56 mW, top 296.7 mW with the partitions (estimates) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.5% on M2 to M5 (M6 and M7 carry too little wire to judge); top within 1.7% but M5 C -5.96% |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 60 / 45 / 15 ps: 1 / 0 / 2 ends over, worst 62.5 / 42.8 / 17.8 ps; top 85 / 60 / 55 ps: 29 / 8 / 9 ends over, worst 112.2 / 77.6 / 68.2 ps |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels; partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.7% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's bench, coverage and mutants checks of r24); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.7% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
@@ -95,13 +82,13 @@ cell estimates of the specification are not met: the partition's
 multipliers are split across stages to meet the clock, and the top's two
 pipelined CORDICs are about 45% of its cells (run r01).
 
-Run r20 is one `make signoff THREADS=8` on a clean clone at ce2880a,
-started on an idle machine; the top's synthesis, which does not depend on
-the partition, was built by `make synth-top` in the same checkout while the
-partition ran, and `make signoff` found it current. It ended `make signoff:
-15 passed, 4 failed` (the two sign-off runs and both correlations) after
-4 h 34 min, with the hand-off views of both levels built last. Earlier runs
-are listed in `runs/README.rst`.
+Run r24 is one `make signoff THREADS=8` on a clean clone at b133ba4; the
+top's synthesis, which does not depend on the partition, was built by
+`make synth-top` in the same checkout while the partition ran, and `make
+signoff` found it current. It ended `make signoff: 16 passed, 3 failed`
+(the top's sign-off and both correlations) after 4 h 56 min, with the
+hand-off views of both levels built last. Earlier runs, release 1.0 (r20, ce2880a) among them, are listed
+in `runs/README.rst`.
 
 Also open:
 
@@ -113,13 +100,25 @@ Also open:
 - Review items C7 to C9 of the top's clock and chains (`doc/design_review.rst`)
   are open: a chain ending in the north-east strip, chain bands that ignore
   clock branches, and spread leaf clusters.
-- The top's tree delivers up to 86 ps of slew at SS to the clock pins of
-  five partitions (76.6 ps at TT), while the partition views are built at
-  76 ps; sign-off's 60 ps clock-pin check does not look at those pins
-  (`doc/integration.rst`).
-- In the top's typical Liberty view, `min_clock_tree_path` for a falling
-  `clk` edge (415.5 ps) is above `max_clock_tree_path` (276.6 ps), not
-  traced.
+- The top's tree delivers 67.3 to 85.8 ps of slew at SS to the clock pins
+  of the partitions (r24), over 76 ps at five of them, while the partition
+  views are built at 76 ps; sign-off's 60 ps clock-pin check does not look
+  at those pins (`doc/integration.rst`). Each `clkbuf_part_N` drives two
+  partition clock pins of 12.3 fF each.
+- The top's `u_report` entries lose up to 112 ps from placement to
+  extraction because their enable logic runs from `u_report.committed`
+  in the north-east strip to an OR4 pointer compare about 230 um west in
+  the spine and back (r20, traced in `runs/r25_top_grid_margins.rst`).
+  Each hop's wire and the weak high-fanout gates behind it read about 10%
+  slower extracted than estimated. The cause is the compare's place
+  between its inputs, which lie at both ends; it is not fixed.
+- The top's M5 capacitance per um differs between layouts by more than
+  the 5% that requirement 8 allows: 0.1205 fF/um in r20 and 0.1336 fF/um
+  in r24. M5 carries under 10% of the top's wire, so a table fitted on
+  one layout misses the next.
+- In r20's typical Liberty view of the top, `min_clock_tree_path` for a
+  falling `clk` edge was above `max_clock_tree_path`; r24's typical view
+  reads 243.1 to 275.8 ps in order. The cause was not traced.
 - Synthesis buffers its high-fanout nets as chains of up to 23 buffers of
   fanout 10 (`u_pass.stage_unit_first`), which is where the partition's
   slot registers lose slack from placement to extraction. Removing the
