@@ -97,13 +97,16 @@ set scan_band             4.0
 # holds such a wire near 150 ps at SS.
 set max_wire_length       200
 
-# Setup margins (ps) above the slack that nine in ten of the 1,000 worst
-# endpoints of runs r11 and r12 lost from the stage to extraction (83.1,
-# 57.5 and 54.5 ps), rounded up to 5 ps. The rest lost up to 226, 174 and
-# 130 ps, and more behind later hold buffers, to causes that a margin
-# cannot carry: unbalanced register branches, early port registers and
-# long scan feeds.
-set margin_place         85.0
+# Setup margins (ps) above the most that any of the 1,000 worst endpoints
+# of run r20 lost from the stage to extraction (109.3, 75.9 and 59.3 ps),
+# with about 5 ps in hand, rounded up to 5 ps. Each stage repairs to its
+# margin. The margins of r13 to r20 (85, 60 and 55 ps) covered nine in ten
+# ends of r11 and r12 and left 17, 1 and 4 ends of r20 over, all in
+# u_report's entry registers and rpt_data: a 960 ps path from
+# u_report.committed over 230 um to the spine and back, whose wire and
+# weak-gate delays extraction puts about 10% above the placement estimate
+# (runs/r25).
+set margin_place        115.0
 set repair_passes         2
 set write_abstract        0
 
@@ -119,7 +122,7 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 # on those pins then clocked them 50 to 100 ps late.
 set clock_cluster_size    12
 set clock_cluster_diameter 20
-set margin_cts           60.0
+set margin_cts           80.0
 
 # The stages repair hold to 4 ps, and the ECO to its own 10 ps on the
 # extraction (eco.tcl), which in r21 added 334 buffers without a setup
@@ -135,7 +138,7 @@ set cts_hold_repair       0
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
-set margin_grt           55.0
+set margin_grt           65.0
 # Global route's estimates let drivers pass that extraction put over the
 # slew limit, 130 pins at SS in r12, so its repair keeps 20% in hand.
 set grt_slew_margin      20.0
