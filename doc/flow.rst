@@ -212,20 +212,23 @@ r12's extraction, because M7 carries under 1% of the top's wire. The top's
 table came next from r11 and r12 together (17,599 nets, 75 of them on M7),
 within 1.1% of each of the two layouts on every layer, and read M5 C 8.04%
 above the extraction of r20, whose clock tree and feeds use M5 differently.
-It now comes from the two release runs of ``make signoff``, r11 and r20
-(16,648 nets), which leaves M5 C 4.3% above r20's extraction and 3.5% under
-r11's. The values are given in the following table, R in ohm/um and C in
+The table fitted over r11 and r20 (16,648 nets) left M5 C 4.3% above
+r20's extraction, and then read 5.96% under the release run r24's and 7.19%
+under r25's, the first run with M5 straps every 2.7 um; M7 C read 8.60%
+under r25's on 30 nets. It now comes from r25 and r24 (16,978 nets), with
+M5 C at 0.134 fF/um, and has not yet been checked on a run of its own. The
+values are given in the following table, R in ohm/um and C in
 fF/um.
 
 ===== ====== ====== ============== ============== ============== ==============
 Layer Kit R  Kit C  ``uora_ant`` R ``uora_ant`` C ``uora_top`` R ``uora_top`` C
 ===== ====== ====== ============== ============== ============== ==============
-M2    46.2   0.185  30.2           0.185          29.8           0.156
-M3    36.3   0.154  32.0           0.170          31.3           0.162
-M4    20.3   0.189  18.1           0.151          18.1           0.186
-M5    19.3   0.172  19.1           0.135          19.0           0.126
+M2    46.2   0.185  30.2           0.185          29.9           0.159
+M3    36.3   0.154  32.0           0.170          31.3           0.160
+M4    20.3   0.189  18.1           0.151          18.2           0.188
+M5    19.3   0.172  19.1           0.135          19.0           0.134
 M6    11.9   0.176  kit            kit            11.9           0.202
-M7    12.5   0.147                                12.5           0.178
+M7    12.5   0.147                                12.5           0.181
 ===== ====== ====== ============== ============== ============== ==============
 
 ``make correlate-<block>`` holds the median error of every layer from M2 to
@@ -275,16 +278,13 @@ Block        Placement Clock Global   Derived from
                                       ends from the stage to extraction in r09 and
                                       r11 (56.8, 42.8 and 12.8 ps), rounded up to
                                       5 ps
-``uora_top`` 85        60    55       the loss that nine in ten of the 1,000 worst
-                                      ends stay within in r11 and r12 (83.1, 57.5
-                                      and 54.5 ps), rounded up to 5 ps
+``uora_top`` 115       80    65       the largest loss of any of the 1,000 worst
+                                      ends in r20 (109.3, 75.9 and 59.3 ps), with
+                                      about 5 ps in hand, rounded up to 5 ps
 ============ ========= ===== ======== ===============================================
 
-The top's margins cover nine ends in ten and not all, because its largest
-losses (up to 226, 174 and 130 ps) come from unbalanced register branches,
-early port registers and long scan feeds, which a margin cannot carry. A
-margin of that size would only lengthen a repair that already ends below
-zero. The partition's margins leave out nine input port ends that got hold
+Until r24 the top's margins were 85, 60 and 55 ps, the loss that nine in
+ten of the 1,000 worst ends stayed within in r11 and r12. The partition's margins leave out nine input port ends that got hold
 buffers after their stage and lost up to 285 ps. Run with these margins on
 the data of the runs that supplied them, the corrected check counts the
 following ends over their margins.
@@ -304,10 +304,19 @@ partition's left 1, 1 and 2 ends over (worst 62.5, >45.3 and 18.6 ps), a
 slot register behind a synthesis buffer chain, an input that gets a hold
 buffer after global route and an output port. The top's left 17, 1 and 4
 ends over (worst 109.3, 75.9 and 59.3 ps), every one in ``u_report``'s
-entries or ``rpt_data``, whose clock branch is not yet traced. A new block
-sets its margins from the losses of its own first runs, and cuts the
-classes that exceed them at their cause rather than raising the margin for
-all ends.
+entries or ``rpt_data``, whose clock branch is not yet traced. The release run r24 read 1, 0 and 2 ends over in the partition and 29, 8
+and 9 at the top (worst 112.2, 77.6 and 68.2 ps). Run r25 tried the top's
+margins raised to 115, 80 and 65 ps: 12, 7 and 0 ends stayed over, worst
+124.5, 95.4 and 64.1 ps, all in ``u_report``'s entries and ``u_desc``'s
+intake. Those entries read about +155 ps at placement, above either
+target, so no repair at placement reaches them; their loss comes from a
+path that runs from ``u_report`` in the north-east strip to a pointer
+compare in the spine and back, about 460 um of wire that extraction reads
+about 10% slower than the estimate (``runs/r25_top_grid_margins.rst``).
+A margin cannot carry a class like that, which has to be cut at its cause
+in the design. A new block sets its margins from the losses of its own
+first runs, and cuts the classes that exceed them at their cause rather
+than raising the margin for all ends.
 
 Hold and timing ECO
 -------------------

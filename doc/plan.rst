@@ -805,9 +805,9 @@ Power grid
 Grid
 ----
 
-Both levels share one grid for the standard cells on M1, M2, M5 and M6. The
-partition adds a denser M5 grid over its SRAMs, and the top adds M7 stripes
-and an M8 and M9 mesh. The stripes are given in the following table. The
+Both levels build the grid for the standard cells on M1, M2, M5 and M6, the
+top with twice the partition's M5 straps. The partition adds a denser M5
+grid over its SRAMs, and the top adds M7 stripes and an M8 and M9 mesh. The stripes are given in the following table. The
 pitch runs from one VDD stripe to the next, and the VSS stripe follows at the
 spacing given.
 
@@ -816,7 +816,8 @@ Layer  Use                     Width (um) Spacing (um) Pitch (um) Offset (um) Le
 ====== ======================= ========== ============ ========== =========== ============
 M1     rails                   0.018                   0.54       0           both
 M2     rails                   0.018                   0.54       0           both
-M5     straps                  0.120      0.072        5.4        2.7         both
+M5     straps                  0.120      0.072        5.4        2.7         ``uora_ant``
+M5     straps                  0.120      0.072        2.7        1.35        ``uora_top``
 M5     straps over SRAMs       0.120      0.072        2.7        1.0         ``uora_ant``
 M6     straps                  0.288      0.096        5.4        1.35        both
 M7     stripes                 0.544      0.544        10.8       2.7         ``uora_top``
@@ -828,6 +829,20 @@ In the partition M2 doubles the M1 rails and carries the via stack up to M5.
 The SRAMs' supply pins are M4 bars across their width, which the SRAM grid
 reaches with M5 straps inside a 2 um halo and joins to the M6 straps. The M6
 straps are the partition's supply pins, 35 for each net.
+
+The top's M5 straps lie every 2.7 um because of its channels. The rows of a
+channel between two partitions are 6.04 um wide, and with straps every
+5.4 um a channel could hold one strap of a net while the other fell on a
+partition's halo, outside the rows. The cells at that channel's far edge
+were then fed over 5 um of M1 and M2 rails 18 nm wide. In r20 a cluster of
+clock leaf buffers at the foot of the channel between ``u_ant2`` and
+``u_ant4`` read 14.0 mV on VSS (2.005%), against at most 3 mV anywhere in
+the spine, where no cell is more than 2.7 um from a strap of each net. With
+the straps every 2.7 um each channel holds two straps of each net, and the
+development run r25 on r20's netlist read 5.57 mV on VSS (0.80%) and
+5.38 mV on VDD (0.77%), estimates as every IR figure here. Global route used
+4.4% of M5 at the top in r20, and the straps took 5.8% of M5's routing
+resource in r25, with no overflow.
 
 At the top, M6 and M8 both run east to west, so no M8 stripe could meet the M6
 pins of both the R0 and the MX row. The top therefore runs its M7 stripes
@@ -1036,20 +1051,23 @@ C, M2 to M7, which each block fits to its own extraction
 mostly on one layer, the extracted total R and C, less the other layers'
 share, gives that layer's unit value, and the table holds the median over
 the block's runs. The partition's table comes from run r09. The top's comes
-from runs r11 and r20 together, the two complete ``make signoff`` runs,
-because M7 carries under 1% of its wire and one layout gives only 19 to 46
-nets on it. Against r20's extraction it is within 4.3% on every judged
-layer (M5 C), against the 5% that the specification allows.
+from runs r25 and r24 together, because M7 carries under 1% of its wire and
+one layout gives only 19 to 46 nets on it. Its M5 C moved from 0.1205 fF/um
+in r20 to 0.1336 fF/um in r24 and 0.1354 fF/um in r25, the first run with
+M5 straps every 2.7 um, so a table from older layouts read 5.96% and 7.19%
+off, against the 5% that the specification allows. The new table has not
+yet been checked on a run of its own.
 
 Each stage repairs setup to its own margin, and its hold repair keeps that
 margin. The loss of an endpoint is the slack that it lost from the stage to
 extracted timing, counted over the 1,000 worst endpoints at the stage and
 the 1,000 worst after extraction, as ``make correlate-ant`` and ``make
-correlate-top`` count it. A partition margin is the largest loss in its
-earlier runs, rounded up to 5 ps. At the top the largest losses come from
-causes that no margin can carry, and a margin of that size would only
-lengthen a repair that already ends below zero, so a top margin covers nine
-in ten of the endpoints. The margins are given in the following table, in
+correlate-top`` count it. A margin is the largest loss in the block's
+earlier runs, rounded up to 5 ps, at the top with about 5 ps in hand. At
+the top the largest losses come from one path class that no margin
+carries: ``u_report``'s entry registers read about +155 ps at placement,
+above any target, and lose 110 to 125 ps by extraction (runs r20, r24 and
+r25), so the top's margins leave them over until that path is fixed. The margins are given in the following table, in
 ps.
 
 ======== ========= ===== ======== ============================================
@@ -1057,8 +1075,8 @@ Block    Placement Clock Global   Source
                    tree  route
 ======== ========= ===== ======== ============================================
 uora_ant 60        45    15       worst loss in r09 and r11: 56.8, 42.8, 12.8
-uora_top 85        60    55       loss of nine in ten ends in r11 and r12:
-                                  83.1, 57.5, 54.5
+uora_top 115       80    65       worst loss in r20 with about 5 ps in hand:
+                                  109.3, 75.9, 59.3
 ======== ========= ===== ======== ============================================
 
 The losses were traced end by end, comparing the stage's worst path to an

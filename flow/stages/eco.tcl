@@ -255,79 +255,16 @@ dict for {name pins} $after {
 set new_cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $insts_before]}]
 puts "ECO: $new_cells new cells, [llength $changed] nets routed again"
 
-# A new or resized cell that lands beside a standing one can leave that
-# cell's pins without an access point as long as their old wires stay:
-# r25's ECO stopped three times with DRT-1231 on scan-enable pins of flops
-# beside its repeaters, each time after a full detailed route. So every
-# signal net on a pin of a cell that abuts a placed cell is routed again
-# as well. Cells abut when they share a row and their edges lie within
-# one site. Clock nets keep their wires, so that the tree that the repair
-# was timed on stays; the retry below covers their pins.
-proc neighbour_nets {placed skip} {
-  set block [ord::get_db_block]
-  set site [[lindex [$block getRows] 0] getSite]
-  set reach [$site getWidth]
-  set by_row [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set found [dict create]
-  foreach inst $placed {
-    set box [$inst getBBox]
-    if {![dict exists $by_row [$box yMin]]} {
-      continue
-    }
-    foreach entry [dict get $by_row [$box yMin]] {
-      lassign $entry x0 x1 other
-      if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-          continue
-        }
-        set name [$net getName]
-        if {![dict exists $skip $name]} {
-          dict set found $name 1
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [[$inst getMaster] getName]} {
-    lappend placed $inst
-  }
-}
-set skip [dict create]
-foreach name $changed {
-  dict set skip $name 1
-}
-set neighbours [neighbour_nets $placed $skip]
-foreach name $neighbours {
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [llength $neighbours] nets on cells beside the [llength $placed] new or resized cells routed again"
-
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.congestion.rpt
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # change, when an old wire of that net blocks the pin's access after a new
 # cell moved in beside it (r23). The error names the pin only in the
 # session's log, so it is read there, the net's wire is removed and the
-# route is run again.
+# route is run again. r25's ECO stopped so three times, on scan-enable pins
+# of flops; routing the nets of every cell that abuts a new cell again
+# beforehand still left two of those stops, so that was dropped, and the
+# route may start eight times.
 proc find_iterm {name} {
   set slash [string last / $name]
   set inst_name [string range $name 0 [expr {$slash - 1}]]

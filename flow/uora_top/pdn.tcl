@@ -25,7 +25,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # cells 5 um away over M1 and M2 rails 18 nm wide: the clock leaf buffers
 # at the foot of one channel read 14.0 mV on VSS, 2.005% of the supply,
 # while the spine, where no cell is over 2.7 um from a strap of each net,
-# read at most 3 mV (r20, runs/r25). Global route used 4.4% of M5 in r20.
+# read at most 3 mV (r20). With pairs every 2.7 um the worst drop was
+# 5.6 mV (r25, runs/r25). Global route used 4.4% of M5 in r20.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
