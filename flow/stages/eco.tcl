@@ -261,7 +261,10 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_eco.con
 # change, when an old wire of that net blocks the pin's access after a new
 # cell moved in beside it (r23). The error names the pin only in the
 # session's log, so it is read there, the net's wire is removed and the
-# route is run again.
+# route is run again. r25's ECO stopped so three times, on scan-enable pins
+# of flops; routing the nets of every cell that abuts a new cell again
+# beforehand still left two of those stops, so that was dropped, and the
+# route may start eight times.
 proc find_iterm {name} {
   set slash [string last / $name]
   set inst_name [string range $name 0 [expr {$slash - 1}]]
@@ -278,7 +281,7 @@ proc find_iterm {name} {
 proc route_eco {options} {
   set log [file readlink /proc/[pid]/fd/1]
   set blocked {}
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
     if {![catch {detailed_route {*}$options} message]} {
       return
     }
