@@ -74,6 +74,9 @@ r24    uora_top     clock tree     +37.4        0          not run   n/a        
 r24    uora_top     global route   +55.9        0          +3.7      0            n/a       (68.31%), release 1.1
 r24    uora_top     detailed route +20.1        0          -18.8     n/a          0         (68.31%), release 1.1
 r24    uora_top     final (ECO)    +20.1 (so)   0          +6.8 (so) n/a          0         6,276.8 (68.33%), release 1.1
+r25    uora_top     placement      +109.0       0          not run   n/a          n/a       (68.22%), M5 straps 2.7 um, margins 115/80/65
+r25    uora_top     global route   +65.1        0          +3.4      0            n/a       (68.31%), M5 straps 2.7 um, margins 115/80/65
+r25    uora_top     final (ECO)    +13.8 (so)   0          +0.5 (so) n/a          0         (68.33%), IR 0.80%, on r20's netlist
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

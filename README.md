@@ -38,14 +38,26 @@ is not met at either level. The verdicts are given in the following table.
 | requirement 8, top | FAIL | M5 capacitance -5.96% (limit 5%), every other layer within 1.7%; 29 / 8 / 9 ends over the 85 / 60 / 55 ps margins, worst 112.2 / 77.6 / 68.2 ps, in `u_report`, `rpt_data`, one `col_lanes` register and `u_desc`'s intake |
 | final layout, turnaround, scan shift, scan-port proofs, each with its bad input | PASS | every step passed: final layout checks of both levels, turnaround 18 cycles, scan shift through 6 of 6 partition chains and 54 of 54 top chains, scan-port proofs of both levels |
 
-Since release 1.1, the development run r25 tries three changes on the top
-(`runs/r25_top_grid_margins.rst`): M5 straps every 2.7 um, so that every
-channel holds straps of both nets; stage margins set from the worst losses
-of r20 (115 / 80 / 65 ps), with each stage repairing to its margin; and the
-ECO routing the nets on the cells beside its new cells again. They are on
-main only where r25 judged them, as that record says. CI (`.ci/run`, which
-calls `make ci`) last ended `16 passed, 0 failed` on a clean clone at
-992404b.
+Since release 1.1, main carries the top's changes from the development run
+r25 (`runs/r25_top_grid_margins.rst`), which built the top from its
+floorplan on r20's netlist and partition views, not yet through one `make
+signoff`:
+
+- M5 straps every 2.7 um instead of 5.4 um, so that every channel between
+  partitions holds straps of both nets over its rows. r25's IR drop is
+  0.80% on VSS and 0.77% on VDD (estimates), and its slack, clocks,
+  electrical and routing checks pass (setup +13.8 ps, hold +0.5 ps at SS),
+  so the pending IR row is removed.
+- Stage margins of 115 / 80 / 65 ps at the top, from r20's worst losses.
+  r25 left 12 / 7 / 0 ends over them, all in `u_report`'s entries and
+  `u_desc`'s intake: a margin does not fix that path class.
+- The top's layer table refitted over r25 and r24 (M5 C 0.134 fF/um),
+  after r25's M5 C read -7.19%; not yet run.
+- The ECO's detailed route may start eight times after a DRT-1231 stop; r25
+  needed three.
+
+CI (`.ci/run`, which calls `make ci`) last ended `16 passed, 0 failed` on a
+clean clone at 992404b.
 
 The following table gives each target against release 1.1's figure, from
 run r24 at b133ba4 unless the row names another run.
