@@ -1066,7 +1066,7 @@ correlate-top`` count it. A margin is the largest loss in the block's
 earlier runs, rounded up to 5 ps, at the top with about 5 ps in hand. At
 the top the largest losses come from one path class that no margin
 carries: ``u_report``'s entry registers read about +155 ps at placement,
-above any target, and lose 110 to 125 ps by extraction (runs r20, r24 and
+above any target, and lose 109 to 125 ps by extraction (runs r20, r24 and
 r25), so the top's margins leave them over until that path is fixed. The margins are given in the following table, in
 ps.
 

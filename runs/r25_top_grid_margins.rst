@@ -65,6 +65,17 @@ credit). The signal wire estimate at placement (0.0323 kOhm/um,
 vias and pin loads, not in the per-um values. The OR4's place between its
 inputs, which lie at both ends of the die, sets the path.
 
+The path is one cycle of the report reservation loop in the RTL.
+``u_report`` gives ``free = REPORT_DEPTH - committed``
+(``rtl/top_report.sv``), ``u_seq`` in the spine decides ``error_write`` and
+``timeout_write`` from ``report_free != 0`` in the same cycle
+(``rtl/top_seq.sv``), and ``u_report`` turns either strobe into the enables
+of its entry registers. The OR4 is that nonzero test. Cutting the loop
+needs a registered ``free`` that still counts the reservation and the
+write of the cycle before, which changes the reservation's timing in the
+specification (``doc/plan.rst``, ``doc/interface.rst``) and so needs a
+review; it is not done.
+
 Changes
 =======
 

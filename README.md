@@ -117,13 +117,15 @@ Also open:
   views are built at 76 ps; sign-off's 60 ps clock-pin check does not look
   at those pins (`doc/integration.rst`). Each `clkbuf_part_N` drives two
   partition clock pins of 12.3 fF each.
-- The top's `u_report` entries lose up to 112 ps from placement to
-  extraction because their enable logic runs from `u_report.committed`
-  in the north-east strip to an OR4 pointer compare about 230 um west in
-  the spine and back (r20, traced in `runs/r25_top_grid_margins.rst`).
-  Each hop's wire and the weak high-fanout gates behind it read about 10%
-  slower extracted than estimated. The cause is the compare's place
-  between its inputs, which lie at both ends; it is not fixed.
+- The top's `u_report` entries lose 109 to 125 ps from placement to
+  extraction (r20, r24, r25), which keeps requirement 8 open at the top.
+  Their path is one cycle of the report reservation loop: `u_report`'s
+  free count goes about 230 um west to `u_seq` in the spine, which decides
+  `error_write` and `timeout_write` from `report_free != 0`, and the
+  strobe comes back to the entry enables. Extraction reads that wire and
+  the weak high-fanout gates behind it about 10% slower than the estimate
+  (`runs/r25_top_grid_margins.rst`). Cutting the loop changes the
+  reservation's timing in the specification; it is not done.
 - The top's M5 capacitance per um differs between layouts by more than
   the 5% that requirement 8 allows: 0.1205 fF/um in r20 and 0.1336 fF/um
   in r24. M5 carries under 10% of the top's wire, so a table fitted on
