@@ -116,3 +116,6 @@ A clone at 992404b, with the ECO's repeaters and the top's scan crossing
 entry, ran it beside r20's sign-off runs in 16 minutes and ended
 ``16 passed, 0 failed``. An earlier attempt at b104c66 was started without
 the kit's ``FLOW_HOME`` in its environment and is not counted.
+A clone at 4578146, with the top's M5 straps every 2.7 um, its margins of
+115 / 80 / 65 ps and its refitted layer table, ran it beside r24's record
+run in 19 minutes and ended ``16 passed, 0 failed``.

@@ -56,8 +56,8 @@ signoff`:
 - The ECO's detailed route may start eight times after a DRT-1231 stop; r25
   needed three.
 
-CI (`.ci/run`, which calls `make ci`) last ended `16 passed, 0 failed` on a
-clean clone at 992404b.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 19
+minutes on a clean clone at 4578146, beside the release run's record run.
 
 The following table gives each target against release 1.1's figure, from
 run r24 at b133ba4 unless the row names another run.
