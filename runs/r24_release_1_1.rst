@@ -159,9 +159,15 @@ passed, and ``make views`` built the hand-off views of both levels last
 Record and release bars
 =======================
 
-The top's run with ``--record``, with an output folder of its own, was
-started on this build while ``make signoff`` ran its own checks, and had not
-ended when this was written, so the top's rows of ``runs/signoff.csv``
-still hold r11's figures. The partition's rows, from r20, passed the
-record check as they stand. The runs with ``--release`` follow the record
-runs.
+The top's run with ``--record``, with an output folder of its own, ran on
+this build while ``make signoff`` ran its own checks, and wrote the top's
+figures to ``runs/signoff.csv`` in place of r11's (setup +20.1 ps, hold
++6.8 ps, 18 exceptions over 560 ends, 296.67 mW, 6,276.84 um2). It
+ended::
+
+   SIGNOFF OPEN uora_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+so on this build every check of the top passes but the IR drop, which its
+pending row holds open. The partition's rows, from r20, passed the record
+check as they stand and were not written again. The runs with
+``--release`` follow.

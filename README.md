@@ -26,7 +26,9 @@ passed, its run record included. **The top is not signed off**: it ends
 SIGNOFF FAIL with 27 checks passed. Its one technical miss is the static
 IR drop on VSS, 2.006% against the top's 2.0% share, which stays open on
 its pending row. The record check also fails, because `runs/signoff.csv`
-still held r11's figures for the top when the run started. Requirement 8
+still held r11's figures for the top when the run started; the run with
+`--record` on the same build then wrote r24's figures and ended SIGNOFF
+OPEN uora_top, 27 passed, with only the IR drop open. Requirement 8
 is not met at either level. The verdicts are given in the following table.
 
 | Level or check | r24 verdict | What failed, and why |
@@ -65,7 +67,7 @@ run r24 at b133ba4 unless the row names another run.
 | Target | Limit | Measured (r24 unless named) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (run record; IR drop open on its pending row) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (run record; IR drop open on its pending row); SIGNOFF OPEN, 27 passed, IR open, on the same build once `--record` wrote its figures |
 | Partition, placed slow-corner setup slack | -59 ps or better | +59.9 ps, TNS 0 |
 | Top, placed slow-corner setup slack | -59 ps or better | +85.3 ps, TNS 0 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +25.1 ps (SS), +219.4 ps (TT), +247.3 ps (FF); hold +8.8 ps (FF) |
