@@ -77,6 +77,7 @@ r24    uora_top     final (ECO)    +20.1 (so)   0          +6.8 (so) n/a        
 r25    uora_top     placement      +109.0       0          not run   n/a          n/a       (68.22%), M5 straps 2.7 um, margins 115/80/65
 r25    uora_top     global route   +65.1        0          +3.4      0            n/a       (68.31%), M5 straps 2.7 um, margins 115/80/65
 r25    uora_top     final (ECO)    +13.8 (so)   0          +0.5 (so) n/a          0         (68.33%), IR 0.80%, on r20's netlist
+r26    uora_ant     global route   +20.1        0          not run   not read     n/a       (53.00%), margins 65/50/20, stopped in route
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
