@@ -36,7 +36,7 @@ is not met at either level. The verdicts are given in the following table.
 | `uora_ant` sign-off | SIGNOFF PASS, 28 passed | nothing |
 | `uora_top` sign-off | SIGNOFF FAIL, 27 passed, IR open | run record (r11's figures in `runs/signoff.csv`); IR drop 2.006% on VSS at the clock leaf buffers at the foot of the channel between `u_ant2` and `u_ant4`, which holds one VSS strap 5 um away from them (open on its pending row). Setup and hold are met at every corner in both modes (+20.1 ps setup and +14.5 ps hold at SS, +6.8 ps hold at FF), no pin is over the slew limit, and crossings and levels pass |
 | flat timing, both levels | PASS | setup +20.1 ps at SS and +229.9 ps at FF, hold +12.5 ps at SS and +4.0 ps at FF, both modes |
-| requirement 8, partition | FAIL | layer R and C pass; 1 / 0 / 2 of the 1,000 worst ends lose more than the 60 / 45 / 15 ps margins, worst 62.5 / 42.8 / 17.8 ps (a `u_pass` slot register, the `tone_value[2]` input, the `sum_data[109]` output) |
+| requirement 8, partition | FAIL | layer R and C pass; 1 / 0 / 2 of the 1,000 worst ends lose more than the 60 / 45 / 15 ps margins, worst 62.5 / 42.8 / 17.8 ps (a `u_pass` slot register, the `tone_value[2]` input, the `sum_data[109]` output); margins of 65 / 50 / 20 ps were tried in r26, which was stopped in detailed route (`runs/r26_partition_margins.rst`) |
 | requirement 8, top | FAIL | M5 capacitance -5.96% (limit 5%), every other layer within 1.7%; 29 / 8 / 9 ends over the 85 / 60 / 55 ps margins, worst 112.2 / 77.6 / 68.2 ps, in `u_report`, `rpt_data`, one `col_lanes` register and `u_desc`'s intake |
 | final layout, turnaround, scan shift, scan-port proofs, each with its bad input | PASS | every step passed: final layout checks of both levels, turnaround 18 cycles, scan shift through 6 of 6 partition chains and 54 of 54 top chains, scan-port proofs of both levels |
 
