@@ -169,5 +169,14 @@ ended::
 
 so on this build every check of the top passes but the IR drop, which its
 pending row holds open. The partition's rows, from r20, passed the record
-check as they stand and were not written again. The runs with
-``--release`` follow.
+check as they stand and were not written again.
+
+``signoff run signoff/uora_ant.toml --release`` on this build, with an
+output folder of its own, ended::
+
+   SIGNOFF PASS uora_ant: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+so the partition meets the release bars as well. The top's run with
+``--release`` was started at the same time, after its record run; it had
+not ended when this was written. Under the release bars nothing may be
+open, so its IR drop on VSS fails there.

@@ -22,7 +22,8 @@ what covers each.
 Release 1.1 is commit b133ba4. Run r24 built it with one `make signoff
 THREADS=8` on a clean clone (`runs/r24_release_1_1.rst`). **The partition
 is signed off**: `signoff` ends SIGNOFF PASS uora_ant with 28 checks
-passed, its run record included. **The top is not signed off**: it ends
+passed, its run record included, and `signoff run signoff/uora_ant.toml
+--release` on the same build ends SIGNOFF PASS as well. **The top is not signed off**: it ends
 SIGNOFF FAIL with 27 checks passed. Its one technical miss is the static
 IR drop on VSS, 2.006% against the top's 2.0% share, which stays open on
 its pending row. The record check also fails, because `runs/signoff.csv`
@@ -66,7 +67,7 @@ run r24 at b133ba4 unless the row names another run.
 
 | Target | Limit | Measured (r24 unless named) |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, also under `--release` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (run record; IR drop open on its pending row); SIGNOFF OPEN, 27 passed, IR open, on the same build once `--record` wrote its figures |
 | Partition, placed slow-corner setup slack | -59 ps or better | +59.9 ps, TNS 0 |
 | Top, placed slow-corner setup slack | -59 ps or better | +85.3 ps, TNS 0 |
