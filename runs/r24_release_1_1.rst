@@ -178,5 +178,4 @@ output folder of its own, ended::
 
 so the partition meets the release bars as well. The top's run with
 ``--release`` was started at the same time, after its record run; it had
-not ended when this was written. Under the release bars nothing may be
-open, so its IR drop on VSS fails there.
+not ended when this was written.
