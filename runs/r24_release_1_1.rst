@@ -177,5 +177,6 @@ output folder of its own, ended::
    SIGNOFF PASS uora_ant: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 so the partition meets the release bars as well. The top's run with
-``--release`` was started at the same time, after its record run; it had
-not ended when this was written.
+``--release`` was started at the same time, after its record run. It had
+not ended when this was written; by then its IR check had failed on the
+VSS drop (2.0059%), which the release bars do not hold open.
