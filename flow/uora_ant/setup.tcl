@@ -50,10 +50,10 @@ set scan_port_edge        north
 set scan_band             0.0
 
 # Setup margins (ps) above the worst slack that any of the 1,000 worst
-# endpoints of runs r09 and r11 lost from the stage to extraction (56.8,
-# 42.8 and 12.8 ps), rounded up to 5 ps. Nine input port ends that got hold
-# buffers after the stage lost up to 285 ps and are not covered.
-set margin_place         60.0
+# endpoints of runs r09, r11, r20 and r24 lost from the stage to extraction
+# (62.5, 45.3 and 18.6 ps), rounded up to 5 ps. Nine input port ends that
+# got hold buffers after the stage lost up to 285 ps and are not covered.
+set margin_place         65.0
 set repair_passes         3
 set write_abstract        1
 
@@ -68,7 +68,7 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    20
 set clock_cluster_diameter 40
 set far_sink_distance     50.0
-set margin_cts           45.0
+set margin_cts           50.0
 
 # Hold inside a partition reads a few ps worse in flat timing than alone,
 # so the partition repairs hold with that much to spare. The stages use
@@ -82,7 +82,7 @@ set cts_hold_repair       1
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
-set margin_grt           15.0
+set margin_grt           20.0
 # Global route's slew estimates fell short of extraction on 6 pins (337 ps
 # at SS, limit 320) once the fitted layer table was in use, so its repair
 # keeps 10% in hand.
