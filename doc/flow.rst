@@ -274,17 +274,20 @@ Correlation).
 Block        Placement Clock Global   Derived from
                        tree  route
 ============ ========= ===== ======== ===============================================
-``uora_ant`` 60        45    15       the largest loss of any of the 1,000 worst
-                                      ends from the stage to extraction in r09 and
-                                      r11 (56.8, 42.8 and 12.8 ps), rounded up to
-                                      5 ps
-``uora_top`` 115       80    65       the largest loss of any of the 1,000 worst
-                                      ends in r20 (109.3, 75.9 and 59.3 ps), with
+``uora_ant`` 65        50    20       the largest loss of any of the 1,000 worst
+                                      ends from the stage to extraction in r09,
+                                      r11, r20 and r24 (62.5, 45.3 and 18.6 ps),
+                                      rounded up to 5 ps
+``uora_top`` 115       95    65       the largest loss of any of the 1,000 worst
+                                      ends in r20, r24 and r25 outside the former
+                                      report write (93.9, 87.9 and 60.3 ps), with
                                       about 5 ps in hand, rounded up to 5 ps
 ============ ========= ===== ======== ===============================================
 
 Until r24 the top's margins were 85, 60 and 55 ps, the loss that nine in
-ten of the 1,000 worst ends stayed within in r11 and r12. The partition's margins leave out nine input port ends that got hold
+ten of the 1,000 worst ends stayed within in r11 and r12, and until r26 the
+partition's were 60, 45 and 15 ps, from r09 and r11. The partition's
+margins leave out nine input port ends that got hold
 buffers after their stage and lost up to 285 ps. Run with these margins on
 the data of the runs that supplied them, the corrected check counts the
 following ends over their margins.
@@ -314,7 +317,11 @@ path that runs from ``u_report`` in the north-east strip to a pointer
 compare in the spine and back, about 460 um of wire that extraction reads
 about 10% slower than the estimate (``runs/r25_top_grid_margins.rst``).
 A margin cannot carry a class like that, which has to be cut at its cause
-in the design. A new block sets its margins from the losses of its own
+in the design. The FIFO now decides the error and timeout write from its
+own registered room flags, so that path no longer leaves ``u_report``.
+The top's clock-tree margin of 95 ps covers ``u_desc.a_low``, whose input
+port path gets its hold buffers at global route and lost up to 87.9 ps
+from the tree in r25. A new block sets its margins from the losses of its own
 first runs, and cuts the classes that exceed them at their cause rather
 than raising the margin for all ends.
 

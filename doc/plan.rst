@@ -1063,20 +1063,24 @@ margin. The loss of an endpoint is the slack that it lost from the stage to
 extracted timing, counted over the 1,000 worst endpoints at the stage and
 the 1,000 worst after extraction, as ``make correlate-ant`` and ``make
 correlate-top`` count it. A margin is the largest loss in the block's
-earlier runs, rounded up to 5 ps, at the top with about 5 ps in hand. At
-the top the largest losses come from one path class that no margin
-carries: ``u_report``'s entry registers read about +155 ps at placement,
-above any target, and lose 109 to 125 ps by extraction (runs r20, r24 and
-r25), so the top's margins leave them over until that path is fixed. The margins are given in the following table, in
-ps.
+earlier runs, rounded up to 5 ps, at the top with about 5 ps in hand. Up to
+r25 the largest losses at the top came from one path class that no margin
+carried: ``u_report``'s entry registers read about +155 ps at placement,
+above any target, and lost 109 to 125 ps by extraction (runs r20, r24 and
+r25), through the error and timeout write that ran from the FIFO's
+reservation count to the sequencer in the spine and back. The FIFO now
+takes that decision itself (RTL freeze), so the top's margins leave that
+class out. The margins are given in the following table, in ps.
 
 ======== ========= ===== ======== ============================================
 Block    Placement Clock Global   Source
                    tree  route
 ======== ========= ===== ======== ============================================
-uora_ant 60        45    15       worst loss in r09 and r11: 56.8, 42.8, 12.8
-uora_top 115       80    65       worst loss in r20 with about 5 ps in hand:
-                                  109.3, 75.9, 59.3
+uora_ant 65        50    20       worst loss in r09, r11, r20 and r24: 62.5,
+                                  45.3, 18.6
+uora_top 115       95    65       worst loss in r20, r24 and r25 outside the
+                                  former report write, with about 5 ps in
+                                  hand: 93.9, 87.9, 60.3
 ======== ========= ===== ======== ============================================
 
 The losses were traced end by end, comparing the stage's worst path to an
@@ -1128,7 +1132,7 @@ lines and 99.3% of branches in the partition (run r08), against the 90%
 required. A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
-Two changes have been made since. The reason for the first, at commit
+Three changes have been made since. The reason for the first, at commit
 ``e05b23a``, is the sign-off report of run r11, which fails setup at SS by
 185.7 ps on 304 ends, most of them in the symbol-lag CORDIC from stage 1 to
 stage 2. The CORDICs now run in ten stages with both directions of every step selected
@@ -1176,8 +1180,28 @@ commit gives a worst setup slack of 238.4 ps at SS with ideal clocks, in
 the delay-lag CORDIC's normalization. Timed with their input delay of
 590 ps on that netlist, ``trig_valid`` keeps 392.8 ps to the intake and
 ``rpt_ready`` 237.8 ps to the report FIFO, whose 513 registers it reaches
-through the FIFO's shift select inside ``u_report``. No layout of this RTL
-has been built yet.
+through the FIFO's shift select inside ``u_report``.
+
+The third keeps the report FIFO's error and timeout write inside
+``u_report``. Its reason is the correlation report of runs r20, r24 and
+r25. ``u_report``'s entry registers lost up to 124.5 ps from placement to
+extraction, over every margin. Their path ran from the reservation count
+``u_report.committed`` through the free count to the sequencer in the spine,
+which decided ``error_write`` and ``timeout_write``, and back to the entry
+enables, about 460 um of wire. The FIFO now registers the two compares that
+the sequencer reads, one entry free (``room_one``) and two entries free
+(``room_two``), from the next reservation count. The sequencer sends its
+error and timeout states and its pair reservation, and the FIFO decides the
+write and adds the one-entry reservation itself. ``rpt_ready`` now also
+reaches the two room flags.
+
+The ports behave as before, and the proof has two parts. An SBY proof
+(k-induction, smtbmc on z3) shows that from reset the room flags always equal
+the compares on ``committed``. A Yosys induction (``equiv_make``,
+``equiv_induct``) then shows the former sequencer and FIFO equal to the new
+pair, with the flags replaced by those compares, in all 1,390 matched
+signals. Each part fails when ``room_two`` compares against three entries.
+Like the proof of the second change, it was run once and is not kept.
 
 Mutation survivors
 ==================

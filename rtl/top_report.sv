@@ -14,14 +14,15 @@ module top_report
   // Writers
   input  logic        unit_valid,
   input  logic [63:0] unit_data,
-  input  logic        error_write,
+  input  logic        error_wait,
   input  logic [3:0]  error_code,
-  input  logic        timeout_write,
+  input  logic        timeout_wait,
   input  logic [7:0]  tag,
 
   // Reservation
-  input  logic [1:0]  reserve,
-  output logic [3:0]  free,
+  input  logic [1:0]  pair_reserve,
+  output logic        room_one,
+  output logic        room_two,
 
   // Report port
   output logic [63:0] rpt_data,
@@ -33,10 +34,17 @@ module top_report
   // Write word
   // --------------------------------------------------------------------------
 
+  // The sequencer's error and timeout states write here as soon as an
+  // entry is free. The decision is taken from the local room flag, so that
+  // the entry enables do not wait for a round trip to the spine.
+  logic        error_write;
+  logic        timeout_write;
   logic        write;
   logic [63:0] write_data;
 
-  assign write = unit_valid | error_write | timeout_write;
+  assign error_write   = error_wait && room_one;
+  assign timeout_write = timeout_wait && room_one;
+  assign write         = unit_valid | error_write | timeout_write;
 
   always_comb begin
     if (unit_valid)
@@ -93,17 +101,36 @@ module top_report
   // Reservation
   // --------------------------------------------------------------------------
 
-  // An entry is counted from its reservation until its report is read.
+  // An entry is counted from its reservation until its report is read. A
+  // pair reserves two entries, or one for a lone unit, and each error or
+  // timeout report one.
+  logic [1:0] reserve;
   logic [3:0] committed;
+  logic [3:0] committed_next;
+  logic [3:0] free_next;
+
+  assign reserve        = pair_reserve != '0 ? pair_reserve : 2'(error_write || timeout_write);
+  assign committed_next = committed + 4'(reserve) - 4'(pop);
+  assign free_next      = 4'(REPORT_DEPTH) - committed_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       committed <= '0;
     else
-      committed <= committed + 4'(reserve) - 4'(pop);
+      committed <= committed_next;
   end
 
-  assign free = 4'(REPORT_DEPTH) - committed;
+  // The room flags are the free count's compares, registered from the next
+  // count, so that they hold the same values as compares on committed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_one <= 4'(REPORT_DEPTH) != '0;
+      room_two <= 4'(REPORT_DEPTH) >= 4'd2;
+    end else begin
+      room_one <= free_next != '0;
+      room_two <= free_next >= 4'd2;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks
@@ -116,6 +143,8 @@ module top_report
       assert (count < 4'(REPORT_DEPTH) || pop);
     if (pin_rst_n && rst_n)
       assert (committed <= 4'(REPORT_DEPTH) && count <= committed);
+    if (pin_rst_n && rst_n)
+      assert (room_one == (4'(REPORT_DEPTH) - committed != '0) && room_two == (4'(REPORT_DEPTH) - committed >= 4'd2));
     if (pin_rst_n && rst_n)
       assert (32'(unit_valid) + 32'(error_write) + 32'(timeout_write) <= 1);
   end

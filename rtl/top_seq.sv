@@ -35,9 +35,12 @@ module top_seq
   output logic [1:0]      assign_slot,
 
   // Reports
-  input  logic [3:0]      report_free,
+  input  logic            report_room_one,
+  input  logic            report_room_two,
   input  logic            unit_written,
-  output logic [1:0]      reserve,
+  output logic [1:0]      pair_reserve,
+  output logic            error_wait,
+  output logic            timeout_wait,
   output logic            error_write,
   output logic            timeout_write,
   output logic            done_event,
@@ -127,7 +130,7 @@ module top_seq
   assign more       = units_left != '0;
   assign lone_next  = units_left == 7'd1;
   assign need       = lone_next ? 2'd1 : 2'd2;
-  assign room       = report_free >= 4'(need);
+  assign room       = lone_next ? report_room_one : report_room_two;
   assign ru_a       = unit_ru(next_unit, a_count, a_ru, b_ru);
   assign ru_b       = unit_ru(next_unit + 6'd1, a_count, a_ru, b_ru);
 
@@ -296,7 +299,7 @@ module top_seq
         else if (decode_done)
           state_next = S_ARM;
       S_ERROR:
-        if (report_free != '0)
+        if (report_room_one)
           state_next = S_IDLE;
       S_ARM:
         state_next = S_STF;
@@ -322,7 +325,7 @@ module top_seq
         if (written_next == unit_total)
           state_next = S_IDLE;
       S_TIMEOUT:
-        if (report_free != '0)
+        if (report_room_one)
           state_next = S_IDLE;
       default:
         state_next = S_IDLE;
@@ -346,20 +349,18 @@ module top_seq
   // The idle state still holds in the cycle after a take, and taken keeps
   // a second descriptor out of that cycle.
   assign open_next     = (state == S_IDLE && !taken)
-                      || (state == S_ERROR && report_free != '0)
-                      || (state == S_TIMEOUT && report_free != '0)
+                      || (state == S_ERROR && report_room_one)
+                      || (state == S_TIMEOUT && report_room_one)
                       || (state == S_DRAIN && written_next == unit_total);
-  assign error_write   = state == S_ERROR && report_free != '0;
-  assign timeout_write = state == S_TIMEOUT && report_free != '0;
+  assign error_write   = state == S_ERROR && report_room_one;
+  assign timeout_write = state == S_TIMEOUT && report_room_one;
   assign done_event    = state == S_DRAIN && written_next == unit_total;
 
-  always_comb begin
-    reserve = 2'd0;
-    if (assign_now)
-      reserve = need;
-    else if (error_write || timeout_write)
-      reserve = 2'd1;
-  end
+  // The report FIFO adds its own one-entry reservation for an error or
+  // timeout report, which it decides from the same room flag.
+  assign pair_reserve = assign_now ? need : 2'd0;
+  assign error_wait   = state == S_ERROR;
+  assign timeout_wait = state == S_TIMEOUT;
 
   // --------------------------------------------------------------------------
   // Centre command register

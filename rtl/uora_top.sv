@@ -409,10 +409,13 @@ module uora_top
   logic [1:0]      slot_busy;
   logic [1:0][1:0] slot_passes;
   logic [1:0]      assign_slot;
-  logic [3:0]      report_free;
+  logic            report_room_one;
+  logic            report_room_two;
   logic            unit_report_valid;
   logic [63:0]     unit_report_data;
-  logic [1:0]      reserve;
+  logic [1:0]      pair_reserve;
+  logic            error_wait;
+  logic            timeout_wait;
   logic            cmd_valid;
   logic [1:0]      cmd_kind;
   logic [9:0]      cmd_tone;
@@ -443,9 +446,12 @@ module uora_top
     .busy            (slot_busy),
     .passes          (slot_passes),
     .assign_slot     (assign_slot),
-    .report_free     (report_free),
+    .report_room_one (report_room_one),
+    .report_room_two (report_room_two),
     .unit_written    (unit_report_valid),
-    .reserve         (reserve),
+    .pair_reserve    (pair_reserve),
+    .error_wait      (error_wait),
+    .timeout_wait    (timeout_wait),
     .error_write     (error_write),
     .timeout_write   (timeout_write),
     .done_event      (done_event),
@@ -1096,12 +1102,13 @@ module uora_top
     .pin_rst_n     (rst_n),
     .unit_valid    (unit_report_valid),
     .unit_data     (unit_report_data),
-    .error_write   (error_write),
+    .error_wait    (error_wait),
     .error_code    (error_code),
-    .timeout_write (timeout_write),
+    .timeout_wait  (timeout_wait),
     .tag           (tag),
-    .reserve       (reserve),
-    .free          (report_free),
+    .pair_reserve  (pair_reserve),
+    .room_one      (report_room_one),
+    .room_two      (report_room_two),
     .rpt_data      (rpt_data),
     .rpt_valid     (rpt_valid),
     .rpt_ready     (rpt_ready)

@@ -98,14 +98,13 @@ set scan_band             4.0
 set max_wire_length       200
 
 # Setup margins (ps) above the most that any of the 1,000 worst endpoints
-# of run r20 lost from the stage to extraction (109.3, 75.9 and 59.3 ps),
+# lost from the stage to extraction in runs r20, r24 and r25, leaving out
+# u_report's error and timeout write, which ran from u_report.committed to
+# the spine and back until the room flags were registered in u_report.
+# Placement 93.9 and global route 60.3 ps (r24), clock tree 87.9 ps (r25,
+# u_desc.a_low, whose input port path gets hold buffers at global route),
 # with about 5 ps in hand, rounded up to 5 ps. Each stage repairs to its
-# margin. The margins of r13 to r20 (85, 60 and 55 ps) covered nine in ten
-# ends of r11 and r12 and left 17, 1 and 4 ends of r20 over, all in
-# u_report's entry registers and rpt_data: a 960 ps path from
-# u_report.committed over 230 um to the spine and back, whose wire and
-# weak-gate delays extraction puts about 10% above the placement estimate
-# (runs/r25).
+# margin.
 set margin_place        115.0
 set repair_passes         2
 set write_abstract        0
@@ -122,7 +121,7 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 # on those pins then clocked them 50 to 100 ps late.
 set clock_cluster_size    12
 set clock_cluster_diameter 20
-set margin_cts           80.0
+set margin_cts           95.0
 
 # The stages repair hold to 4 ps, and the ECO to its own 10 ps on the
 # extraction (eco.tcl), which in r21 added 334 buffers without a setup
