@@ -212,8 +212,16 @@ if {[info exists eco_slew_target] && $eco_slew_target ne ""} {
 # Hold
 # ----------------------------------------------------------------------------
 
+# The hold buffers' new nets carry no parasitics in this session, so a
+# buffer can read cheap here and cost far more setup once it is placed and
+# routed. A block that sets eco_setup_margin (ps) keeps that much setup
+# slack on every pin that gets one, as the stages keep their own margin.
+set setup_options {}
+if {[info exists eco_setup_margin]} {
+  set setup_options [list -setup_margin $eco_setup_margin]
+}
 set hold_before [sta::worst_slack -min]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin {*}$setup_options -verbose
 puts "ECO: worst hold [format %.1f $hold_before] ps before, [format %.1f [sta::worst_slack -min]] ps after"
 
 # ----------------------------------------------------------------------------

@@ -19,6 +19,12 @@ set eco_clock_slew    58.0
 # to the ECO, where they are timed on the extraction.
 set eco_hold_margin  10.0
 
+# Setup margin (ps) that the hold repair keeps, the global-route stage's.
+# Without it, in r27, one HB4xp67 for a 9 ps hold fix between CORDIC stages
+# 4 and 5 went on a net shared with a path of +96.9 ps, read 222 ps at SS
+# once routed, and left that path at -143.9 ps.
+set eco_setup_margin 65.0
+
 # Slow-corner slew (ps) above which a data input gets a repeater on its
 # net, 10% under the 320 ps limit, and the repeater. In r18, 55 of the 66
 # pins over the limit at sign-off were repeater inputs at the end of 160 to
