@@ -37,7 +37,9 @@ if {$cts_hold_repair} {
 }
 
 legalize
-optimize_mirroring
+if {![info exists cts_mirroring] || $cts_mirroring} {
+  optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -122,6 +122,10 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_cluster_size    12
 set clock_cluster_diameter 20
 set margin_cts           95.0
+# Mirroring after the tree's repair mirrored 17,583 and 17,585 cells of the
+# same legal placement in two runs (r27, r28), and the layouts parted from
+# there, so the top leaves its cells as legalized.
+set cts_mirroring         0
 
 # The stages repair hold to 4 ps, and the ECO to its own 10 ps on the
 # extraction (eco.tcl), which in r21 added 334 buffers without a setup
