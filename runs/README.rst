@@ -78,6 +78,15 @@ r25    uora_top     placement      +109.0       0          not run   n/a        
 r25    uora_top     global route   +65.1        0          +3.4      0            n/a       (68.31%), M5 straps 2.7 um, margins 115/80/65
 r25    uora_top     final (ECO)    +13.8 (so)   0          +0.5 (so) n/a          0         (68.33%), IR 0.80%, on r20's netlist
 r26    uora_ant     global route   +20.1        0          not run   not read     n/a       (53.00%), margins 65/50/20, stopped in route
+r27    uora_ant     placement      +64.9        0          not run   n/a          n/a       (52.28%), margins 65/50/20
+r27    uora_ant     final (ECO)    +21.9 (so)   0          +7.4 (so) n/a          0         7,674.2 (53.04%), margins 65/50/20
+r27    uora_top     placement      +116.9       0          not run   n/a          n/a       (68.24%), report write in the FIFO
+r27    uora_top     clock tree     +78.0        0          not run   n/a          n/a       (68.30%), margin 95
+r27    uora_top     global route   +28.2        0          not read  0            n/a       (68.32%)
+r27    uora_top     detailed route +27.7        0          -11.8     n/a          0         (68.32%)
+r27    uora_top     final (ECO)    -143.9       -755.9     not read  n/a          not run   (68.34%), ECO hold buffer on a CORDIC path
+r28    uora_ant     final (ECO)    +21.9 (so)   0          +7.4 (so) n/a          0         7,674.2 (53.04%), clean clone, equals r27
+r28    uora_top     global route   +22.5        0          not read  0            n/a       (68.32%), parted from r27 at mirroring, stopped
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
@@ -120,3 +129,6 @@ the kit's ``FLOW_HOME`` in its environment and is not counted.
 A clone at 4578146, with the top's M5 straps every 2.7 um, its margins of
 115 / 80 / 65 ps and its refitted layer table, ran it beside r24's record
 run in 19 minutes and ended ``16 passed, 0 failed``.
+A clone at f27add7, with the report FIFO's own write decision and the
+partition's margins of 65 / 50 / 20 ps, ran it beside runs r27 and r28 in
+19 minutes and ended ``16 passed, 0 failed``.

@@ -41,26 +41,36 @@ is not met at either level. The verdicts are given in the following table.
 | requirement 8, top | FAIL | M5 capacitance -5.96% (limit 5%), every other layer within 1.7%; 29 / 8 / 9 ends over the 85 / 60 / 55 ps margins, worst 112.2 / 77.6 / 68.2 ps, in `u_report`, `rpt_data`, one `col_lanes` register and `u_desc`'s intake |
 | final layout, turnaround, scan shift, scan-port proofs, each with its bad input | PASS | every step passed: final layout checks of both levels, turnaround 18 cycles, scan shift through 6 of 6 partition chains and 54 of 54 top chains, scan-port proofs of both levels |
 
-Since release 1.1, main carries the top's changes from the development run
-r25 (`runs/r25_top_grid_margins.rst`), which built the top from its
-floorplan on r20's netlist and partition views, not yet through one `make
-signoff`:
+Since release 1.1, main carries the following changes, none of them yet
+through one `make signoff` of its own:
 
-- M5 straps every 2.7 um instead of 5.4 um, so that every channel between
-  partitions holds straps of both nets over its rows. r25's IR drop is
-  0.80% on VSS and 0.77% on VDD (estimates), and its slack, clocks,
-  electrical and routing checks pass (setup +13.8 ps, hold +0.5 ps at SS),
-  so the pending IR row is removed.
-- Stage margins of 115 / 80 / 65 ps at the top, from r20's worst losses.
-  r25 left 12 / 7 / 0 ends over them, all in `u_report`'s entries and
-  `u_desc`'s intake: a margin does not fix that path class.
-- The top's layer table refitted over r25 and r24 (M5 C 0.134 fF/um),
-  after r25's M5 C read -7.19%; not yet run.
-- The ECO's detailed route may start eight times after a DRT-1231 stop; r25
-  needed three.
+- From run r25 (`runs/r25_top_grid_margins.rst`), M5 straps every 2.7 um
+  instead of 5.4 um. r25 read an IR drop of 0.80% on VSS and 0.77% on VDD
+  (estimates), so the pending IR row is removed. The top's layer table was
+  refitted over r25 and r24 (M5 C 0.134 fF/um).
+- The report FIFO decides its error and timeout write from two registered
+  room flags, so that `u_report`'s entry enables no longer wait for a
+  round trip through the sequencer in the spine, the path that lost up to
+  124.5 ps from placement in r20, r24 and r25. The ports behave as
+  before (`doc/plan.rst`, RTL freeze).
+- Stage margins of 65 / 50 / 20 ps in the partition and 115 / 95 / 65 ps at
+  the top, each from the earlier runs' largest losses.
+- The top's ECO keeps a 65 ps setup margin in its hold repair, and the top's
+  clock-tree stage leaves out mirroring.
+
+The development run r27 at f27add7 (`runs/r27_report_write_margins.rst`)
+signed off the partition with its new margins, SIGNOFF PASS with 28 checks,
+and its correlation left one end over, 68.2 ps against 65 ps at placement,
+which is traced to a 320-load clear register in `u_pass`. The top's ECO put
+a hold buffer on a CORDIC path there, which the final stage read at
+-143.9 ps, so the ECO now keeps a setup margin. The release run r28 on a
+clean clone of the same commit (`runs/r28_release_stopped.rst`) built a
+partition identical to r27's and signed it off, run record included. Its
+top parted from r27's at the mirroring after the clock tree, which gave
+different results from identical inputs, and it was stopped in the ECO.
 
 CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 19
-minutes on a clean clone at 4578146, beside the release run's record run.
+minutes on a clean clone at f27add7, beside runs r27 and r28.
 
 The following table gives each target against release 1.1's figure, from
 run r24 at b133ba4 unless the row names another run.
@@ -120,15 +130,12 @@ Also open:
   views are built at 76 ps; sign-off's 60 ps clock-pin check does not look
   at those pins (`doc/integration.rst`). Each `clkbuf_part_N` drives two
   partition clock pins of 12.3 fF each.
-- The top's `u_report` entries lose 109 to 125 ps from placement to
-  extraction (r20, r24, r25), which keeps requirement 8 open at the top.
-  Their path is one cycle of the report reservation loop: `u_report`'s
-  free count goes about 230 um west to `u_seq` in the spine, which decides
-  `error_write` and `timeout_write` from `report_free != 0`, and the
-  strobe comes back to the entry enables. Extraction reads that wire and
-  the weak high-fanout gates behind it about 10% slower than the estimate
-  (`runs/r25_top_grid_margins.rst`). Cutting the loop changes the
-  reservation's timing in the specification; it is not done.
+- The partition's `u_pass.stage_unit_first[8]` clears 320 sum bits through
+  a synthesis chain of 16 buffers, and starts 20 of the 22 placement losses
+  over 50 ps in r27. The router reaches the chain's loads by longer paths
+  than the placement estimate, so no layer table corrects it. Applying the
+  clear from a copy of the register for each sum and slot, or after the
+  adder, would cut it; that RTL change is not made.
 - The top's M5 capacitance per um differs between layouts by more than
   the 5% that requirement 8 allows: 0.1205 fF/um in r20 and 0.1336 fF/um
   in r24. M5 carries under 10% of the top's wire, so a table fitted on
