@@ -212,10 +212,15 @@ if {[info exists eco_slew_target] && $eco_slew_target ne ""} {
 # Hold
 # ----------------------------------------------------------------------------
 
-# The hold buffers' new nets carry no parasitics in this session, so a
-# buffer can read cheap here and cost far more setup once it is placed and
-# routed. A block that sets eco_setup_margin (ps) keeps that much setup
-# slack on every pin that gets one, as the stages keep their own margin.
+# The hold buffers' new nets carry no parasitics in this session (the
+# repair falls back to wire-load models, EST-0027), so a weak delay cell
+# reads cheap here and can cost far more setup once it is placed and
+# routed. A block may bar such cells from the repair (eco_hold_dont_use)
+# and keep a setup margin on every pin that gets a buffer
+# (eco_setup_margin, ps).
+if {[info exists eco_hold_dont_use]} {
+  set_dont_use [get_lib_cells $eco_hold_dont_use]
+}
 set setup_options {}
 if {[info exists eco_setup_margin]} {
   set setup_options [list -setup_margin $eco_setup_margin]

@@ -19,10 +19,14 @@ set eco_clock_slew    58.0
 # to the ECO, where they are timed on the extraction.
 set eco_hold_margin  10.0
 
-# Setup margin (ps) that the hold repair keeps, the global-route stage's.
-# Without it, in r27, one HB4xp67 for a 9 ps hold fix between CORDIC stages
-# 4 and 5 went on a net shared with a path of +96.9 ps, read 222 ps at SS
-# once routed, and left that path at -143.9 ps.
+# In r27 one HB4xp67 for a 9 ps hold fix between CORDIC stages 4 and 5
+# went on a net shared with a path of +96.9 ps, drove 8.7 fF once routed,
+# took 222 ps at SS and left that path at -143.9 ps. A 65 ps setup margin
+# alone put the same cell in the same place (r29), because the repair
+# times the new net by wire-load models, so the hold repair here uses
+# buffers only, whose delay hardly moves with the wire. The margin is the
+# global-route stage's.
+set eco_hold_dont_use {*/HB*}
 set eco_setup_margin 65.0
 
 # Slow-corner slew (ps) above which a data input gets a repeater on its
