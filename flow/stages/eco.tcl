@@ -209,20 +209,6 @@ if {[info exists eco_slew_target] && $eco_slew_target ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup
-# ----------------------------------------------------------------------------
-
-# A block that sets eco_setup_target (ps) resizes cells and swaps their
-# threshold voltage on the extraction up to that slack. No buffer is added
-# or removed, so every net keeps its extracted parasitics.
-if {[info exists eco_setup_target]} {
-  set setup_before [sta::worst_slack -max]
-  repair_timing -setup -setup_margin $eco_setup_target -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns 100 -verbose
-  puts "ECO: worst setup [format %.1f $setup_before] ps before, [format %.1f [sta::worst_slack -max]] ps after"
-}
-
-# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 

@@ -29,11 +29,6 @@ set eco_hold_margin  10.0
 set eco_hold_dont_use {*/HB*}
 set eco_setup_margin 65.0
 
-# Setup slack (ps) that the ECO restores by sizing alone. In r29 the
-# CORDIC's stage 5 to 6 paths read -14.6 ps on the final extraction, with
-# their launch clocked 110 ps after their capture.
-set eco_setup_target 15.0
-
 # Slow-corner slew (ps) above which a data input gets a repeater on its
 # net, 10% under the 320 ps limit, and the repeater. In r18, 55 of the 66
 # pins over the limit at sign-off were repeater inputs at the end of 160 to
