@@ -87,6 +87,8 @@ r27    uora_top     detailed route +27.7        0          -11.8     n/a        
 r27    uora_top     final (ECO)    -143.9       -755.9     not read  n/a          not run   (68.34%), ECO hold buffer on a CORDIC path
 r28    uora_ant     final (ECO)    +21.9 (so)   0          +7.4 (so) n/a          0         7,674.2 (53.04%), clean clone, equals r27
 r28    uora_top     global route   +22.5        0          not read  0            n/a       (68.32%), parted from r27 at mirroring, stopped
+r29    uora_top     final (ECO)    -143.4       -752.5     not read  n/a          not run   (68.34%), r27 routed, ECO setup margin 65
+r29    uora_top     final (ECO)    -14.6        -28.3      not read  n/a          not run   (68.34%), r27 routed, ECO hold by buffers only
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
