@@ -55,15 +55,19 @@ through one `make signoff` of its own:
   before (`doc/plan.rst`, RTL freeze).
 - Stage margins of 65 / 50 / 20 ps in the partition and 115 / 95 / 65 ps at
   the top, each from the earlier runs' largest losses.
-- The top's ECO keeps a 65 ps setup margin in its hold repair, and the top's
-  clock-tree stage leaves out mirroring.
+- The top's ECO repairs hold with buffers only, with a 65 ps setup margin,
+  and the top's clock-tree stage leaves out mirroring.
 
 The development run r27 at f27add7 (`runs/r27_report_write_margins.rst`)
 signed off the partition with its new margins, SIGNOFF PASS with 28 checks,
 and its correlation left one end over, 68.2 ps against 65 ps at placement,
 which is traced to a 320-load clear register in `u_pass`. The top's ECO put
-a hold buffer on a CORDIC path there, which the final stage read at
--143.9 ps, so the ECO now keeps a setup margin. The release run r28 on a
+an HB4xp67 hold cell on a CORDIC path there, which the final stage read
+at -143.9 ps. On r27's routed layout, hold repair by buffers only left
+-14.6 ps (`runs/r29_top_eco_hold.rst`), on CORDIC paths whose launch nets
+also feed scan inputs that got hold buffers; a sizing pass on a second
+extraction after the ECO would be needed for those, and the flow does not
+have one yet. The release run r28 on a
 clean clone of the same commit (`runs/r28_release_stopped.rst`) built a
 partition identical to r27's and signed it off, run record included. Its
 top parted from r27's at the mirroring after the clock tree, which gave
