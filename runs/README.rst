@@ -89,6 +89,10 @@ r28    uora_ant     final (ECO)    +21.9 (so)   0          +7.4 (so) n/a        
 r28    uora_top     global route   +22.5        0          not read  0            n/a       (68.32%), parted from r27 at mirroring, stopped
 r29    uora_top     final (ECO)    -143.4       -752.5     not read  n/a          not run   (68.34%), r27 routed, ECO setup margin 65
 r29    uora_top     final (ECO)    -14.6        -28.3      not read  n/a          not run   (68.34%), r27 routed, ECO hold by buffers only
+r30    uora_top     clock tree     +74.6        0          not run   n/a          n/a       (68.30%), no mirroring, twice the same
+r30    uora_top     global route   +41.0        0          not read  0            n/a       (68.32%)
+r30    uora_top     detailed route +31.9        0          -25.3     n/a          0         (68.32%)
+r30    uora_top     final (ECO)    +12.3 (so)   0          -2.1 (so) n/a          0         6,319.5 (68.34%), one hold end at FF
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

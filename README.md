@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_top routed, release run r24](runs/img/uora_top_route.png)
+![uora_top routed, run r30](runs/img/uora_top_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -19,91 +19,87 @@ what covers each.
 
 ## Status
 
-Release 1.1 is commit b133ba4. Run r24 built it with one `make signoff
-THREADS=8` on a clean clone (`runs/r24_release_1_1.rst`). **The partition
-is signed off**: `signoff` ends SIGNOFF PASS uora_ant with 28 checks
-passed, its run record included, and `signoff run signoff/uora_ant.toml
---release` on the same build ends SIGNOFF PASS as well. **The top is not signed off**: it ends
-SIGNOFF FAIL with 27 checks passed. Its one technical miss is the static
-IR drop on VSS, 2.006% against the top's 2.0% share, which stays open on
-its pending row. The record check also fails, because `runs/signoff.csv`
-still held r11's figures for the top when the run started; the run with
-`--record` on the same build then wrote r24's figures and ended SIGNOFF
-OPEN uora_top, 27 passed, with only the IR drop open. Requirement 8
-is not met at either level. The verdicts are given in the following table.
+Release 1.1 is commit b133ba4, built by run r24 with one `make signoff
+THREADS=8` on a clean clone (`runs/r24_release_1_1.rst`). It signed off
+the partition (SIGNOFF PASS uora_ant, 28 checks, also under `--release`)
+and not the top, whose static IR drop on VSS read 2.006% against its 2.0%
+share. Requirement 8 was not met at either level.
 
-| Level or check | r24 verdict | What failed, and why |
+Main has moved on since, and no `make signoff` has yet run at its head.
+Its layouts were built by runs r27 (partition, f27add7), r28 (the same
+partition again on a clean clone) and r30 (top, ac74d54, whose flow main
+still carries). **The partition is signed off on main's flow**: SIGNOFF
+PASS uora_ant with 28 checks in r27, and again in r28 on a clean clone,
+run record included. **The top is not signed off**: r30 ended SIGNOFF FAIL uora_top
+with 27 checks passed, on one hold endpoint at FF that misses by 2.1 ps,
+now on its pending row. Setup, slew, clocks, IR drop (1.35%, an
+estimate), routing, DRC and LVS pass.
+Requirement 8 is not met at either level. The verdicts are given in the
+following table.
+
+| Level or check | Verdict, run | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF PASS, 28 passed | nothing |
-| `uora_top` sign-off | SIGNOFF FAIL, 27 passed, IR open | run record (r11's figures in `runs/signoff.csv`); IR drop 2.006% on VSS at the clock leaf buffers at the foot of the channel between `u_ant2` and `u_ant4`, which holds one VSS strap 5 um away from them (open on its pending row). Setup and hold are met at every corner in both modes (+20.1 ps setup and +14.5 ps hold at SS, +6.8 ps hold at FF), no pin is over the slew limit, and crossings and levels pass |
-| flat timing, both levels | PASS | setup +20.1 ps at SS and +229.9 ps at FF, hold +12.5 ps at SS and +4.0 ps at FF, both modes |
-| requirement 8, partition | FAIL | layer R and C pass; 1 / 0 / 2 of the 1,000 worst ends lose more than the 60 / 45 / 15 ps margins, worst 62.5 / 42.8 / 17.8 ps (a `u_pass` slot register, the `tone_value[2]` input, the `sum_data[109]` output); margins of 65 / 50 / 20 ps were tried in r26, which was stopped in detailed route (`runs/r26_partition_margins.rst`) |
-| requirement 8, top | FAIL | M5 capacitance -5.96% (limit 5%), every other layer within 1.7%; 29 / 8 / 9 ends over the 85 / 60 / 55 ps margins, worst 112.2 / 77.6 / 68.2 ps, in `u_report`, `rpt_data`, one `col_lanes` register and `u_desc`'s intake |
-| final layout, turnaround, scan shift, scan-port proofs, each with its bad input | PASS | every step passed: final layout checks of both levels, turnaround 18 cycles, scan shift through 6 of 6 partition chains and 54 of 54 top chains, scan-port proofs of both levels |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r27; r28 on a clean clone) | nothing |
+| `uora_top` sign-off | SIGNOFF FAIL, 27 passed (r30) | hold -2.1 ps at FF in both modes on one endpoint, `col_found[7]` to `u_combine.pair_found[7]`, which the ECO had read within its 10 ps margin before routing its own changes; every other timing item passes, setup +12.3 ps at SS |
+| requirement 8, partition | FAIL (r27) | layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends lose more than the 65 / 50 / 20 ps margins, worst 68.2 / 47.4 / 18.6 ps, at `u_pass.sum_d_re_slot[4]` behind the 320-load clear register `u_pass.stage_unit_first[8]` |
+| requirement 8, top | FAIL (r30) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps, ten of them the report FIFO's room flags and reservation count, three in the CORDICs |
+| flat timing, final layout, turnaround, scan shift, scan-port proofs | not run on main's layouts | passed in r24 on release 1.1 |
 
-Since release 1.1, main carries the following changes, none of them yet
-through one `make signoff` of its own:
+Since release 1.1, main carries these changes:
 
 - From run r25 (`runs/r25_top_grid_margins.rst`), M5 straps every 2.7 um
-  instead of 5.4 um. r25 read an IR drop of 0.80% on VSS and 0.77% on VDD
-  (estimates), so the pending IR row is removed. The top's layer table was
-  refitted over r25 and r24 (M5 C 0.134 fF/um).
+  instead of 5.4 um, with the top's layer table refitted over r25 and r24.
 - The report FIFO decides its error and timeout write from two registered
   room flags, so that `u_report`'s entry enables no longer wait for a
-  round trip through the sequencer in the spine, the path that lost up to
-  124.5 ps from placement in r20, r24 and r25. The ports behave as
-  before (`doc/plan.rst`, RTL freeze).
+  round trip through the sequencer in the spine (`doc/plan.rst`, RTL
+  freeze). In r30 no entry register is over a margin any more.
 - Stage margins of 65 / 50 / 20 ps in the partition and 115 / 95 / 65 ps at
   the top, each from the earlier runs' largest losses.
-- The top's ECO repairs hold with buffers only, with a 65 ps setup margin,
-  and the top's clock-tree stage leaves out mirroring.
+- The top's clock-tree stage leaves out mirroring, which gave different
+  layouts from identical inputs in r27 and r28
+  (`runs/r28_release_stopped.rst`). r30 ran that stage twice to the same
+  database.
+- The top's ECO repairs hold with buffers only, with a 65 ps setup margin
+  (`runs/r29_top_eco_hold.rst`). In r27 an HB4xp67 hold cell on a CORDIC
+  path had left -143.9 ps.
 
-The development run r27 at f27add7 (`runs/r27_report_write_margins.rst`)
-signed off the partition with its new margins, SIGNOFF PASS with 28 checks,
-and its correlation left one end over, 68.2 ps against 65 ps at placement,
-which is traced to a 320-load clear register in `u_pass`. The top's ECO put
-an HB4xp67 hold cell on a CORDIC path there, which the final stage read
-at -143.9 ps. On r27's routed layout, hold repair by buffers only left
--14.6 ps (`runs/r29_top_eco_hold.rst`), on CORDIC paths whose launch nets
-also feed scan inputs that got hold buffers; a sizing pass on a second
-extraction after the ECO would be needed for those, and the flow does not
-have one yet. The release run r28 on a
-clean clone of the same commit (`runs/r28_release_stopped.rst`) built a
-partition identical to r27's and signed it off, run record included. Its
-top parted from r27's at the mirroring after the clock tree, which gave
-different results from identical inputs, and it was stopped in the ECO.
+The records are `runs/r27_report_write_margins.rst`,
+`runs/r28_release_stopped.rst`, `runs/r29_top_eco_hold.rst` and
+`runs/r30_top_no_mirroring.rst`.
 
 CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 19
 minutes on a clean clone at f27add7, beside runs r27 and r28.
 
-The following table gives each target against release 1.1's figure, from
-run r24 at b133ba4 unless the row names another run.
+The following table gives each target against the latest figure on
+main's flow: the partition from r27 at f27add7 (r28 on a clean clone gave
+the same), the top from r30 at ac74d54. Rows that name r24 were last
+measured on release 1.1 (b133ba4).
 
-| Target | Limit | Measured (r24 unless named) |
+| Target | Limit | Measured |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, also under `--release` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed (run record; IR drop open on its pending row); SIGNOFF OPEN, 27 passed, IR open, on the same build once `--record` wrote its figures |
-| Partition, placed slow-corner setup slack | -59 ps or better | +59.9 ps, TNS 0 |
-| Top, placed slow-corner setup slack | -59 ps or better | +85.3 ps, TNS 0 |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +25.1 ps (SS), +219.4 ps (TT), +247.3 ps (FF); hold +8.8 ps (FF) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup +20.1 ps (SS), +197.2 ps (TT), +251.4 ps (FF); hold +14.5 ps (SS), +6.8 ps (FF) |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes |
-| Slew at SS | 320 ps | no pin over at either level |
-| Clock-pin slew at TT | 60 ps | partition 58.0 ps, top 47.5 ps |
-| Port registers' skew to the mean at SS | 58.8 ps | partition 34.8 ps, top 33.2 ps |
-| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`) |
-| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`) |
-| Partition cells | 28,000 planned | 61,092 synthesized, 63,074 routed |
-| Top cells | 14,000 planned | 38,750 synthesized, 44,261 routed |
-| SLVT share of cells | 32% a level | partition 10.5%, top 2.4%, routed |
-| Partition utilization | 52% | 53.02% routed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (r27; r28 with its run record) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, slack failed on one hold end at FF (r30) |
+| Partition, placed slow-corner setup slack | -59 ps or better | +64.9 ps, TNS 0 (r27) |
+| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r27, r30's placement) |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r27) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.3 ps (SS), +157.3 ps (TT), +207.2 ps (FF); hold +23.8 ps (SS), -2.1 ps (FF), not met (r30) |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes (r24); not run on r27 and r30 |
+| Slew at SS | 320 ps | no pin over at either level (r27, r30) |
+| Clock-pin slew at TT | 60 ps | partition 55.0 ps (r27), top 48.4 ps (r30) |
+| Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps (r27), top 35.7 ps (r30) |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r27 and r30) |
+| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r24) |
+| Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r27) |
+| Top cells | 14,000 planned | 39,303 synthesized, 44,816 routed (r30) |
+| SLVT share of cells | 32% a level | partition 10.8%, top 4.0%, routed (r27, r30) |
+| Partition utilization | 52% | 53.04% routed (r27) |
 | Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.34%; top 2.006% on VSS, over its share (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.56 mW at TT, which is 284.4 of the top's 296.7 mW) |
-| Power at TT on the bench's workload | none | partition 35.56 mW, top 296.7 mW with the partitions (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.5% on M2 to M5 (M6 and M7 carry too little wire to judge); top within 1.7% but M5 C -5.96% |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 60 / 45 / 15 ps: 1 / 0 / 2 ends over, worst 62.5 / 42.8 / 17.8 ps; top 85 / 60 / 55 ps: 29 / 8 / 9 ends over, worst 112.2 / 77.6 / 68.2 ps |
-| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's bench, coverage and mutants checks of r24); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.7% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35% (r27); top 1.35% on VSS (r30) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
+| Power at TT on the bench's workload | none | partition 35.57 mW (r27), top 296.5 mW with the partitions (r30) (estimates) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 3.9% on M2 to M5, M6 and M7 carry too little wire to judge (r27); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r30) |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r27); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r30) |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r24) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r27 and r30); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
@@ -141,9 +137,20 @@ Also open:
   clear from a copy of the register for each sum and slot, or after the
   adder, would cut it; that RTL change is not made.
 - The top's M5 capacitance per um differs between layouts by more than
-  the 5% that requirement 8 allows: 0.1205 fF/um in r20 and 0.1336 fF/um
-  in r24. M5 carries under 10% of the top's wire, so a table fitted on
+  the 5% that requirement 8 allows: 0.1205 fF/um in r20, 0.1336 fF/um in
+  r24 and 0.1451 fF/um in r30, against 0.1344 fF/um in the table. M7
+  carries 24 nets in r30 and read 20% under the table. A table fitted on
   one layout misses the next.
+- The top's ECO reroutes the nets that its hold buffers join, and no stage
+  times them before sign-off: r30's one hold miss and r29's -14.6 ps come
+  from there. The flow needs a second extraction after the ECO with a
+  repair that adds no unrouted net. `repair_timing -setup` on the routed
+  top with its extraction stopped with a segmentation fault in three
+  tries, so a scripted threshold-voltage swap (same footprint, no new
+  routing) is the next candidate.
+- The report FIFO's room flags still close a loop through `u_seq` in the
+  spine with its reservation count, and lose up to 161.3 ps from placement
+  (r30).
 - In r20's typical Liberty view of the top, `min_clock_tree_path` for a
   falling `clk` edge was above `max_clock_tree_path`; r24's typical view
   reads 243.1 to 275.8 ps in order. The cause was not traced.
