@@ -68,7 +68,7 @@ Target            Work
                   ``repair_passes`` passes
 ``cts-*``         the block's ``clock.tcl``, constraints read again on the built tree,
                   setup repair to ``margin_cts``, hold repair to ``hold_margin`` where
-                  ``cts_hold_repair`` is 1
+                  ``cts_hold_repair`` is 1, mirroring unless ``cts_mirroring`` is 0
 ``grt-*``         global route, the clock branches balanced again where the block has
                   a ``balance.tcl``, repair of slew and capacitance with
                   ``grt_slew_margin`` in hand, setup repair to ``margin_grt``, hold
@@ -77,8 +77,9 @@ Target            Work
                   written
 ``eco-*``         extraction in a tool run of its own, then clock-pin buffers over
                   ``eco_clock_slew``, repeaters on nets with an input over
-                  ``eco_slew_target`` and hold repair to ``eco_hold_margin``, with only
-                  the changed nets routed again
+                  ``eco_slew_target`` and hold repair to ``eco_hold_margin`` (at the
+                  top with buffers only and a 65 ps setup margin), with only the
+                  changed nets routed again
 ``final-*``       fill, final database, DEF, netlist, SPEF and SDC
 ``gds-*``         GDS streamed from the DEF with the kit's and the blocks' GDS
 ``views-ant``     Liberty views one corner a tool run (Timing views below), LEF, mean
@@ -87,7 +88,13 @@ Target            Work
 ================= ======================================================================
 
 Every hold repair keeps its stage's setup margin, so that hold buffers do
-not spend the slack that the setup repair has just bought.
+not spend the slack that the setup repair has just bought. The ECO's
+margin is weaker than the stages', because its repair times the nets that
+it makes by wire-load models. At the top it therefore uses buffers only,
+whose delay hardly moves with their wire, after an HB4xp67 hold cell cost
+a CORDIC path 240 ps in r27 (``runs/r29_top_eco_hold.rst``). The top leaves
+out mirroring after its clock tree, since that step mirrored a different
+number of cells in two runs from the same database (r27, r28).
 
 ``make place-ant PLACE_REPAIR=0`` skips the placement's timing repair. CI
 sets it, because it checks the flow only through global placement and the
