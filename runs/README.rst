@@ -138,3 +138,6 @@ run in 19 minutes and ended ``16 passed, 0 failed``.
 A clone at f27add7, with the report FIFO's own write decision and the
 partition's margins of 65 / 50 / 20 ps, ran it beside runs r27 and r28 in
 19 minutes and ended ``16 passed, 0 failed``.
+A clone at abdf320, with the top's clock tree without mirroring and its
+ECO's hold repair by buffers only, ran it beside r30's sign-off run in 21
+minutes and ended ``16 passed, 0 failed``.

@@ -67,8 +67,9 @@ The records are `runs/r27_report_write_margins.rst`,
 `runs/r28_release_stopped.rst`, `runs/r29_top_eco_hold.rst` and
 `runs/r30_top_no_mirroring.rst`.
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 19
-minutes on a clean clone at f27add7, beside runs r27 and r28.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 21
+minutes on a clean clone at abdf320, beside r30's sign-off run, and in 19
+minutes at f27add7.
 
 The following table gives each target against the latest figure on
 main's flow: the partition from r27 at f27add7 (r28 on a clean clone gave
