@@ -80,6 +80,9 @@ Target            Work
                   ``eco_slew_target`` and hold repair to ``eco_hold_margin`` (at the
                   top with buffers only and a 65 ps setup margin), with only the
                   changed nets routed again
+``trim-*``        extraction of the ECO's database in a tool run of its own, then
+                  threshold-voltage swaps (SL, L, R) of the cells on paths under
+                  ``trim_hold_margin`` or ``trim_setup_margin``; no cell or net added
 ``final-*``       fill, final database, DEF, netlist, SPEF and SDC
 ``gds-*``         GDS streamed from the DEF with the kit's and the blocks' GDS
 ``views-ant``     Liberty views one corner a tool run (Timing views below), LEF, mean
@@ -95,6 +98,20 @@ whose delay hardly moves with their wire, after an HB4xp67 hold cell cost
 a CORDIC path 240 ps in r27 (``runs/r29_top_eco_hold.rst``). The top leaves
 out mirroring after its clock tree, since that step mirrored a different
 number of cells in two runs from the same database (r27, r28).
+
+The ECO routes the nets that it changes after its own timing, so nothing
+times them before the final stage: in r30 one hold end that the ECO read
+within its margin came out at -2.1 ps at sign-off. The trim stage extracts
+the ECO's database and mends what is left by swapping cells to another
+threshold voltage of the same footprint. The kit's three variants of each
+cell differ only in their implant layers (checked on all 212 cells of the
+kit's LEFs), so a swap needs no routing. A hold swap makes a cell on the
+path slower where the setup slack through it stays at the setup margin; a
+setup swap makes one faster where the hold slack stays at the hold
+margin. Each swap is timed again in full, since the tool's incremental
+update after a flop's swap read -1,089.5 ps of setup on a database that a
+fresh session read at +12.3 ps. Ends that no swap mends are listed in the
+stage's log (``TRIM:`` lines) and left to sign-off.
 
 ``make place-ant PLACE_REPAIR=0`` skips the placement's timing repair. CI
 sets it, because it checks the flow only through global placement and the
@@ -123,7 +140,7 @@ File              Content
                   its branches, sourced by ``clock.tcl`` and again by the global route
                   stage (the top only)
 ``eco.tcl``       clock-pin slew threshold, slew target and repeater, and hold margin
-                  of the timing ECO
+                  of the timing ECO; the trim's margins
 ``layer_rc.tcl``  pre-route layer R and C, written by ``make layer-rc-fit-<block>``
                   from one or more routed runs and committed with its generator
 ================= ==========================================================================

@@ -19,8 +19,8 @@ ANT_LATENCY  := $(ANT_VIEWS)/uora_ant_slow.latency
 TOP_ENV      := BLOCK_LEFS=$(ANT_ABSTRACT) BLOCK_LIBS="SS $(word 1,$(ANT_LIBS)) FF $(word 2,$(ANT_LIBS))" \
                 BLOCK_LATENCY=$(ANT_LATENCY)
 
-.PHONY: floorplan-ant place-ant cts-ant grt-ant route-ant eco-ant final-ant gds-ant views-ant
-.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top final-top gds-top
+.PHONY: floorplan-ant place-ant cts-ant grt-ant route-ant eco-ant trim-ant final-ant gds-ant views-ant
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top trim-top final-top gds-top
 
 floorplan-ant: $(BUILD)/uora_ant/2_floorplan.odb
 place-ant:     $(BUILD)/uora_ant/3_place.odb
@@ -28,6 +28,7 @@ cts-ant:       $(BUILD)/uora_ant/4_cts.odb
 grt-ant:       $(BUILD)/uora_ant/5_1_grt.odb
 route-ant:     $(BUILD)/uora_ant/5_2_route.odb
 eco-ant:       $(BUILD)/uora_ant/5_3_eco.odb
+trim-ant:      $(BUILD)/uora_ant/5_4_trim.odb
 final-ant:     $(BUILD)/uora_ant/6_final.odb
 gds-ant:       $(BUILD)/uora_ant/6_final.gds
 views-ant:     $(ANT_LIBS) $(ANT_VIEWS)/uora_ant_typical.lib $(ANT_GDS)
@@ -37,6 +38,7 @@ cts-top:       $(BUILD)/uora_top/4_cts.odb
 grt-top:       $(BUILD)/uora_top/5_1_grt.odb
 route-top:     $(BUILD)/uora_top/5_2_route.odb
 eco-top:       $(BUILD)/uora_top/5_3_eco.odb
+trim-top:      $(BUILD)/uora_top/5_4_trim.odb
 final-top:     $(BUILD)/uora_top/6_final.odb
 gds-top:       $(BUILD)/uora_top/6_final.gds
 
@@ -120,8 +122,17 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/eco.sha
 	$(call run_stage,$(1),eco,5_3_eco_extract,ECO_PHASE=extract $(3))
 	$(call run_stage,$(1),eco,5_3_eco,ECO_PHASE=repair $(3))
 
-$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_3_eco.odb $(2)
+# The trim extracts in a session of its own, see flow/stages/trim.tcl
+$(BUILD)/$(1)/trim.sha: FORCE $(BUILD)/$(1)/5_3_eco.odb $(2)
 	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_3_eco.odb constraints/$(1).func.sdc \
+	  flow/stages/trim.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
+
+$(BUILD)/$(1)/5_4_trim.odb: $(BUILD)/$(1)/trim.sha
+	$(call run_stage,$(1),trim,5_4_trim_extract,TRIM_PHASE=extract $(3))
+	$(call run_stage,$(1),trim,5_4_trim,TRIM_PHASE=trim $(3))
+
+$(BUILD)/$(1)/final.sha: FORCE $(BUILD)/$(1)/5_4_trim.odb $(2)
+	@$(STAMP) $$@ BLOCK=$(1) -- $(2) $(BUILD)/$(1)/5_4_trim.odb constraints/$(1).func.sdc \
 	  flow/stages/finish.tcl flow/$(1)/setup.tcl $(STAGE_LIBS) flow/$(1)/layer_rc.tcl
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/final.sha

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/lib/physical.tcl
-open_block 5_3_eco.odb
+open_block 5_4_trim.odb
 source flow/$block/setup.tcl
 
 set ::clock_tree_built 1

@@ -19,3 +19,8 @@ set eco_hold_margin   10.0
 # repaired no slew before, and in r20 two pins ended at 321 ps.
 set eco_slew_target  290.0
 set eco_repeater     BUFx4f_ASAP7_75t_L
+
+# Margins (ps) of the threshold-voltage trim after the ECO (trim.tcl), on
+# the extraction of every routed net.
+set trim_hold_margin  3.0
+set trim_setup_margin 3.0

@@ -37,3 +37,10 @@ set eco_setup_margin 65.0
 # wire, not the driver, set it.
 set eco_slew_target  290.0
 set eco_repeater     BUFx6f_ASAP7_75t_L
+
+# Margins (ps) of the threshold-voltage trim after the ECO (trim.tcl), on
+# the extraction of every routed net. The final stage's extraction read
+# r30's hold miss at -2.1 ps, as sign-off did, so the margins cover the
+# fill and rounding only.
+set trim_hold_margin  3.0
+set trim_setup_margin 3.0
