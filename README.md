@@ -32,15 +32,20 @@ still carries). **The partition is signed off on main's flow**: SIGNOFF
 PASS uora_ant with 28 checks in r27, and again in r28 on a clean clone,
 run record included. **The top is not signed off**: r30 ended SIGNOFF FAIL uora_top
 with 27 checks passed, on one hold endpoint at FF that misses by 2.1 ps,
-now on its pending row. Setup, slew, clocks, IR drop (1.35%, an
-estimate), routing, DRC and LVS pass.
+Setup, slew, clocks, IR drop (1.35%, an
+estimate), routing, DRC and LVS pass. Main's flow now ends with a
+threshold-voltage trim on an extraction of the ECO's database
+(`doc/flow.rst`, Stages). On r30's database (run r31,
+`runs/r31_top_trim.rst`) it swapped one flop to RVT and `signoff --only
+slack` then passed every slack item (hold +6.2 ps at FF); the other checks
+were not run on that database.
 Requirement 8 is not met at either level. The verdicts are given in the
 following table.
 
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
 | `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r27; r28 on a clean clone) | nothing |
-| `uora_top` sign-off | SIGNOFF FAIL, 27 passed (r30) | hold -2.1 ps at FF in both modes on one endpoint, `col_found[7]` to `u_combine.pair_found[7]`, which the ECO had read within its 10 ps margin before routing its own changes; every other timing item passes, setup +12.3 ps at SS |
+| `uora_top` sign-off | SIGNOFF FAIL, 27 passed (r30) | hold -2.1 ps at FF in both modes on one endpoint, `col_found[7]` to `u_combine.pair_found[7]`, which the ECO had read within its 10 ps margin before routing its own changes; every other timing item passes, setup +12.3 ps at SS. With the trim stage on the same database (r31), `--only slack` passes: hold +6.2 ps at FF |
 | requirement 8, partition | FAIL (r27) | layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends lose more than the 65 / 50 / 20 ps margins, worst 68.2 / 47.4 / 18.6 ps, at `u_pass.sum_d_re_slot[4]` behind the 320-load clear register `u_pass.stage_unit_first[8]` |
 | requirement 8, top | FAIL (r30) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps, ten of them the report FIFO's room flags and reservation count, three in the CORDICs |
 | flat timing, final layout, turnaround, scan shift, scan-port proofs | not run on main's layouts | passed in r24 on release 1.1 |
@@ -63,9 +68,14 @@ Since release 1.1, main carries these changes:
   (`runs/r29_top_eco_hold.rst`). In r27 an HB4xp67 hold cell on a CORDIC
   path had left -143.9 ps.
 
+- A threshold-voltage trim stage after the ECO, timed on an extraction of
+  every routed net, swaps cells to another threshold voltage of the same
+  footprint where a path is under its margin, and adds no cell or net
+  (`runs/r31_top_trim.rst`).
+
 The records are `runs/r27_report_write_margins.rst`,
-`runs/r28_release_stopped.rst`, `runs/r29_top_eco_hold.rst` and
-`runs/r30_top_no_mirroring.rst`.
+`runs/r28_release_stopped.rst`, `runs/r29_top_eco_hold.rst`,
+`runs/r30_top_no_mirroring.rst` and `runs/r31_top_trim.rst`.
 
 CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 21
 minutes on a clean clone at abdf320, beside r30's sign-off run, and in 19
@@ -79,11 +89,11 @@ measured on release 1.1 (b133ba4).
 | Target | Limit | Measured |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (r27; r28 with its run record) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, slack failed on one hold end at FF (r30) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, slack failed on one hold end at FF (r30); slack passes with the trim (r31, `--only slack`) |
 | Partition, placed slow-corner setup slack | -59 ps or better | +64.9 ps, TNS 0 (r27) |
 | Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r27, r30's placement) |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r27) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.3 ps (SS), +157.3 ps (TT), +207.2 ps (FF); hold +23.8 ps (SS), -2.1 ps (FF), not met (r30) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.3 ps (SS), +157.3 ps (TT), +207.2 ps (FF); hold +23.8 ps (SS), -2.1 ps (FF), not met (r30); hold +6.2 ps (FF) after the trim on the same database (r31) |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes (r24); not run on r27 and r30 |
 | Slew at SS | 320 ps | no pin over at either level (r27, r30) |
 | Clock-pin slew at TT | 60 ps | partition 55.0 ps (r27), top 48.4 ps (r30) |
@@ -143,12 +153,12 @@ Also open:
   carries 24 nets in r30 and read 20% under the table. A table fitted on
   one layout misses the next.
 - The top's ECO reroutes the nets that its hold buffers join, and no stage
-  times them before sign-off: r30's one hold miss and r29's -14.6 ps come
-  from there. The flow needs a second extraction after the ECO with a
-  repair that adds no unrouted net. `repair_timing -setup` on the routed
-  top with its extraction stopped with a segmentation fault in three
-  tries, so a scripted threshold-voltage swap (same footprint, no new
-  routing) is the next candidate.
+  times them before the trim: r30's one hold miss and r29's -14.6 ps come
+  from there. The trim mends what a threshold-voltage swap can; a miss
+  that it cannot mend (a path of cells that are all RVT, or no setup
+  slack through any of them) stays in its log and goes to sign-off.
+  `repair_timing -setup` on the routed top with its extraction stopped
+  with a segmentation fault in three tries (r29).
 - The report FIFO's room flags still close a loop through `u_seq` in the
   spine with its reservation count, and lose up to 161.3 ps from placement
   (r30).
