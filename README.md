@@ -161,7 +161,21 @@ Also open:
   with a segmentation fault in three tries (r29).
 - The report FIFO's room flags still close a loop through `u_seq` in the
   spine with its reservation count, and lose up to 161.3 ps from placement
-  (r30).
+  (r30). A trace of r30's four worst losses (placement against
+  extraction, both reproduced to the figure) splits them into clock skew
+  and derate that placement's ideal clocks do not see (22 to 95 ps), hold
+  buffers added later on the paths' nets (23 to 150 ps) and longer routed
+  wires (up to 38 ps). The room flags carry no unit's name after
+  synthesis, so the tree hangs them on column 3 while `u_seq`, which
+  loads them, is on the centre branch (94.8 ps of the 161.3 ps).
+- Hold buffers at the top land far from their pins: 220 of r30's 630 sit
+  more than 20 um from their driver, and 447 feed scan inputs, since the
+  chains cross leaf clusters. A CORDIC flop's output net grew from 2 to
+  35 um for one HB4xp67 at global route.
+- Repair at placement to a margin of 165 ps was tried in memory on r30's
+  placement: it reached 165 ps on its estimate, and legalization then
+  took the worst slack to -15.2 ps; three passes ended at 123.0 ps. So
+  the top's margins cannot simply be raised to r30's losses.
 - In r20's typical Liberty view of the top, `min_clock_tree_path` for a
   falling `clk` edge was above `max_clock_tree_path`; r24's typical view
   reads 243.1 to 275.8 ps in order. The cause was not traced.
