@@ -144,9 +144,13 @@ Also open:
 - The partition's `u_pass.stage_unit_first[8]` clears 320 sum bits through
   a synthesis chain of 16 buffers, and starts 20 of the 22 placement losses
   over 50 ps in r27. The router reaches the chain's loads by longer paths
-  than the placement estimate, so no layer table corrects it. Applying the
-  clear from a copy of the register for each sum and slot, or after the
-  adder, would cut it; that RTL change is not made.
+  than the placement estimate, so no layer table corrects it. A branch
+  that applies the clear from ten kept copies of the register was run
+  through layout (r33, `runs/r33_partition_clear_copies.rst`) and is not
+  merged: it removed the chain from the worst ends, but one clock pin read
+  62.4 ps at TT and 84 ends went over the placement margin, 82 of them
+  input-port registers whose placement slack had risen out of the
+  placement's 1,000 worst.
 - The top's M5 capacitance per um differs between layouts by more than
   the 5% that requirement 8 allows: 0.1205 fF/um in r20, 0.1336 fF/um in
   r24 and 0.1451 fF/um in r30, against 0.1344 fF/um in the table. M7
