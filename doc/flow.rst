@@ -108,9 +108,13 @@ cell differ only in their implant layers (checked on all 212 cells of the
 kit's LEFs), so a swap needs no routing. A hold swap makes a cell on the
 path slower where the setup slack through it stays at the setup margin; a
 setup swap makes one faster where the hold slack stays at the hold
-margin. Each swap is timed again in full, since the tool's incremental
-update after a flop's swap read -1,089.5 ps of setup on a database that a
-fresh session read at +12.3 ps. Ends that no swap mends are listed in the
+margin. The ends and the cells on their worst paths are collected before
+the first swap, and each swap is judged by the slacks at the end and at
+the cell's output alone, because expanding a path through a flop swapped
+earlier in the same session stopped the tool (r32). The figures that the
+stage prints come from a full update, since the incremental one read
+-1,089.5 ps of setup after a flop's swap on a database that a fresh
+session read at +12.3 ps (r31). Ends that no swap mends are listed in the
 stage's log (``TRIM:`` lines) and left to sign-off.
 
 ``make place-ant PLACE_REPAIR=0`` skips the placement's timing repair. CI

@@ -94,15 +94,6 @@ proc path_drivers {path_end} {
   return $drivers
 }
 
-# Swaps a cell's master and times the design again in full. In the trial
-# on r30's database, the incremental update after a flop's swap left the
-# design's worst setup slack at -1,089.5 ps, where a fresh session read
-# +12.3 ps on the same database.
-proc swap_master {inst master} {
-  $inst swapMaster $master
-  sta::arrivals_invalid
-}
-
 proc pin_slack {pin kind} {
   set slack [get_property $pin slack_$kind]
   if {$slack eq "" || $slack eq "INF"} {
@@ -112,15 +103,40 @@ proc pin_slack {pin kind} {
 }
 
 # ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+# Paths are expanded only before the first swap. In r32 a path through a
+# flop swapped earlier in the session stopped the tool in its path
+# expansion (signal 6), with or without a full update in between, so the
+# ends and their candidate cells are collected up front, and every swap
+# after that is judged by pin slacks alone.
+proc trim_plan {kind margin} {
+  set delay [expr {$kind eq "hold" ? "min" : "max"}]
+  set plan {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set drivers {}
+    foreach driver [path_drivers $path_end] {
+      lassign $driver inst pin
+      lappend drivers [list [$inst getName] $pin]
+    }
+    lappend plan [list [get_property $path_end endpoint] $drivers]
+  }
+  return $plan
+}
+
+# ----------------------------------------------------------------------------
 # One pass
 # ----------------------------------------------------------------------------
 
 # kind hold: ends whose hold slack is under trim_hold_margin, cells made
 # slower where the setup slack through them stays at trim_setup_margin or
-# more. kind setup: the other way round. One swap an end a round, the
-# candidate with the most slack of the other kind first; a swap that does
-# not improve the end's slack or breaks the other margin is undone.
-proc trim_pass {kind rounds} {
+# more. kind setup: the other way round. The candidates of an end are
+# tried with the most slack of the other kind first, until the end meets
+# its margin; a swap that does not improve the end's slack or breaks the
+# other margin is undone.
+proc trim_pass {kind plan} {
   global trim_hold_margin trim_setup_margin
   if {$kind eq "hold"} {
     set delay min; set other max; set step 1
@@ -129,68 +145,50 @@ proc trim_pass {kind rounds} {
     set delay max; set other min; set step -1
     set margin $trim_setup_margin; set other_margin $trim_hold_margin
   }
+  set block [ord::get_db_block]
   set swaps 0
-  set left {}
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 2000 \
-      -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} {
-      set left {}
-      break
+  set left 0
+  foreach entry $plan {
+    lassign $entry end_pin drivers
+    set end_name [get_full_name $end_pin]
+    set slack [pin_slack $end_pin $delay]
+    set candidates {}
+    foreach driver $drivers {
+      lassign $driver inst_name pin
+      lappend candidates [list $inst_name $pin [pin_slack $pin $other]]
     }
-    set done 0
-    set left {}
-    foreach path_end $ends {
-      set end_pin [get_property $path_end endpoint]
-      set end_name [get_full_name $end_pin]
-      set before [pin_slack $end_pin $delay]
-      if {$before >= $margin} {
-        # An earlier swap this round mended it.
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      if {$slack >= $margin} {
+        break
+      }
+      lassign $candidate inst_name pin other_slack
+      if {$other_slack < $other_margin} {
+        break
+      }
+      set inst [$block findInst $inst_name]
+      set old [$inst getMaster]
+      set master [vt_step [$old getName] $step]
+      if {$master eq ""} {
         continue
       }
-      set candidates {}
-      foreach driver [path_drivers $path_end] {
-        lassign $driver inst pin
-        set master [vt_step [[$inst getMaster] getName] $step]
-        if {$master eq ""} {
-          continue
-        }
-        lappend candidates [list $inst $pin $master [pin_slack $pin $other]]
-      }
-      set swapped 0
-      foreach candidate [lsort -real -decreasing -index 3 $candidates] {
-        lassign $candidate inst pin master other_slack
-        if {$other_slack < $other_margin} {
-          break
-        }
-        set old [$inst getMaster]
-        swap_master $inst $master
-        set after [pin_slack $end_pin $delay]
-        if {$after > $before && [pin_slack $pin $other] >= $other_margin} {
-          puts "TRIM: $kind $end_name [format %.1f $before] -> [format %.1f $after] ps,\
-            [$inst getName] [$old getName] -> [$master getName]"
-          incr swaps
-          set swapped 1
-          break
-        }
-        swap_master $inst $old
-      }
-      if {$swapped} {
-        incr done
+      $inst swapMaster $master
+      set after [pin_slack $end_pin $delay]
+      if {$after > $slack && [pin_slack $pin $other] >= $other_margin} {
+        puts "TRIM: $kind $end_name [format %.1f $slack] -> [format %.1f $after] ps,\
+          $inst_name [$old getName] -> [$master getName]"
+        set slack $after
+        incr swaps
       } else {
-        lappend left [list $end_name $before]
+        $inst swapMaster $old
       }
     }
-    puts "TRIM: $kind round $round, [llength $ends] ends under [format %.1f $margin] ps, $done swaps"
-    if {$done == 0} {
-      break
+    if {$slack < $margin} {
+      puts "TRIM: $kind end $end_name left at [format %.1f $slack] ps"
+      incr left
     }
   }
-  foreach entry $left {
-    lassign $entry name slack
-    puts "TRIM: $kind end $name left at [format %.1f $slack] ps"
-  }
-  return [list $swaps [llength $left]]
+  puts "TRIM: $kind, [llength $plan] ends under [format %.1f $margin] ps, $swaps swaps, $left left"
+  return [list $swaps $left]
 }
 
 # ----------------------------------------------------------------------------
@@ -199,8 +197,15 @@ proc trim_pass {kind rounds} {
 
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
-lassign [trim_pass hold 20]  hold_swaps hold_left
-lassign [trim_pass setup 20] setup_swaps setup_left
+set hold_plan    [trim_plan hold $trim_hold_margin]
+set setup_plan   [trim_plan setup $trim_setup_margin]
+lassign [trim_pass hold $hold_plan]   hold_swaps hold_left
+lassign [trim_pass setup $setup_plan] setup_swaps setup_left
+
+# The incremental update after a flop's swap left the design's worst setup
+# slack at -1,089.5 ps in r31, where a fresh session read +12.3 ps, so the
+# figures below come from a full update.
+sta::arrivals_invalid
 set setup_after [sta::worst_slack -max]
 set hold_after  [sta::worst_slack -min]
 
@@ -208,8 +213,8 @@ set hold_after  [sta::worst_slack -min]
 # Results
 # ----------------------------------------------------------------------------
 
+# The final stage, in a session of its own, writes the report.
 write_db $build/5_4_trim.odb
-report_stage 5_4_trim
 puts "5_4_trim: $hold_swaps hold and $setup_swaps setup swaps, $hold_left hold and $setup_left setup ends left\
   under the margins, setup [format %.1f $setup_before] -> [format %.1f $setup_after] ps, hold\
   [format %.1f $hold_before] -> [format %.1f $hold_after] ps"
