@@ -95,6 +95,7 @@ r30    uora_top     detailed route +31.9        0          -25.3     n/a        
 r30    uora_top     final (ECO)    +12.3 (so)   0          -2.1 (so) n/a          0         6,319.5 (68.34%), one hold end at FF
 r31    uora_top     final (trim)   +12.3 (so)   0          +6.2 (so) n/a          not run   6,319.5 (68.34%), r30 routed, one VT swap
 r33    uora_ant     final (trim)   +26.3 (so)   0          +5.2 (so) 0            0         7,788.0 (53.59%), clear copies, not merged
+r34    uora_top     final (trim)   +8.8         0          +4.3      n/a          not run   (68.36%), room flags on u_seq's branch, not merged
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
