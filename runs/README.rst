@@ -94,6 +94,8 @@ r30    uora_top     global route   +41.0        0          not read  0          
 r30    uora_top     detailed route +31.9        0          -25.3     n/a          0         (68.32%)
 r30    uora_top     final (ECO)    +12.3 (so)   0          -2.1 (so) n/a          0         6,319.5 (68.34%), one hold end at FF
 r31    uora_top     final (trim)   +12.3 (so)   0          +6.2 (so) n/a          not run   6,319.5 (68.34%), r30 routed, one VT swap
+r32    uora_ant     final (trim)   +21.9 (so)   0          +7.4 (so) n/a          0         7,674.2 (53.04%), release, equals r27, SIGNOFF PASS
+r32    uora_top     final (trim)   +5.7 (so)    0          +6.1 (so) n/a          0         6,315.6 (68.34%), release, SIGNOFF PASS
 r33    uora_ant     final (trim)   +26.3 (so)   0          +5.2 (so) 0            0         7,788.0 (53.59%), clear copies, not merged
 r34    uora_top     final (trim)   +8.8         0          +4.3      n/a          not run   (68.36%), room flags on u_seq's branch, not merged
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
@@ -144,3 +146,5 @@ partition's margins of 65 / 50 / 20 ps, ran it beside runs r27 and r28 in
 A clone at abdf320, with the top's clock tree without mirroring and its
 ECO's hold repair by buffers only, ran it beside r30's sign-off run in 21
 minutes and ended ``16 passed, 0 failed``.
+A clone at 5ee14d8, with the trim stage, ran it beside r32's second pass
+in 20 minutes and ended ``16 passed, 0 failed``.

@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_top routed, run r30](runs/img/uora_top_route.png)
+![uora_top routed, run r32](runs/img/uora_top_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -25,30 +25,27 @@ the partition (SIGNOFF PASS uora_ant, 28 checks, also under `--release`)
 and not the top, whose static IR drop on VSS read 2.006% against its 2.0%
 share. Requirement 8 was not met at either level.
 
-Main has moved on since, and no `make signoff` has yet run at its head.
-Its layouts were built by runs r27 (partition, f27add7), r28 (the same
-partition again on a clean clone) and r30 (top, ac74d54, whose flow main
-still carries). **The partition is signed off on main's flow**: SIGNOFF
-PASS uora_ant with 28 checks in r27, and again in r28 on a clean clone,
-run record included. **The top is not signed off**: r30 ended SIGNOFF FAIL uora_top
-with 27 checks passed, on one hold endpoint at FF that misses by 2.1 ps,
-Setup, slew, clocks, IR drop (1.35%, an
-estimate), routing, DRC and LVS pass. Main's flow now ends with a
-threshold-voltage trim on an extraction of the ECO's database
-(`doc/flow.rst`, Stages). On r30's database (run r31,
-`runs/r31_top_trim.rst`) it swapped one flop to RVT and `signoff --only
-slack` then passed every slack item (hold +6.2 ps at FF); the other checks
-were not run on that database.
+**Both levels are signed off on main's flow** by run r32
+(`runs/r32_release_trim.rst`), `make signoff THREADS=8` on a clean clone.
+Its first pass, at 7232a30, signed off the partition (SIGNOFF PASS
+uora_ant, 28 checks, run record included, every stage equal to r27) and
+stopped in the top's new trim stage. The trim was fixed in 061957a, and a
+second `make signoff` in the same clone, with every step but the
+partition's sign-off, took the top from that stage to GDS: SIGNOFF PASS
+uora_top, 29 checks, run record included. So r32 is two passes in one
+clone, not one `make signoff` from a clean checkout. Main's head differs
+from 061957a only in records and documents.
 Requirement 8 is not met at either level. The verdicts are given in the
 following table.
 
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r27; r28 on a clean clone) | nothing |
-| `uora_top` sign-off | SIGNOFF FAIL, 27 passed (r30) | hold -2.1 ps at FF in both modes on one endpoint, `col_found[7]` to `u_combine.pair_found[7]`, which the ECO had read within its 10 ps margin before routing its own changes; every other timing item passes, setup +12.3 ps at SS. With the trim stage on the same database (r31), `--only slack` passes: hold +6.2 ps at FF |
-| requirement 8, partition | FAIL (r27) | layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends lose more than the 65 / 50 / 20 ps margins, worst 68.2 / 47.4 / 18.6 ps, at `u_pass.sum_d_re_slot[4]` behind the 320-load clear register `u_pass.stage_unit_first[8]` |
-| requirement 8, top | FAIL (r30) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps, ten of them the report FIFO's room flags and reservation count, three in the CORDICs |
-| flat timing, final layout, turnaround, scan shift, scan-port proofs | not run on main's layouts | passed in r24 on release 1.1 |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r32 at 7232a30; r27, r28 the same) | nothing |
+| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r32, second pass at 061957a) | nothing; setup +5.7 ps at SS and hold +6.1 ps at FF after the trim stage's two swaps |
+| requirement 8, partition | FAIL (r32, as r27) | layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends lose more than the 65 / 50 / 20 ps margins, worst 68.2 / 47.4 / 18.6 ps, at `u_pass.sum_d_re_slot[4]` behind the 320-load clear register `u_pass.stage_unit_first[8]` |
+| requirement 8, top | FAIL (r30; r32's not yet read) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps, ten of them the report FIFO's room flags and reservation count, three in the CORDICs |
+| partition final layout, turnaround, scan shift, scan-port proof | PASS (r32 first pass) | nothing |
+| flat timing, top final layout, scan shift and scan-port proof of the top, hand-off views | running in r32's second pass when this was written | passed in r24 on release 1.1 |
 
 Since release 1.1, main carries these changes:
 
@@ -71,46 +68,49 @@ Since release 1.1, main carries these changes:
 - A threshold-voltage trim stage after the ECO, timed on an extraction of
   every routed net, swaps cells to another threshold voltage of the same
   footprint where a path is under its margin, and adds no cell or net
-  (`runs/r31_top_trim.rst`).
+  (`runs/r31_top_trim.rst`, `runs/r32_release_trim.rst`). In r32 it
+  mended the top's one hold end (+2.0 to +11.6 ps) and its one setup miss
+  (-3.6 to +5.7 ps).
 
 The records are `runs/r27_report_write_margins.rst`,
 `runs/r28_release_stopped.rst`, `runs/r29_top_eco_hold.rst`,
-`runs/r30_top_no_mirroring.rst` and `runs/r31_top_trim.rst`.
+`runs/r30_top_no_mirroring.rst`, `runs/r31_top_trim.rst`,
+`runs/r32_release_trim.rst`, and the trials `runs/r33_partition_clear_copies.rst`
+and `runs/r34_top_room_branch.rst` (branches not merged).
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 21
-minutes on a clean clone at abdf320, beside r30's sign-off run, and in 19
-minutes at f27add7.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 20
+minutes on a clean clone at 5ee14d8, beside r32's second pass.
 
 The following table gives each target against the latest figure on
-main's flow: the partition from r27 at f27add7 (r28 on a clean clone gave
-the same), the top from r30 at ac74d54. Rows that name r24 were last
-measured on release 1.1 (b133ba4).
+main's flow: both levels from r32 (the partition at 7232a30, equal to r27
+and r28; the top at 061957a). Rows that name r24 were last measured on
+release 1.1 (b133ba4).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (r27; r28 with its run record) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, slack failed on one hold end at FF (r30); slack passes with the trim (r31, `--only slack`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r32; r27, r28) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r32) |
 | Partition, placed slow-corner setup slack | -59 ps or better | +64.9 ps, TNS 0 (r27) |
-| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r27, r30's placement) |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r27) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.3 ps (SS), +157.3 ps (TT), +207.2 ps (FF); hold +23.8 ps (SS), -2.1 ps (FF), not met (r30); hold +6.2 ps (FF) after the trim on the same database (r31) |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes (r24); not run on r27 and r30 |
-| Slew at SS | 320 ps | no pin over at either level (r27, r30) |
-| Clock-pin slew at TT | 60 ps | partition 55.0 ps (r27), top 48.4 ps (r30) |
-| Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps (r27), top 35.7 ps (r30) |
-| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r27 and r30) |
+| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r32, equal to r27) |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r32) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +5.7 ps (SS), +171.4 ps (TT), +222.1 ps (FF); hold +22.2 ps (SS), +17.1 ps (TT), +6.1 ps (FF) (r32) |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes (r24); r32's not yet read |
+| Slew at SS | 320 ps | no pin over at either level (r32) |
+| Clock-pin slew at TT | 60 ps | partition 55.0 ps, top 50.1 ps (r32) |
+| Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps, top 33.5 ps (r32) |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r32) |
 | Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r24) |
-| Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r27) |
-| Top cells | 14,000 planned | 39,303 synthesized, 44,816 routed (r30) |
-| SLVT share of cells | 32% a level | partition 10.8%, top 4.0%, routed (r27, r30) |
-| Partition utilization | 52% | 53.04% routed (r27) |
+| Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r32) |
+| Top cells | 14,000 planned | 39,303 synthesized, 44,781 routed (r32) |
+| SLVT share of cells | 32% a level | partition 10.8%, top 4.1%, routed (r32) |
+| Partition utilization | 52% | 53.04% routed (r32) |
 | Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35% (r27); top 1.35% on VSS (r30) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
-| Power at TT on the bench's workload | none | partition 35.57 mW (r27), top 296.5 mW with the partitions (r30) (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 3.9% on M2 to M5, M6 and M7 carry too little wire to judge (r27); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r30) |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35%, top 1.35% on VSS (r32) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
+| Power at TT on the bench's workload | none | partition 35.57 mW, top 296.5 mW with the partitions (r32) (estimates) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 3.9% on M2 to M5, M6 and M7 carry too little wire to judge (r27, r32); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r30) |
 | Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r27); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r30) |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r24) |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r27 and r30); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r32); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
