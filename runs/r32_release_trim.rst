@@ -58,9 +58,30 @@ Second pass (061957a)
    ir      drop/VSS       1.3544 % (at most 2), 9.48 mV at u_ant3
    PASS  record       16 of 16 items passed
 
-The top's own checks (flat timing, both correlations, scan shift and
-scan-port proofs, final checks) and the hand-off views of this pass had
-not ended when this record was written.
+The pass ended ``make signoff: 16 passed, 2 failed`` at 23:59, with the
+hand-off views built last. The two failures are the correlations:
+
+.. code-block:: text
+
+   flat func   SS  setup  slack       5.7 ps    hold  13.5 ps
+   flat func   FF  setup  slack     241.9 ps    hold   2.5 ps
+   scan shift: uora_top, 54 chains, 28706 flops, 54 of 54 chains pass
+   turnarounds 466, shortest 18, longest 18 cycles
+   FAIL rc uora_top: M5 C: median error -9.07%, limit 5%
+   FAIL rc uora_top: M7 C: median error +5.41%, limit 5%
+   FAIL margins uora_top: 3_place: 6 endpoints lose more than the 115.0 ps margin, worst 147.5 ps
+   FAIL margins uora_top: 4_cts: 1 endpoints lose more than the 95.0 ps margin, worst 97.5 ps
+   FAIL margins uora_top: 5_1_grt: 1 endpoints lose more than the 65.0 ps margin, worst 67.8 ps
+   FAIL margins uora_ant: 3_place: 1 endpoints lose more than the 65.0 ps margin, worst 68.2 ps
+
+Flat timing passed in both modes at SS and FF, with 2.5 ps of hold at FF
+inside the partitions (4 to 6 ps under their own figures, as expected).
+Scan shift passed 6 of 6 partition chains and 54 of 54 top chains, the
+scan-port proofs, final checks and turnaround (18 cycles) passed, each
+also failing on its bad input. The top's worst placement losses are again
+the room flags (147.5 and 126.7 ps) and CORDIC registers. The extracted
+M5 C of 0.1478 fF/um lies within 0.2% of the table fitted over r30 and
+r27 on branch ``t9`` (0.1481), which r34 ran; main's table holds 0.1344.
 
 Figures
 =======
@@ -83,4 +104,4 @@ utilization                      53.04%                68.34%
 
 The IR drops and powers rest on the SRAMs' typical-only views and are
 estimates. The top's first pass took 2 h 9 min to its failure; its second
-pass took 1 h 14 min to the verdict.
+pass took 1 h 14 min to the verdict and 1 h 55 min in all.

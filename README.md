@@ -43,9 +43,8 @@ following table.
 | `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r32 at 7232a30; r27, r28 the same) | nothing |
 | `uora_top` sign-off | SIGNOFF PASS, 29 passed (r32, second pass at 061957a) | nothing; setup +5.7 ps at SS and hold +6.1 ps at FF after the trim stage's two swaps |
 | requirement 8, partition | FAIL (r32, as r27) | layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends lose more than the 65 / 50 / 20 ps margins, worst 68.2 / 47.4 / 18.6 ps, at `u_pass.sum_d_re_slot[4]` behind the 320-load clear register `u_pass.stage_unit_first[8]` |
-| requirement 8, top | FAIL (r30; r32's not yet read) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps, ten of them the report FIFO's room flags and reservation count, three in the CORDICs |
-| partition final layout, turnaround, scan shift, scan-port proof | PASS (r32 first pass) | nothing |
-| flat timing, top final layout, scan shift and scan-port proof of the top, hand-off views | running in r32's second pass when this was written | passed in r24 on release 1.1 |
+| requirement 8, top | FAIL (r32) | M5 C -9.07% and M7 C +5.41% (25 nets), every other layer within 0.6%; 6 / 1 / 1 ends over the 115 / 95 / 65 ps margins, worst 147.5 / 97.5 / 67.8 ps, the report FIFO's room flags and CORDIC registers |
+| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r32), each also failing on its bad input | nothing; r32's second pass ended `make signoff: 16 passed, 2 failed`, the two being the correlations |
 
 Since release 1.1, main carries these changes:
 
@@ -94,12 +93,12 @@ release 1.1 (b133ba4).
 | Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r32, equal to r27) |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r32) |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup +5.7 ps (SS), +171.4 ps (TT), +222.1 ps (FF); hold +22.2 ps (SS), +17.1 ps (TT), +6.1 ps (FF) (r32) |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +20.1 ps (SS), +229.9 ps (FF); hold +12.5 ps (SS), +4.0 ps (FF); both modes (r24); r32's not yet read |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +5.7 ps (SS), +241.9 ps (FF); hold +13.5 ps (SS), +2.5 ps (FF); both modes (r32) |
 | Slew at SS | 320 ps | no pin over at either level (r32) |
 | Clock-pin slew at TT | 60 ps | partition 55.0 ps, top 50.1 ps (r32) |
 | Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps, top 33.5 ps (r32) |
 | Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r32) |
-| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r24) |
+| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r32) |
 | Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r32) |
 | Top cells | 14,000 planned | 39,303 synthesized, 44,781 routed (r32) |
 | SLVT share of cells | 32% a level | partition 10.8%, top 4.1%, routed (r32) |
@@ -107,9 +106,9 @@ release 1.1 (b133ba4).
 | Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35%, top 1.35% on VSS (r32) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
 | Power at TT on the bench's workload | none | partition 35.57 mW, top 296.5 mW with the partitions (r32) (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 3.9% on M2 to M5, M6 and M7 carry too little wire to judge (r27, r32); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r30) |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r27); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r30) |
-| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r24) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 3.9% on M2 to M5, M6 and M7 carry too little wire to judge (r27, r32); top within 0.6% but M5 C -9.07% and M7 C +5.41% (r32) |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps; top 115 / 95 / 65 ps: 6 / 1 / 1 ends over, worst 147.5 / 97.5 / 67.8 ps (r32) |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r32) |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r32); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
@@ -153,7 +152,9 @@ Also open:
   placement's 1,000 worst.
 - The top's M5 capacitance per um differs between layouts by more than
   the 5% that requirement 8 allows: 0.1205 fF/um in r20, 0.1336 fF/um in
-  r24 and 0.1451 fF/um in r30, against 0.1344 fF/um in the table. M7
+  r24, 0.1451 fF/um in r30 and 0.1478 fF/um in r32, against 0.1344 fF/um
+  in the table. A table fitted over r30 and r27 (0.1481, branch `t9`,
+  run r34) lies within 0.2% of r32 and is not yet on main. M7
   carries 24 nets in r30 and read 20% under the table. A table fitted on
   one layout misses the next.
 - The top's ECO reroutes the nets that its hold buffers join, and no stage
