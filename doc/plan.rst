@@ -1051,12 +1051,13 @@ C, M2 to M7, which each block fits to its own extraction
 mostly on one layer, the extracted total R and C, less the other layers'
 share, gives that layer's unit value, and the table holds the median over
 the block's runs. The partition's table comes from run r09. The top's comes
-from runs r25 and r24 together, because M7 carries under 1% of its wire and
-one layout gives only 19 to 46 nets on it. Its M5 C moved from 0.1205 fF/um
-in r20 to 0.1336 fF/um in r24 and 0.1354 fF/um in r25, the first run with
-M5 straps every 2.7 um, so a table from older layouts read 5.96% and 7.19%
-off, against the 5% that the specification allows. The new table has not
-yet been checked on a run of its own.
+from runs r32, r27 and r34 together, because M7 carries under 1% of its
+wire and one layout gives only 19 to 52 nets on it. Its M5 C moved from
+0.1205 fF/um in r20 to 0.1336 fF/um in r24, 0.1451 fF/um in r30 and
+0.1478 fF/um in r32 (M5 straps every 2.7 um from r25 on), so a table
+fitted on older layouts read up to 9.07% off (r32), against the 5% that
+the specification allows. The fitted M5 C is 0.1492 fF/um and M7 C 0.1760 fF/um. The new
+table has not yet been checked on a run of its own.
 
 Each stage repairs setup to its own margin, and its hold repair keeps that
 margin. The loss of an endpoint is the slack that it lost from the stage to
@@ -1076,8 +1077,8 @@ class out. The margins are given in the following table, in ps.
 Block    Placement Clock Global   Source
                    tree  route
 ======== ========= ===== ======== ============================================
-uora_ant 65        50    20       worst loss in r09, r11, r20 and r24: 62.5,
-                                  45.3, 18.6
+uora_ant 70        50    20       worst loss in r09, r11, r20, r24, r27 and
+                                  r32: 68.2, 47.4, 18.6
 uora_top 115       95    65       worst loss in r20, r24 and r25 outside the
                                   former report write, with about 5 ps in
                                   hand: 93.9, 87.9, 60.3

@@ -50,10 +50,11 @@ set scan_port_edge        north
 set scan_band             0.0
 
 # Setup margins (ps) above the worst slack that any of the 1,000 worst
-# endpoints of runs r09, r11, r20 and r24 lost from the stage to extraction
-# (62.5, 45.3 and 18.6 ps), rounded up to 5 ps. Nine input port ends that
-# got hold buffers after the stage lost up to 285 ps and are not covered.
-set margin_place         65.0
+# endpoints of runs r09, r11, r20, r24, r27 and r32 lost from the stage to
+# extraction (68.2, 47.4 and 18.6 ps), rounded up to 5 ps. Nine input port
+# ends that got hold buffers after the stage lost up to 285 ps and are not
+# covered.
+set margin_place         70.0
 set repair_passes         3
 set write_abstract        1
 
