@@ -96,6 +96,12 @@ foreach entry $sram_clocks {
 # so that the long wire does not slow the other loads. The builder hung a
 # flop beside u_ltf3 straight on a trunk net 77 um away (156 ps of clock
 # slew), and the SRAMs join leaves up to 93 um away.
+#
+# An SRAM clock pin (25 fF, as much as 50 flops) gets its buffer at any
+# distance. In r36 u_ltf0 sat 32 um from its leaf's driver with 17 flops,
+# whose clock pins then read up to 60.9 ps at TT against the 60 ps limit.
+# The SRAMs' paths have over 400 ps of setup to spare at SS, so the
+# buffer's delay costs nothing there.
 set far_sinks {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
@@ -112,7 +118,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
     lassign [$iterm getAvgXY] found x y
     set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    if {$distance > $far_sink_distance} {
+    if {$distance > $far_sink_distance || [[[$iterm getInst] getMaster] isBlock]} {
       lappend far_sinks [list $net $iterm $driver_x $driver_y $distance]
     }
   }
