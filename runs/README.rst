@@ -98,6 +98,9 @@ r32    uora_ant     final (trim)   +21.9 (so)   0          +7.4 (so) n/a        
 r32    uora_top     final (trim)   +5.7 (so)    0          +6.1 (so) n/a          0         6,315.6 (68.34%), release, SIGNOFF PASS
 r33    uora_ant     final (trim)   +26.3 (so)   0          +5.2 (so) 0            0         7,788.0 (53.59%), clear copies, not merged
 r34    uora_top     final (trim)   +8.8         0          +4.3      n/a          not run   (68.36%), room flags on u_seq's branch, not merged
+r36    uora_ant     final (trim)   +31.7 (so)   0          +5.6 (so) n/a          0         7,679.6 (53.06%), placement margin 70 ps, clock slew over
+r37    uora_top     global route   +75.7        0          not read  not read     n/a       (68.33%), margins 170 / 120 / 75 ps, stopped
+r38    uora_ant     final (trim)   +24.4 (so)   0          +6.6 (so) n/a          0         7,682.1 (53.08%), SRAM clock buffers, SIGNOFF PASS
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
