@@ -302,10 +302,10 @@ Correlation).
 Block        Placement Clock Global   Derived from
                        tree  route
 ============ ========= ===== ======== ===============================================
-``uora_ant`` 65        50    20       the largest loss of any of the 1,000 worst
+``uora_ant`` 70        50    20       the largest loss of any of the 1,000 worst
                                       ends from the stage to extraction in r09,
-                                      r11, r20 and r24 (62.5, 45.3 and 18.6 ps),
-                                      rounded up to 5 ps
+                                      r11, r20, r24, r27 and r32 (68.2, 47.4 and
+                                      18.6 ps), rounded up to 5 ps
 ``uora_top`` 115       95    65       the largest loss of any of the 1,000 worst
                                       ends in r20, r24 and r25 outside the former
                                       report write (93.9, 87.9 and 60.3 ps), with
@@ -315,6 +315,7 @@ Block        Placement Clock Global   Derived from
 Until r24 the top's margins were 85, 60 and 55 ps, the loss that nine in
 ten of the 1,000 worst ends stayed within in r11 and r12, and until r26 the
 partition's were 60, 45 and 15 ps, from r09 and r11. The partition's
+placement margin was 65 ps until r36. The partition's
 margins leave out nine input port ends that got hold
 buffers after their stage and lost up to 285 ps. Run with these margins on
 the data of the runs that supplied them, the corrected check counts the
@@ -448,8 +449,10 @@ Clock trees
 
 The partition's tree is the tree builder's, with the settings in the
 following table. The SRAMs' clock pins are taken off before the builder runs
-and joined afterwards to the nearest leaf, and a sink more than
-``far_sink_distance`` from its driver gets a buffer of its own beside it.
+and joined afterwards to the nearest leaf, each through a clock buffer of
+its own beside that leaf's driver. Any other sink more than
+``far_sink_distance`` from its driver also gets a buffer of its own beside
+it.
 The top's settings are those of the builder's trees below its register
 branches and of its balance.
 

@@ -952,8 +952,10 @@ Clock trees
 In the partition, the tree builder grows one tree for ``clk`` from the
 clock pin. The SRAMs' clock pins are taken off before it and joined after it
 to the nearest leaf, because the builder would otherwise clock them from a
-tree of their own ahead of the flops. A flop whose clock pin lies more than
-50 um from its driver gets a buffer of its own beside the driver.
+tree of their own ahead of the flops. Each SRAM clock pin (25 fF) joins the
+leaf through a clock buffer of its own beside the leaf's driver, so that it
+does not slow the leaf's flops. A flop whose clock pin lies more than 50 um
+from its driver also gets a buffer of its own beside the driver.
 
 At the top, ``clk`` enters at its pin on the south edge and runs through an
 entry buffer at the pin and a repeater halfway up the channel between

@@ -98,6 +98,8 @@ r32    uora_ant     final (trim)   +21.9 (so)   0          +7.4 (so) n/a        
 r32    uora_top     final (trim)   +5.7 (so)    0          +6.1 (so) n/a          0         6,315.6 (68.34%), release, SIGNOFF PASS
 r33    uora_ant     final (trim)   +26.3 (so)   0          +5.2 (so) 0            0         7,788.0 (53.59%), clear copies, not merged
 r34    uora_top     final (trim)   +8.8         0          +4.3      n/a          not run   (68.36%), room flags on u_seq's branch, not merged
+r35    uora_ant     final (trim)   +21.9 (so)   0          +7.4 (so) n/a          0         7,674.2 (53.04%), release, equals r32, SIGNOFF PASS
+r35    uora_top     final (trim)   +12.3 (so)   0          +6.2 (so) n/a          0         6,319.5 (68.34%), release, r30's layout, SIGNOFF PASS
 r36    uora_ant     final (trim)   +31.7 (so)   0          +5.6 (so) n/a          0         7,679.6 (53.06%), placement margin 70 ps, clock slew over
 r37    uora_top     global route   +75.7        0          not read  not read     n/a       (68.33%), margins 170 / 120 / 75 ps, stopped
 r38    uora_ant     final (trim)   +24.4 (so)   0          +6.6 (so) n/a          0         7,682.1 (53.08%), SRAM clock buffers, SIGNOFF PASS
@@ -151,3 +153,6 @@ ECO's hold repair by buffers only, ran it beside r30's sign-off run in 21
 minutes and ended ``16 passed, 0 failed``.
 A clone at 5ee14d8, with the trim stage, ran it beside r32's second pass
 in 20 minutes and ended ``16 passed, 0 failed``.
+A clone at 68899d5, with the partition's 70 ps placement margin, its SRAM
+clock buffers and the top's table fitted over r32, r27 and r34, ran it
+beside r35's own checks in 25 minutes and ended ``16 passed, 0 failed``.

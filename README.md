@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_top routed, run r32](runs/img/uora_top_route.png)
+![uora_top routed, run r35](runs/img/uora_top_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -19,97 +19,109 @@ what covers each.
 
 ## Status
 
-Release 1.1 is commit b133ba4, built by run r24 with one `make signoff
-THREADS=8` on a clean clone (`runs/r24_release_1_1.rst`). It signed off
-the partition (SIGNOFF PASS uora_ant, 28 checks, also under `--release`)
-and not the top, whose static IR drop on VSS read 2.006% against its 2.0%
-share. Requirement 8 was not met at either level.
-
-**Both levels are signed off on main's flow** by run r32
-(`runs/r32_release_trim.rst`), `make signoff THREADS=8` on a clean clone.
-Its first pass, at 7232a30, signed off the partition (SIGNOFF PASS
-uora_ant, 28 checks, run record included, every stage equal to r27) and
-stopped in the top's new trim stage. The trim was fixed in 061957a, and a
-second `make signoff` in the same clone, with every step but the
-partition's sign-off, took the top from that stage to GDS: SIGNOFF PASS
-uora_top, 29 checks, run record included. So r32 is two passes in one
-clone, not one `make signoff` from a clean checkout. Main's head differs
-from 061957a only in records and documents.
-Requirement 8 is not met at either level. The verdicts are given in the
-following table.
+**Both levels are signed off from one `make signoff THREADS=8` on a clean
+clone** at e29f5e6 (run r35, `runs/r35_release_clean.rst`): SIGNOFF PASS
+uora_ant (28 checks) and SIGNOFF PASS uora_top (29 checks), each with its
+run record. Flat timing, the final-layout checks, scan shift, the
+scan-port proofs and the turnaround count pass on the same run, each also
+failing on its bad input, the hand-off views are built, and `make
+signoff` ended `17 passed, 2 failed`, the two being the correlations.
+Requirement 8 is not met at either level on that run, so the exit
+criteria are not all met. Release 1.1 (b133ba4, run r24) signed off the
+partition only.
 
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r32 at 7232a30; r27, r28 the same) | nothing |
-| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r32, second pass at 061957a) | nothing; setup +5.7 ps at SS and hold +6.1 ps at FF after the trim stage's two swaps |
-| requirement 8, partition | FAIL (r32, as r27) | layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends lose more than the 65 / 50 / 20 ps margins, worst 68.2 / 47.4 / 18.6 ps, at `u_pass.sum_d_re_slot[4]` behind the 320-load clear register `u_pass.stage_unit_first[8]` |
-| requirement 8, top | FAIL (r32) | M5 C -9.07% and M7 C +5.41% (25 nets), every other layer within 0.6%; 6 / 1 / 1 ends over the 115 / 95 / 65 ps margins, worst 147.5 / 97.5 / 67.8 ps, the report FIFO's room flags and CORDIC registers |
-| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r32), each also failing on its bad input | nothing; r32's second pass ended `make signoff: 16 passed, 2 failed`, the two being the correlations |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r35; r32, r27 the same); SIGNOFF PASS on main's head (r38) | nothing |
+| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r35) | nothing; setup +12.3 ps at SS and hold +6.2 ps at FF after the trim stage's one swap |
+| requirement 8, partition | FAIL (r35); FAIL by 2 ends at main's head (r38) | r35: layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends over the 65 / 50 / 20 ps margins, worst 68.2 ps at `u_pass.sum_d_re_slot[4]`. r38: 0 / 0 / 2 over 70 / 50 / 20 ps, two input-port registers behind a hold buffer whose global-route slack lies beyond the stage's 1,000 worst, a loss of more than 21.7 ps |
+| requirement 8, top | FAIL (r35) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps: the report FIFO's room flags, `u_report.committed[1]` to `[3]` and three CORDIC registers |
+| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r35), each check also failing on its bad input | nothing |
 
-Since release 1.1, main carries these changes:
+Since r35, main carries three changes. The two in the partition were run
+on the partition alone (r36 and r38). The top has not been built on them,
+and its refitted layer table has not been checked on a layout of its own.
+The next `make signoff` at the head checks both levels.
+
+- The partition's placement margin is 70 ps instead of 65 ps, from the
+  worst placement loss of r27 and r32 (68.2 ps). With it, r36 met
+  requirement 8 at the partition (0 / 0 / 0 ends over, worst 62.5 / 43.1 /
+  15.0 ps), and failed sign-off on two clock pins at 60.87 ps
+  (`runs/r36_partition_margin_refit.rst`).
+- Every SRAM clock pin of the partition joins its leaf through a clock
+  buffer of its own. `u_ltf0`'s 25 fF on a leaf of 17 flops had caused
+  r36's clock-pin miss. In r38 the worst clock pin read 52.3 ps at TT,
+  and the partition was signed off
+  (`runs/r38_partition_sram_clock_buffers.rst`).
+- The top's layer table is fitted over r32, r27 and r34 together (M5 C
+  0.1492 fF/um, M7 C 0.1760 fF/um). It reads r35's M5 C 2.8% off and its
+  M7 C 17% off.
+
+A trial of the top with margins of 170 / 120 / 75 ps from r30's and r32's
+losses (r37, `runs/r37_top_margins_stopped.rst`) was stopped in detailed
+routing by the machine's memory. Its placement repair ended at +115.7 ps
+against its 170 ps target.
+
+Since release 1.1, main also carries these changes:
 
 - From run r25 (`runs/r25_top_grid_margins.rst`), M5 straps every 2.7 um
-  instead of 5.4 um, with the top's layer table refitted over r25 and r24.
+  instead of 5.4 um.
 - The report FIFO decides its error and timeout write from two registered
   room flags, so that `u_report`'s entry enables no longer wait for a
   round trip through the sequencer in the spine (`doc/plan.rst`, RTL
-  freeze). In r30 no entry register is over a margin any more.
-- Stage margins of 65 / 50 / 20 ps in the partition and 115 / 95 / 65 ps at
-  the top, each from the earlier runs' largest losses.
+  freeze). Since r30 no entry register is over a margin.
+- Stage margins from the earlier runs' largest losses, 70 / 50 / 20 ps in
+  the partition and 115 / 95 / 65 ps at the top.
 - The top's clock-tree stage leaves out mirroring, which gave different
   layouts from identical inputs in r27 and r28
   (`runs/r28_release_stopped.rst`). r30 ran that stage twice to the same
-  database.
+  database, and r35 rebuilt r30's layout from r27's placement.
 - The top's ECO repairs hold with buffers only, with a 65 ps setup margin
   (`runs/r29_top_eco_hold.rst`). In r27 an HB4xp67 hold cell on a CORDIC
   path had left -143.9 ps.
-
 - A threshold-voltage trim stage after the ECO, timed on an extraction of
   every routed net, swaps cells to another threshold voltage of the same
   footprint where a path is under its margin, and adds no cell or net
-  (`runs/r31_top_trim.rst`, `runs/r32_release_trim.rst`). In r32 it
-  mended the top's one hold end (+2.0 to +11.6 ps) and its one setup miss
-  (-3.6 to +5.7 ps).
+  (`runs/r31_top_trim.rst`, `runs/r32_release_trim.rst`). In r35 it took
+  the top's one hold end from -2.1 to +6.2 ps.
 
-The records are `runs/r27_report_write_margins.rst`,
-`runs/r28_release_stopped.rst`, `runs/r29_top_eco_hold.rst`,
-`runs/r30_top_no_mirroring.rst`, `runs/r31_top_trim.rst`,
-`runs/r32_release_trim.rst`, and the trials `runs/r33_partition_clear_copies.rst`
-and `runs/r34_top_room_branch.rst` (branches not merged).
+The records are `runs/r27_report_write_margins.rst` to
+`runs/r38_partition_sram_clock_buffers.rst`. The trials r33, r34 and r37
+are on branches that are not merged.
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 20
-minutes on a clean clone at 5ee14d8, beside r32's second pass.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 25
+minutes on a clean clone at 68899d5, beside r35's own checks.
 
-The following table gives each target against the latest figure on
-main's flow: both levels from r32 (the partition at 7232a30, equal to r27
-and r28; the top at 061957a). Rows that name r24 were last measured on
-release 1.1 (b133ba4).
+The following table gives each target against the latest figure: both
+levels from r35 at e29f5e6, and for the partition at main's head from
+r38 where it differs. Rows that name r24 were last measured on release
+1.1 (b133ba4).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r32; r27, r28) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r32) |
-| Partition, placed slow-corner setup slack | -59 ps or better | +64.9 ps, TNS 0 (r27) |
-| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r32, equal to r27) |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r32) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup +5.7 ps (SS), +171.4 ps (TT), +222.1 ps (FF); hold +22.2 ps (SS), +17.1 ps (TT), +6.1 ps (FF) (r32) |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +5.7 ps (SS), +241.9 ps (FF); hold +13.5 ps (SS), +2.5 ps (FF); both modes (r32) |
-| Slew at SS | 320 ps | no pin over at either level (r32) |
-| Clock-pin slew at TT | 60 ps | partition 55.0 ps, top 50.1 ps (r32) |
-| Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps, top 33.5 ps (r32) |
-| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r32) |
-| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r32) |
-| Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r32) |
-| Top cells | 14,000 planned | 39,303 synthesized, 44,781 routed (r32) |
-| SLVT share of cells | 32% a level | partition 10.8%, top 4.1%, routed (r32) |
-| Partition utilization | 52% | 53.04% routed (r32) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r35; r38 at the head) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r35) |
+| Partition, placed slow-corner setup slack | -59 ps or better | +64.9 ps, TNS 0 (r35); +70.3 ps (r38) |
+| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r35) |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r35); setup +24.4 ps (SS), hold +6.6 ps (FF) (r38) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.3 ps (SS), +157.3 ps (TT), +207.2 ps (FF); hold +23.8 ps (SS), +15.9 ps (TT), +6.2 ps (FF) (r35) |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +12.3 ps (SS), +228.2 ps (FF); hold +13.7 ps (SS), +2.7 ps (FF); both modes (r35) |
+| Slew at SS | 320 ps | no pin over at either level (r35) |
+| Clock-pin slew at TT | 60 ps | partition 55.0 ps (r35), 52.3 ps (r38); top 48.4 ps (r35) |
+| Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps (r35), 31.4 ps (r38); top 35.7 ps (r35) |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r35) |
+| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r35) |
+| Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r35) |
+| Top cells | 14,000 planned | 39,303 synthesized, 44,816 routed (r35) |
+| SLVT share of cells | 32% a level | partition 10.8%, top 4.0%, routed (r35) |
+| Partition utilization | 52% | 53.04% routed (r35), 53.08% (r38) |
 | Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35%, top 1.35% on VSS (r32) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
-| Power at TT on the bench's workload | none | partition 35.57 mW, top 296.5 mW with the partitions (r32) (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 3.9% on M2 to M5, M6 and M7 carry too little wire to judge (r27, r32); top within 0.6% but M5 C -9.07% and M7 C +5.41% (r32) |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps; top 115 / 95 / 65 ps: 6 / 1 / 1 ends over, worst 147.5 / 97.5 / 67.8 ps (r32) |
-| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r32) |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r32); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35%, top 1.35% on VSS (r35) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
+| Power at TT on the bench's workload | none | partition 35.57 mW, top 296.5 mW with the partitions (r35) (estimates) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.6% on M2 to M5, M6 and M7 carry too little wire to judge (r35, r38); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r35) |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r35); 70 / 50 / 20 ps: 0 / 0 / 2, worst 57.9 / 41.7 / >21.7 ps (r38); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r35) |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r35) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r35); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
@@ -117,13 +129,12 @@ cell estimates of the specification are not met: the partition's
 multipliers are split across stages to meet the clock, and the top's two
 pipelined CORDICs are about 45% of its cells (run r01).
 
-Run r24 is one `make signoff THREADS=8` on a clean clone at b133ba4; the
-top's synthesis, which does not depend on the partition, was built by
-`make synth-top` in the same checkout while the partition ran, and `make
-signoff` found it current. It ended `make signoff: 16 passed, 3 failed`
-(the top's sign-off and both correlations) after 4 h 56 min, with the
-hand-off views of both levels built last. Earlier runs, release 1.0 (r20, ce2880a) among them, are listed
-in `runs/README.rst`.
+Run r35 took 6 h 46 min. The top's synthesis, which does not depend on
+the partition, was built by `make synth-top` in the same checkout while
+the partition ran, and `make signoff` found it current. Development runs
+shared the machine with it, and the hand-off views of both levels were
+built last. Earlier runs, releases 1.0 (r20, ce2880a) and 1.1 (r24,
+b133ba4) among them, are listed in `runs/README.rst`.
 
 Also open:
 
@@ -150,13 +161,15 @@ Also open:
   62.4 ps at TT and 84 ends went over the placement margin, 82 of them
   input-port registers whose placement slack had risen out of the
   placement's 1,000 worst.
-- The top's M5 capacitance per um differs between layouts by more than
-  the 5% that requirement 8 allows: 0.1205 fF/um in r20, 0.1336 fF/um in
-  r24, 0.1451 fF/um in r30 and 0.1478 fF/um in r32, against 0.1344 fF/um
-  in the table. A table fitted over r30 and r27 (0.1481, branch `t9`,
-  run r34) lies within 0.2% of r32 and is not yet on main. M7
-  carries 24 nets in r30 and read 20% under the table. A table fitted on
-  one layout misses the next.
+- The top's layer capacitance per um differs between layouts by more than
+  the 5% that requirement 8 allows. M5 C was 0.1205 fF/um in r20, 0.1336
+  fF/um in r24, 0.1451 fF/um in r30 and r35 and 0.1478 fF/um in r32. M7,
+  with 24 to 52 nets, read 0.150 fF/um (r30, r35), 0.171 fF/um (r32) and
+  0.192 fF/um (r34). Three tables, each fitted on earlier layouts (r25 with
+  r24, r30 with r27, and r32 with r27 and r34), missed the next layout on
+  M5 or M7, so the layer part of requirement 8 at the top stays listed as
+  missed. The table at the head reads r35's M5 C 2.8% off and its M7 C
+  17% off.
 - The top's ECO reroutes the nets that its hold buffers join, and no stage
   times them before the trim: r30's one hold miss and r29's -14.6 ps come
   from there. The trim mends what a threshold-voltage swap can; a miss
@@ -179,8 +192,21 @@ Also open:
   35 um for one HB4xp67 at global route.
 - Repair at placement to a margin of 165 ps was tried in memory on r30's
   placement: it reached 165 ps on its estimate, and legalization then
-  took the worst slack to -15.2 ps; three passes ended at 123.0 ps. So
-  the top's margins cannot simply be raised to r30's losses.
+  took the worst slack to -15.2 ps; three passes ended at 123.0 ps. The
+  flow's own repair to 170 ps (r37) ended at +115.7 ps. So the top's
+  placement slack cannot simply be raised to r30's losses; whether margins
+  of 170 / 120 / 75 ps, repaired to where the stages reach, would cover
+  the losses is not known, since r37 did not finish.
+- The top's placement is not always repeatable. r35 placed the top byte
+  for byte as r27 did, and then rebuilt r30's layout, while r32's first
+  pass, from the same inputs and also with eight threads beside other
+  runs, gave a different placement database with equal figures and parted
+  from r30 at the clock tree. The cause was not traced.
+- The stage reports list each stage's 1,000 worst ends, so an end that is
+  among the 1,000 worst only after extraction has a loss known only as a
+  lower bound. In r38 two such input-port registers went over the
+  partition's 20 ps global-route margin (more than 21.3 and 21.7 ps),
+  behind an HB4xp67 hold buffer of 197 ps on their port path.
 - In r20's typical Liberty view of the top, `min_clock_tree_path` for a
   falling `clk` edge was above `max_clock_tree_path`; r24's typical view
   reads 243.1 to 275.8 ps in order. The cause was not traced.
