@@ -1058,8 +1058,10 @@ wire and one layout gives only 19 to 52 nets on it. Its M5 C moved from
 0.1205 fF/um in r20 to 0.1336 fF/um in r24, 0.1451 fF/um in r30 and
 0.1478 fF/um in r32 (M5 straps every 2.7 um from r25 on), so a table
 fitted on older layouts read up to 9.07% off (r32), against the 5% that
-the specification allows. The fitted M5 C is 0.1492 fF/um and M7 C 0.1760 fF/um. The new
-table has not yet been checked on a run of its own.
+the specification allows. The fitted M5 C is 0.1492 fF/um and M7 C 0.1760 fF/um. On r35's
+layout, which was built with the table before it, the new table reads M5
+C 2.8% and M7 C 17% off (24 nets). It has not yet been checked on a
+layout of its own.
 
 Each stage repairs setup to its own margin, and its hold repair keeps that
 margin. The loss of an endpoint is the slack that it lost from the stage to
