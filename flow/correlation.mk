@@ -156,7 +156,8 @@ correlate-rc-bad: $(TECH_TCL)
 	@echo "correlate_rc.py rejected tests/cases/layer_rc_doubled.tcl as it should"
 
 # Placement slack of a full period at the partition's outputs must exceed
-# any margin once extracted.
+# any margin once extracted, and a stage list cut off after its four worst
+# ends leaves the worst extracted ends undecided.
 correlate-margins-bad: $(TECH_TCL)
 	@mkdir -p $(CORRELATION_DIR)/bad
 	@if $(call margin_run,uora_ant,$(ANT_OUT),tests/cases/optimistic_endpoints,3_place margin_place,4,none,$(CORRELATION_DIR)/bad) \
@@ -165,3 +166,9 @@ correlate-margins-bad: $(TECH_TCL)
 	fi
 	grep -q "^FAIL margins uora_ant: 3_place: [0-9]* endpoints lose more than" $(CORRELATION_DIR)/bad/margins.log
 	@echo "correlate_margins.tcl rejected tests/cases/optimistic_endpoints as it should"
+	@if $(call margin_run,uora_ant,$(ANT_OUT),tests/cases/truncated_endpoints,3_place margin_place,4,none,$(CORRELATION_DIR)/bad) \
+	    > $(CORRELATION_DIR)/bad/truncated.log 2>&1; then \
+	  echo "correlate_margins.tcl passed tests/cases/truncated_endpoints"; exit 1; \
+	fi
+	grep -q "^FAIL margins uora_ant: 3_place: [0-9]* endpoints are .* not listed at the stage" $(CORRELATION_DIR)/bad/truncated.log
+	@echo "correlate_margins.tcl rejected tests/cases/truncated_endpoints as it should"

@@ -57,7 +57,7 @@ foreach {stage name} $stages {
 # Stage reports
 # ----------------------------------------------------------------------------
 
-# Worst endpoints of each stage, as {endpoint slack}, worst first
+# Endpoints of each stage, as {endpoint slack}, worst first
 set stage_slack [dict create]
 foreach {stage name} $stages {
   set rows {}
@@ -70,7 +70,7 @@ foreach {stage name} $stages {
   if {[llength $rows] < $count} {
     error "$reports/$stage.endpoints.rpt lists [llength $rows] endpoints, $count are needed"
   }
-  dict set stage_slack $stage [lrange $rows 0 [expr {$count - 1}]]
+  dict set stage_slack $stage $rows
 }
 
 # ----------------------------------------------------------------------------
@@ -137,7 +137,8 @@ if {$unannotated > 0} {
 
 # Endpoints among the worst after extraction that a stage report leaves
 # out had at least the slack of the report's last row at that stage, so
-# their loss is at least that slack minus the extracted one.
+# their loss is at least that slack minus the extracted one. Where that
+# bound is within the margin the end is undecided, and counts as unknown.
 set extracted_worst {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
   -sort_by_slack] {
@@ -152,8 +153,19 @@ puts [format "%-8s %9s %9s %9s %9s %9s %8s" stage margin_ps worst_ps median_ps e
 
 foreach {stage name} $stages {
   set margin [dict get $margins $stage]
-  set rows   [dict get $stage_slack $stage]
-  set bound  [lindex $rows end 1]
+  set every  [dict get $stage_slack $stage]
+  set bound  [lindex $every end 1]
+  set slack_of [dict create]
+  foreach row $every {
+    dict set slack_of {*}$row
+  }
+  set rows [lrange $every 0 [expr {$count - 1}]]
+  foreach row $extracted_worst {
+    set endpoint [lindex $row 0]
+    if {[dict exists $slack_of $endpoint] && [lsearch -exact -index 0 $rows $endpoint] < 0} {
+      lappend rows [list $endpoint [dict get $slack_of $endpoint]]
+    }
+  }
   set listed [dict create]
   set losses {}
   set over 0
@@ -187,6 +199,9 @@ foreach {stage name} $stages {
       lappend losses $loss
       puts $handle [format "%-8s %10s %10.1f %10s  %s" $stage ">[format %.1f $bound]" $extracted \
         ">[format %.1f $loss]" $endpoint]
+    } else {
+      incr unknown
+      puts $handle [format "%-8s %10s %10.1f %10s  %s" $stage "not listed" $extracted - $endpoint]
     }
   }
 
@@ -197,13 +212,13 @@ foreach {stage name} $stages {
     set worst  [format %.1f [lindex $losses end]]
     set median [format %.1f [lindex $losses [expr {[llength $losses] / 2}]]]
   }
-  puts [format "%-8s %9.1f %9s %9s %9d %9d %8d" $stage $margin $worst $median [llength $rows] $over $unknown]
+  puts [format "%-8s %9.1f %9s %9s %9d %9d %8d" $stage $margin $worst $median [dict size $listed] $over $unknown]
 
   if {$over > 0} {
     lappend failures "$stage: $over endpoints lose more than the $margin ps margin, worst $worst ps"
   }
   if {$unknown > 0} {
-    lappend failures "$stage: $unknown endpoints are missing or unconstrained after extraction"
+    lappend failures "$stage: $unknown endpoints are unconstrained after extraction or not listed at the stage"
   }
 }
 close $handle

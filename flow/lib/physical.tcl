@@ -271,16 +271,20 @@ proc report_stage {stage} {
   close $handle
   report_checks -path_delay min -digits 1 >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
-  report_worst_endpoints 1000 $build/reports/$stage.endpoints.rpt
+  report_endpoint_slack $build/reports/$stage.endpoints.rpt
 
   puts "$stage: WNS $wns ps, TNS $tns ps, utilization [dict get $figures util_pct]%,\
     $cells cells, SLVT [dict get $figures slvt_pct]%"
   return $figures
 }
 
-proc report_worst_endpoints {count path} {
+# Every constrained endpoint, worst first, so that the correlation reads
+# the loss of each end exactly, also of ends that only enter the worst
+# after extraction.
+proc report_endpoint_slack {path} {
   set handle [open $path w]
   puts $handle [format "%10s  %-60s %s" slack endpoint startpoint]
+  set count [llength [sta::endpoints]]
   foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -sort_by_slack] {
     puts $handle [format "%10.1f  %-60s %s" [get_property $end slack] \
