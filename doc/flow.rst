@@ -285,9 +285,27 @@ Stage margins
 Each stage repairs setup to a margin, ``margin_place``, ``margin_cts`` and
 ``margin_grt`` in ``setup.tcl``, so that a stage that closes leads to
 extracted timing that closes. ``scripts/correlate_margins.tcl`` (in
-``make correlate-<block>``) compares the 1,000 worst endpoints of each stage
-with the extracted final timing at SS and fails when one loses more than
-that stage's margin. At the top it times the partitions by their slow
+``make correlate-<block>``) compares the 1,000 worst endpoints of each stage,
+and the 1,000 worst after extraction, with the extracted final timing at SS
+and fails when one loses more than that stage's margin. Each stage lists the
+setup slack of every constrained endpoint in
+``reports/<stage>.endpoints.rpt``, so each loss is exact. An end that a
+list leaves out fails as unknown, unless the list's last row already puts
+it over the margin. Until commit 15f86f5 the lists stopped at the 1,000
+worst ends of each path group, and the check passed an end that was
+missing from a list while that bound lay within the margin. Read again with
+the current script, the runs leave the following numbers of such ends at
+placement, clock tree and global route, so none of them decided
+requirement 8.
+
+===== ============ ============ ============ =============
+Run   Level        Placement    Clock tree   Global route
+===== ============ ============ ============ =============
+r35   ``uora_ant`` 41           39           58
+r35   ``uora_top`` 137          104          69
+r36   ``uora_ant`` 48           42           57
+r38   ``uora_ant`` 50           42           52
+===== ============ ============ ============ ============= At the top it times the partitions by their slow
 Liberty views, as the stages do. Until commit b731660 it linked them as
 black boxes. OpenSTA gives a black box's bus the range ``[0:N-1]``, so the
 MSB landed on bit 0 and every partition bus pin was joined to the wrong

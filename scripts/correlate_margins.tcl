@@ -135,10 +135,11 @@ if {$unannotated > 0} {
   lappend failures "$unannotated drivers without parasitics, see $out_dir/annotation.rpt"
 }
 
-# Endpoints among the worst after extraction that a stage report leaves
-# out had at least the slack of the report's last row at that stage, so
-# their loss is at least that slack minus the extracted one. Where that
-# bound is within the margin the end is undecided, and counts as unknown.
+# A stage report lists every constrained endpoint. One from an older run
+# may stop at the 1,000 worst of each path group, and an endpoint that it
+# leaves out had at least the slack of the list's 1,000th row, so its loss
+# is at least that slack minus the extracted one. Where that bound is
+# within the margin the end is undecided, and counts as unknown.
 set extracted_worst {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
   -sort_by_slack] {
@@ -154,7 +155,7 @@ puts [format "%-8s %9s %9s %9s %9s %9s %8s" stage margin_ps worst_ps median_ps e
 foreach {stage name} $stages {
   set margin [dict get $margins $stage]
   set every  [dict get $stage_slack $stage]
-  set bound  [lindex $every end 1]
+  set bound  [lindex $every [expr {$count - 1}] 1]
   set slack_of [dict create]
   foreach row $every {
     dict set slack_of {*}$row
