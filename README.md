@@ -34,8 +34,8 @@ partition only.
 |---|---|---|
 | `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r35; r32, r27 the same); SIGNOFF PASS on main's head (r38) | nothing |
 | `uora_top` sign-off | SIGNOFF PASS, 29 passed (r35) | nothing; setup +12.3 ps at SS and hold +6.2 ps at FF after the trim stage's one swap |
-| requirement 8, partition | FAIL (r35); FAIL by 2 ends at main's head (r38) | r35: layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends over the 65 / 50 / 20 ps margins, worst 68.2 ps at `u_pass.sum_d_re_slot[4]`. r38: 0 / 0 / 2 over 70 / 50 / 20 ps, two input-port registers behind a hold buffer whose global-route slack lies beyond the stage's 1,000 worst, a loss of more than 21.7 ps |
-| requirement 8, top | FAIL (r35) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps: the report FIFO's room flags, `u_report.committed[1]` to `[3]` and three CORDIC registers |
+| requirement 8, partition | FAIL (r35); FAIL by 2 ends at main's head (r38) | r35: layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends over the 65 / 50 / 20 ps margins, worst 68.2 ps at `u_pass.sum_d_re_slot[4]`. r38: 0 / 0 / 2 over 70 / 50 / 20 ps, two input-port registers behind a hold buffer whose global-route slack lies beyond the stage's 1,000 worst, a loss of more than 21.7 ps. Both runs leave 39 to 58 ends a stage undecided, read again with the current check |
+| requirement 8, top | FAIL (r35) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps: the report FIFO's room flags, `u_report.committed[1]` to `[3]` and three CORDIC registers; 137 / 104 / 69 ends undecided, read again with the current check |
 | flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r35), each check also failing on its bad input | nothing |
 
 Since r35, main carries three changes. The two in the partition were run
@@ -44,9 +44,10 @@ and its refitted layer table has not been checked on a layout of its own.
 The next `make signoff` at the head checks both levels.
 
 - The partition's placement margin is 70 ps instead of 65 ps, from the
-  worst placement loss of r27 and r32 (68.2 ps). With it, r36 met
-  requirement 8 at the partition (0 / 0 / 0 ends over, worst 62.5 / 43.1 /
-  15.0 ps), and failed sign-off on two clock pins at 60.87 ps
+  worst placement loss of r27 and r32 (68.2 ps). With it, r36 counted 0 /
+  0 / 0 ends over the margins at the partition (worst 62.5 / 43.1 / 15.0
+  ps), with 48 / 42 / 57 ends that its 1,000-end stage lists left
+  undecided, and failed sign-off on two clock pins at 60.87 ps
   (`runs/r36_partition_margin_refit.rst`).
 - Every SRAM clock pin of the partition joins its leaf through a clock
   buffer of its own. `u_ltf0`'s 25 fF on a leaf of 17 flops had caused
@@ -119,7 +120,7 @@ r38 where it differs. Rows that name r24 were last measured on release
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35%, top 1.35% on VSS (r35) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
 | Power at TT on the bench's workload | none | partition 35.57 mW, top 296.5 mW with the partitions (r35) (estimates) |
 | Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.6% on M2 to M5, M6 and M7 carry too little wire to judge (r35, r38); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r35) |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r35); 70 / 50 / 20 ps: 0 / 0 / 2, worst 57.9 / 41.7 / >21.7 ps (r38); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r35) |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r35); 70 / 50 / 20 ps: 0 / 0 / 2, worst 57.9 / 41.7 / >21.7 ps (r38); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r35); every run up to r38 leaves ends undecided (`doc/flow.rst`, Correlation) |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r35) |
 | Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r35); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
@@ -202,11 +203,16 @@ Also open:
   pass, from the same inputs and also with eight threads beside other
   runs, gave a different placement database with equal figures and parted
   from r30 at the clock tree. The cause was not traced.
-- The stage reports list each stage's 1,000 worst ends, so an end that is
-  among the 1,000 worst only after extraction has a loss known only as a
-  lower bound. In r38 two such input-port registers went over the
-  partition's 20 ps global-route margin (more than 21.3 and 21.7 ps),
-  behind an HB4xp67 hold buffer of 197 ps on their port path.
+- Up to commit 15f86f5 the stage reports listed the 1,000 worst ends of
+  each path group, and the margin check passed an end among the 1,000
+  worst after extraction that a stage list left out whenever the list's
+  last row put it within the margin. Read again with the current check,
+  r35 leaves 41 / 39 / 58 such ends undecided in the partition and 137 /
+  104 / 69 at the top, r36 48 / 42 / 57 and r38 50 / 42 / 52, so no run
+  before r39 decided requirement 8 (`doc/flow.rst`, Correlation). The
+  stages now list every constrained endpoint. In r38 two input-port
+  registers behind an HB4xp67 hold buffer of 197 ps, which the ECO added,
+  went over the partition's 20 ps global-route margin even on the bound.
 - In r20's typical Liberty view of the top, `min_clock_tree_path` for a
   falling `clk` edge was above `max_clock_tree_path`; r24's typical view
   reads 243.1 to 275.8 ps in order. The cause was not traced.
