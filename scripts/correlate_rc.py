@@ -6,6 +6,7 @@
 
 import argparse
 import math
+import random
 import re
 import statistics
 import sys
@@ -206,6 +207,15 @@ def implied_values(nets, values, index, layers, share):
     return found
 
 
+# Range that holds 90% of the medians of the errors resampled with
+# replacement, which shows how far a layer's median can move with the
+# choice of nets alone
+def median_interval(errors, draws=1000):
+    generator = random.Random(1)
+    medians = sorted(statistics.median(generator.choices(errors, k=len(errors))) for _ in range(draws))
+    return medians[draws // 20], medians[draws - draws // 20 - 1]
+
+
 def fit(nets, values, layers, share, rounds=8):
     fitted = {layer: list(values[layer]) for layer in values}
     for _ in range(rounds):
@@ -277,7 +287,7 @@ def main():
     failures = []
     notes = []
     lines = [f"{'layer':<6} {'value':<3} {'pre-route':>10} {'extracted':>10} {'median_pct':>10} "
-             f"{'abs_pct':>8} {'nets':>6} {'wire_pct':>8}"]
+             f"{'abs_pct':>8} {'nets':>6} {'wire_pct':>8} {'median_90pct':>16}"]
     for index, label in ((0, "R"), (1, "C")):
         found = implied_values(nets, values, index, layers, args.share)
         for layer in layers:
@@ -297,8 +307,10 @@ def main():
             median = statistics.median(errors)
             spread = statistics.median(abs(error) for error in errors)
             middle = statistics.median(implied for _, implied in rows)
+            low, high = median_interval(errors)
             lines.append(f"{layer:<6} {label:<3} {used:>10.4g} {middle:>10.4g} {median:>+10.2f} "
-                         f"{spread:>8.2f} {len(rows):>6} {usage[layer]:>8.2f}")
+                         f"{spread:>8.2f} {len(rows):>6} {usage[layer]:>8.2f} "
+                         f"{f'{low:+.1f}..{high:+.1f}':>16}")
             if not math.isfinite(median) or abs(median) > args.limit_pct:
                 failures.append(f"{layer} {label}: median error {median:+.2f}%, "
                                 f"limit {args.limit_pct:g}%")
