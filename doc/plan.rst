@@ -1061,7 +1061,17 @@ fitted on older layouts read up to 9.07% off (r32), against the 5% that
 the specification allows. The fitted M5 C is 0.1492 fF/um and M7 C 0.1760 fF/um. On r35's
 layout, which was built with the table before it, the new table reads M5
 C 2.8% and M7 C 17% off (24 nets). It has not yet been checked on a
-layout of its own.
+layout of its own. A table pooled over r27, r32, r34 and r35 gives M7 C
+0.1736 fF/um, 1.4% from the committed one, so adding layouts does not
+settle M7.
+
+The limit applies to a median over a few dozen nets, which scatters with
+the choice of nets. ``scripts/correlate_rc.py`` reports, for each layer,
+the range that holds 90% of the medians of 1,000 resamples of its nets.
+On r35's top that range is -16.4% to +32.8% for M7 C (24 nets) and -3.8%
+to +6.8% for M5 C (502 nets), against -1.1% to +1.7% for M2 C (1,607
+nets). So no single value for M7 can be expected to fall within 5% of the
+next layout's median, and M5 only just.
 
 Each stage repairs setup to its own margin, and its hold repair keeps that
 margin. The loss of an endpoint is the slack that it lost from the stage to
