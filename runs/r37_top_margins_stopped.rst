@@ -11,8 +11,11 @@ r34. Each stage repairs to its margin.
 
 The run was stopped twice in detailed routing by the machine's memory
 (r35's and r36's routing and ECO took 13 to 20 GB each beside it) and a
-third time by hand, so that the partition trial r38 could finish. It has
-no routed figure, and no correlation.
+third time by hand, so that the partition trial r38 could finish. It was
+taken up once more from its global-route database and stopped by hand at
+70% of detailed routing, since r41 repeats its settings on the partition
+at main's head with stage lists of every endpoint. It has no routed
+figure, and no correlation.
 
 Results
 =======
