@@ -31,7 +31,11 @@ report_clock_latency > $build/reports/4_cts.latency.rpt
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $margin_cts -repair_tns 100 -verbose
-# Hold buffers must not spend the setup margin bought just above
+# Hold buffers must not spend the setup margin bought just above. A block
+# may keep cells out of the repair (hold_dont_use).
+if {[info exists hold_dont_use]} {
+  set_dont_use [get_lib_cells $hold_dont_use]
+}
 if {$cts_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $margin_cts -verbose
 }

@@ -50,7 +50,11 @@ repair_design {*}[wire_length_option] -slew_margin $grt_slew_margin -cap_margin 
 reroute_changes
 
 repair_timing -setup -setup_margin $margin_grt -repair_tns 100 -verbose
-# Hold buffers must not spend the setup margin bought just above
+# Hold buffers must not spend the setup margin bought just above. A block
+# may keep cells out of the repair (hold_dont_use).
+if {[info exists hold_dont_use]} {
+  set_dont_use [get_lib_cells $hold_dont_use]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $margin_grt -verbose
 reroute_changes
 

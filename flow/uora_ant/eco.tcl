@@ -13,6 +13,7 @@ set eco_clock_slew    66.0
 # levels reads hold inside a partition a few ps worse than the partition
 # alone, so the partition keeps that margin.
 set eco_hold_margin   10.0
+set eco_hold_dont_use {*/HB*}
 
 # Slow-corner slew (ps) above which a data input gets a repeater on its
 # net, 10% under the 320 ps limit, and the repeater. The partition's ECO

@@ -78,6 +78,13 @@ set margin_cts           50.0
 set hold_margin          10.0
 set cts_hold_repair       1
 
+# Hold repair uses buffers, not the HB delay cells. In r39 one HB4xp67 for
+# a 0.3 ps miss on tone_data[19] drove 10 fF once routed, took 81.7 ps at
+# FF and 197 ps at SS, and left +92.3 ps of hold, and two more on
+# cfg_stf_pmin[15] left +47.8 ps. The input port registers so lost up to
+# 262 ps of setup from placement to extraction.
+set hold_dont_use        {*/HB*}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
