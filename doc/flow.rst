@@ -95,7 +95,9 @@ not spend the slack that the setup repair has just bought. The ECO's
 margin is weaker than the stages', because its repair times the nets that
 it makes by wire-load models. At the top it therefore uses buffers only,
 whose delay hardly moves with their wire, after an HB4xp67 hold cell cost
-a CORDIC path 240 ps in r27 (``runs/r29_top_eco_hold.rst``). The top leaves
+a CORDIC path 240 ps in r27 (``runs/r29_top_eco_hold.rst``). The partition
+does the same in its ECO and at its clock-tree and global-route stages
+(``hold_dont_use``) since r42. The top leaves
 out mirroring after its clock tree, since that step mirrored a different
 number of cells in two runs from the same database (r27, r28).
 
@@ -335,7 +337,9 @@ ten of the 1,000 worst ends stayed within in r11 and r12, and until r26 the
 partition's were 60, 45 and 15 ps, from r09 and r11. The partition's
 placement margin was 65 ps until r36. The partition's
 margins leave out nine input port ends that got hold
-buffers after their stage and lost up to 285 ps. Run with these margins on
+buffers after their stage and lost up to 285 ps. Since r42 the
+partition's hold repair leaves out the HB delay cells, and no input port
+end is over a margin there (``runs/r42_partition_hold_buffers.rst``). Run with these margins on
 the data of the runs that supplied them, the corrected check counts the
 following ends over their margins.
 

@@ -1035,7 +1035,11 @@ the router's patches from the wires, then reads that extraction, gives each
 flop whose clock pin has a slow-corner slew over the block's threshold (66
 ps in the partition, 58 ps at the top) a clock buffer of its own, repairs
 hold to a margin of 10 ps in the partition and 4 ps at the top, places only
-the new cells and routes again only the nets whose pins changed. The top's
+the new cells and routes again only the nets whose pins changed. Hold is
+repaired with buffers only, at both levels, and in the partition at the
+clock-tree and global-route stages too. The HB delay cells overshoot: in
+r39 one of them, put on ``tone_data[19]`` for a miss of 0.3 ps, took 197
+ps at SS once routed and left +92.3 ps of hold at FF. The top's
 leaf wires are longer, and their slew changes little between corners, so a
 lower threshold holds its pins under the limit at the typical corner. The
 partition keeps the larger margin because flat timing across both levels
@@ -1060,8 +1064,8 @@ wire and one layout gives only 19 to 52 nets on it. Its M5 C moved from
 fitted on older layouts read up to 9.07% off (r32), against the 5% that
 the specification allows. The fitted M5 C is 0.1492 fF/um and M7 C 0.1760 fF/um. On r35's
 layout, which was built with the table before it, the new table reads M5
-C 2.8% and M7 C 17% off (24 nets). It has not yet been checked on a
-layout of its own. A table pooled over r27, r32, r34 and r35 gives M7 C
+C 2.8% and M7 C 17% off (24 nets). On r39's layout, the first that was
+built with it, it reads M5 C 2.43% and M7 C 4.71% off (22 nets). A table pooled over r27, r32, r34 and r35 gives M7 C
 0.1736 fF/um, 1.4% from the committed one, so adding layouts does not
 settle M7.
 
@@ -1070,7 +1074,7 @@ the choice of nets. ``scripts/correlate_rc.py`` reports, for each layer,
 the range that holds 90% of the medians of 1,000 resamples of its nets.
 On r35's top that range is -16.4% to +32.8% for M7 C (24 nets) and -3.8%
 to +6.8% for M5 C (502 nets), against -1.1% to +1.7% for M2 C (1,607
-nets). So no single value for M7 can be expected to fall within 5% of the
+nets), and on r39's -10.0% to +27.9% for M7 C. So no single value for M7 can be expected to fall within 5% of the
 next layout's median, and M5 only just.
 
 Each stage repairs setup to its own margin, and its hold repair keeps that

@@ -103,6 +103,11 @@ r35    uora_top     final (trim)   +12.3 (so)   0          +6.2 (so) n/a        
 r36    uora_ant     final (trim)   +31.7 (so)   0          +5.6 (so) n/a          0         7,679.6 (53.06%), placement margin 70 ps, clock slew over
 r37    uora_top     global route   +75.7        0          not read  not read     n/a       (68.33%), margins 170 / 120 / 75 ps, stopped
 r38    uora_ant     final (trim)   +24.4 (so)   0          +6.6 (so) n/a          0         7,682.1 (53.08%), SRAM clock buffers, SIGNOFF PASS
+r39    uora_ant     final (trim)   +24.4 (so)   0          +6.6 (so) n/a          0         7,682.1 (53.08%), release, equals r38, SIGNOFF PASS
+r39    uora_top     final (trim)   +12.0 (so)   0          +7.6 (so) n/a          0         6,311.7 (68.34%), release, complete stage lists, SIGNOFF PASS
+r40    uora_ant     final (trim)   +32.0 (so)   0          +11.5 (so) n/a         0         7,818.7 (53.74%), hold margin 20 ps, slew over
+r41    uora_top     detailed route +71.4        0          not read  not read     n/a       (68.33%), margins 170 / 120 / 75 ps, stopped in the ECO
+r42    uora_ant     final (trim)   +24.8 (so)   0          +9.8 (so) n/a          0         7,729.2 (53.30%), hold repair without HB cells, SIGNOFF PASS
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

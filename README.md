@@ -10,7 +10,7 @@ each unit. The `uora_top` top combines the sums, closes a three-pass timing
 and frequency correction loop and classifies the units. The target is ASAP7
 at 850 MHz (SS, 0.63 V, 100 C).
 
-![uora_top routed, run r35](runs/img/uora_top_route.png)
+![uora_top routed, run r39](runs/img/uora_top_route.png)
 
 The specification is in `doc/plan.rst` (function, arithmetic, pipeline,
 clocking, floorplan, budgets) and `doc/interface.rst` (ports, formats,
@@ -20,48 +20,45 @@ what covers each.
 ## Status
 
 **Both levels are signed off from one `make signoff THREADS=8` on a clean
-clone** at e29f5e6 (run r35, `runs/r35_release_clean.rst`): SIGNOFF PASS
+clone** at 15f86f5 (run r39, `runs/r39_release_clean.rst`): SIGNOFF PASS
 uora_ant (28 checks) and SIGNOFF PASS uora_top (29 checks), each with its
-run record. Flat timing, the final-layout checks, scan shift, the
-scan-port proofs and the turnaround count pass on the same run, each also
-failing on its bad input, the hand-off views are built, and `make
-signoff` ended `17 passed, 2 failed`, the two being the correlations.
-Requirement 8 is not met at either level on that run, so the exit
-criteria are not all met. Release 1.1 (b133ba4, run r24) signed off the
-partition only.
+run record. Flat timing, the final-layout checks, scan shift, the scan-port proofs and the turnaround count pass on the same run, each also failing on its bad input, the hand-off views are built, and `make signoff` ended `17 passed, 2 failed` after 6 h 40 min, the two failures being the correlations. Requirement 8 is not met at either level, so the
+exit criteria are not all met. r35 (e29f5e6) had signed off both levels
+before, and release 1.1 (b133ba4, run r24) the partition only.
+
+r39 is the first run whose stage reports list every constrained endpoint,
+so its losses are exact. Up to r38 the lists stopped at the 1,000 worst
+ends, and the margin check passed the ends that they left out, 39 to 58 a
+stage in the partition and up to 137 at the top (`doc/flow.rst`,
+Correlation). Those ends are mostly input port registers, and r39 shows
+them over the margins at both levels: hold repair after the stage put
+HB4xp67 delay cells on their port paths, which cost up to 197 ps each at
+SS and left 48 to 92 ps of hold where a few ps were missing.
 
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r35; r32, r27 the same); SIGNOFF PASS on main's head (r38) | nothing |
-| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r35) | nothing; setup +12.3 ps at SS and hold +6.2 ps at FF after the trim stage's one swap |
-| requirement 8, partition | FAIL (r35); FAIL by 2 ends at main's head (r38) | r35: layer R and C pass; 1 / 0 / 0 of the 1,000 worst ends over the 65 / 50 / 20 ps margins, worst 68.2 ps at `u_pass.sum_d_re_slot[4]`. r38: 0 / 0 / 2 over 70 / 50 / 20 ps, two input-port registers behind a hold buffer whose global-route slack lies beyond the stage's 1,000 worst, a loss of more than 21.7 ps. Both runs leave 39 to 58 ends a stage undecided, read again with the current check |
-| requirement 8, top | FAIL (r35) | M5 C -7.41% and M7 C +20.08% (24 nets), every other layer within 0.5%; 7 / 3 / 3 ends over the 115 / 95 / 65 ps margins, worst 161.3 / 111.6 / 66.3 ps: the report FIFO's room flags, `u_report.committed[1]` to `[3]` and three CORDIC registers; 137 / 104 / 69 ends undecided, read again with the current check |
-| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r35), each check also failing on its bad input | nothing |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r39; r38 and r35 the same) | nothing |
+| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r39; r35 the same) | nothing; setup +12.0 ps at SS and hold +7.6 ps at FF |
+| requirement 8, partition | FAIL (r39); met by r42 at main's head, a partition-only run | r39: layer R and C pass; 26 / 22 / 12 ends over the 70 / 50 / 20 ps margins, worst 262.0 / 184.8 / 192.6 ps, all of them input port registers (`tone_value`, `stf_pmin`, `sample_data`) behind HB4xp67 hold cells added after the stage |
+| requirement 8, top | FAIL (r39) | layer R and C pass (M5 C +2.43%, M7 C +4.71% on 22 nets); 69 / 24 / 25 ends over the 115 / 95 / 65 ps margins, worst 175.0 / 113.6 / 81.3 ps: `u_desc.intake`, behind an HB4xp67 of 105 ps on `trig_valid` and clocked at 453.2 ps against the 539.7 ps that its port budget counts from, and the slow-corner CORDIC's stages 4 to 6, behind hold buffers such as a BUFx2 of 81.5 ps on 9.9 fF |
+| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r39), each check also failing on its bad input | nothing |
 
-Since r35, main carries three changes. The two in the partition were run
-on the partition alone (r36 and r38). The top has not been built on them,
-and its refitted layer table has not been checked on a layout of its own.
-The next `make signoff` at the head checks both levels.
+Since r39, main carries r42's change to the partition's hold repair
+(below), and two changes to its checks: the margin check bounds an end
+missing from an older list by the list's 1,000th row again, and the layer
+check reports how far each layer's median can move with the choice of
+nets. Three trials followed r39:
 
-- The partition's placement margin is 70 ps instead of 65 ps, from the
-  worst placement loss of r27 and r32 (68.2 ps). With it, r36 counted 0 /
-  0 / 0 ends over the margins at the partition (worst 62.5 / 43.1 / 15.0
-  ps), with 48 / 42 / 57 ends that its 1,000-end stage lists left
-  undecided, and failed sign-off on two clock pins at 60.87 ps
-  (`runs/r36_partition_margin_refit.rst`).
-- Every SRAM clock pin of the partition joins its leaf through a clock
-  buffer of its own. `u_ltf0`'s 25 fF on a leaf of 17 flops had caused
-  r36's clock-pin miss. In r38 the worst clock pin read 52.3 ps at TT,
-  and the partition was signed off
-  (`runs/r38_partition_sram_clock_buffers.rst`).
-- The top's layer table is fitted over r32, r27 and r34 together (M5 C
-  0.1492 fF/um, M7 C 0.1760 fF/um). It reads r35's M5 C 2.8% off and its
-  M7 C 17% off.
-
-A trial of the top with margins of 170 / 120 / 75 ps from r30's and r32's
-losses (r37, `runs/r37_top_margins_stopped.rst`) was stopped in detailed
-routing by the machine's memory. Its placement repair ended at +115.7 ps
-against its 170 ps target.
+- r40 (`runs/r40_partition_hold_margin.rst`, not merged): hold repaired to
+  20 ps at the partition's stages moved the hold buffers from the ECO to
+  the clock tree (1,408 more cells) and made the losses worse (46 / 17 /
+  2 ends over).
+- r41 (`runs/r41_top_margins_head_partition.rst`, not merged): the top at
+  margins of 170 / 120 / 75 ps reached +71.4 ps after detailed routing,
+  against r39's +28.9 ps, and was stopped by memory in its ECO.
+- r42 (`runs/r42_partition_hold_buffers.rst`): the partition's hold
+  repair with buffers only, the HB cells kept out, at every stage and in
+  the ECO. It met requirement 8 at the partition, 0 / 0 / 0 ends over with worst losses of 64.9 / 45.4 / 12.4 ps and layer R and C within 2.00%, and was signed off (SIGNOFF PASS, 28 passed) for 1,058 more cells (+0.6% of cell area). It is merged, so main's partition is r42's. The top has not been built on it, and flat timing has not been run with it.
 
 Since release 1.1, main also carries these changes:
 
@@ -87,42 +84,41 @@ Since release 1.1, main also carries these changes:
   the top's one hold end from -2.1 to +6.2 ps.
 
 The records are `runs/r27_report_write_margins.rst` to
-`runs/r38_partition_sram_clock_buffers.rst`. The trials r33, r34 and r37
-are on branches that are not merged.
+`runs/r42_partition_hold_buffers.rst`. The trials r33, r34, r37, r40 and
+r41 are on branches that are not merged.
 
 CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 25
 minutes on a clean clone at 68899d5, beside r35's own checks.
 
-The following table gives each target against the latest figure: both
-levels from r35 at e29f5e6, and for the partition at main's head from
-r38 where it differs. Rows that name r24 were last measured on release
-1.1 (b133ba4).
+The following table gives each target against the latest figure, from
+r39 at 15f86f5 unless a row names another run. Rows that name r24 were
+last measured on release 1.1 (b133ba4).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r35; r38 at the head) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r35) |
-| Partition, placed slow-corner setup slack | -59 ps or better | +64.9 ps, TNS 0 (r35); +70.3 ps (r38) |
-| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r35) |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +21.9 ps (SS), +217.6 ps (TT), +245.4 ps (FF); hold +7.4 ps (FF) (r35); setup +24.4 ps (SS), hold +6.6 ps (FF) (r38) |
-| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.3 ps (SS), +157.3 ps (TT), +207.2 ps (FF); hold +23.8 ps (SS), +15.9 ps (TT), +6.2 ps (FF) (r35) |
-| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +12.3 ps (SS), +228.2 ps (FF); hold +13.7 ps (SS), +2.7 ps (FF); both modes (r35) |
-| Slew at SS | 320 ps | no pin over at either level (r35) |
-| Clock-pin slew at TT | 60 ps | partition 55.0 ps (r35), 52.3 ps (r38); top 48.4 ps (r35) |
-| Port registers' skew to the mean at SS | 58.8 ps | partition 35.9 ps (r35), 31.4 ps (r38); top 35.7 ps (r35) |
-| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r35) |
-| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r35) |
-| Partition cells | 28,000 planned | 61,092 synthesized, 63,085 routed (r35) |
-| Top cells | 14,000 planned | 39,303 synthesized, 44,816 routed (r35) |
-| SLVT share of cells | 32% a level | partition 10.8%, top 4.0%, routed (r35) |
-| Partition utilization | 52% | 53.04% routed (r35), 53.08% (r38) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r39) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r39) |
+| Partition, placed slow-corner setup slack | -59 ps or better | +70.3 ps, TNS 0 (r39) |
+| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r39) |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +24.4 ps (SS), +221.7 ps (TT), +249.2 ps (FF); hold +20.0 ps (SS), +16.2 ps (TT), +6.6 ps (FF) (r39) |
+| Top, routed, extracted setup and hold, every mode and corner | met | setup +12.0 ps (SS), +184.6 ps (TT), +234.2 ps (FF); hold +23.8 ps (SS), +15.3 ps (TT), +7.6 ps (FF) (r39) |
+| Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +12.0 ps (SS), +250.5 ps (FF); hold +17.8 ps (SS), +4.6 ps (FF); both modes (r39) |
+| Slew at SS | 320 ps | no pin over at either level (r39) |
+| Clock-pin slew at TT | 60 ps | partition 52.3 ps, top 50.4 ps (r39) |
+| Port registers' skew to the mean at SS | 58.8 ps | partition 31.4 ps, top 30.8 ps (r39) |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r39) |
+| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r39) |
+| Partition cells | 28,000 planned | 61,092 synthesized, 63,147 routed (r39) |
+| Top cells | 14,000 planned | 39,303 synthesized, 44,737 routed (r39) |
+| SLVT share of cells | 32% a level | partition 11.2%, top 4.7%, routed (r39) |
+| Partition utilization | 52% | 53.08% routed (r39) |
 | Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.35%, top 1.35% on VSS (r35) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.57 mW at TT) |
-| Power at TT on the bench's workload | none | partition 35.57 mW, top 296.5 mW with the partitions (r35) (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.6% on M2 to M5, M6 and M7 carry too little wire to judge (r35, r38); top within 0.5% but M5 C -7.41% and M7 C +20.08% (r35) |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 65 / 50 / 20 ps: 1 / 0 / 0 ends over, worst 68.2 / 47.4 / 18.6 ps (r35); 70 / 50 / 20 ps: 0 / 0 / 2, worst 57.9 / 41.7 / >21.7 ps (r38); top 115 / 95 / 65 ps: 7 / 3 / 3 ends over, worst 161.3 / 111.6 / 66.3 ps (r35); every run up to r38 leaves ends undecided (`doc/flow.rst`, Correlation) |
-| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r35) |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r35); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top 1.35% on VSS (r39) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.56 mW at TT) |
+| Power at TT on the bench's workload | none | partition 35.56 mW, top 296.4 mW with the partitions (r39) (estimates) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.53% on M2 to M5, M6 and M7 carry too little wire to judge (r39), within 2.00% (r42); top within 4.71% on M2 to M7, M5 C +2.43% and M7 C +4.71% on 22 nets (r39) |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 70 / 50 / 20 ps: 26 / 22 / 12 ends over, worst 262.0 / 184.8 / 192.6 ps (r39); top 115 / 95 / 65 ps: 69 / 24 / 25 ends over, worst 175.0 / 113.6 / 81.3 ps (r39); the first run with every endpoint in the stage lists |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r39) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r39); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
@@ -130,7 +126,7 @@ cell estimates of the specification are not met: the partition's
 multipliers are split across stages to meet the clock, and the top's two
 pipelined CORDICs are about 45% of its cells (run r01).
 
-Run r35 took 6 h 46 min. The top's synthesis, which does not depend on
+Run r39 took 6 h 40 min. The top's synthesis, which does not depend on
 the partition, was built by `make synth-top` in the same checkout while
 the partition ran, and `make signoff` found it current. Development runs
 shared the machine with it, and the hand-off views of both levels were
@@ -147,11 +143,12 @@ Also open:
 - Review items C7 to C9 of the top's clock and chains (`doc/design_review.rst`)
   are open: a chain ending in the north-east strip, chain bands that ignore
   clock branches, and spread leaf clusters.
-- The top's tree delivers 67.3 to 85.8 ps of slew at SS to the clock pins
-  of the partitions (r24), over 76 ps at five of them, while the partition
+- The top's tree delivers 69.8 to 88.3 ps of slew at SS to the clock pins
+  of the partitions (r35), over 76 ps at four of them, while the partition
   views are built at 76 ps; sign-off's 60 ps clock-pin check does not look
   at those pins (`doc/integration.rst`). Each `clkbuf_part_N` drives two
-  partition clock pins of 12.3 fF each.
+  partition clock pins of 12.3 fF each. Views built at 90 ps (r41, not
+  merged) moved the partition's mean clock arrival at SS by 1.6 ps.
 - The partition's `u_pass.stage_unit_first[8]` clears 320 sum bits through
   a synthesis chain of 16 buffers, and starts 20 of the 22 placement losses
   over 50 ps in r27. The router reaches the chain's loads by longer paths
@@ -168,9 +165,12 @@ Also open:
   with 24 to 52 nets, read 0.150 fF/um (r30, r35), 0.171 fF/um (r32) and
   0.192 fF/um (r34). Three tables, each fitted on earlier layouts (r25 with
   r24, r30 with r27, and r32 with r27 and r34), missed the next layout on
-  M5 or M7, so the layer part of requirement 8 at the top stays listed as
-  missed. The table at the head reads r35's M5 C 2.8% off and its M7 C
-  17% off.
+  M5 or M7. The table fitted over r32, r27 and r34 reads r35's M7 C 17%
+  off and r39's 4.71% off, so r39 passes on the layers. The median of 22
+  to 52 nets moves with the choice of nets: on r39 the range that holds
+  90% of the medians of resampled nets is -10.0% to +27.9% for M7 C and
+  -3.0% to +5.2% for M5 C (`doc/plan.rst`, Correlation), so the next
+  layout can miss again with the same table.
 - The top's ECO reroutes the nets that its hold buffers join, and no stage
   times them before the trim: r30's one hold miss and r29's -14.6 ps come
   from there. The trim mends what a threshold-voltage swap can; a miss
