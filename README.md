@@ -197,7 +197,14 @@ Also open:
   flow's own repair to 170 ps (r37) ended at +115.7 ps. So the top's
   placement slack cannot simply be raised to r30's losses; whether margins
   of 170 / 120 / 75 ps, repaired to where the stages reach, would cover
-  the losses is not known, since r37 did not finish.
+  the losses is not known, since neither r37 nor r41 finished.
+- The top's global-route stage still repairs hold with the HB delay
+  cells, which the partition and both ECOs leave out. In r39 one of them
+  (105.2 ps at SS) sits on `trig_valid`'s path to `u_desc.intake`, whose
+  registers are also clocked 86.5 ps before the arrival that the port's
+  budget counts from. Together they make the top's worst placement losses
+  (up to 175.0 ps). Keeping HB cells out there, and a clock branch for
+  `u_desc` at the mean arrival, are the next changes to try at the top.
 - The top's placement is not always repeatable. r35 placed the top byte
   for byte as r27 did, and then rebuilt r30's layout, while r32's first
   pass, from the same inputs and also with eight threads beside other
