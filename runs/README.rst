@@ -161,3 +161,6 @@ in 20 minutes and ended ``16 passed, 0 failed``.
 A clone at 68899d5, with the partition's 70 ps placement margin, its SRAM
 clock buffers and the top's table fitted over r32, r27 and r34, ran it
 beside r35's own checks in 25 minutes and ended ``16 passed, 0 failed``.
+A clone at 0be9bf2, with complete stage lists and the partition's hold
+repair without HB cells, ran it beside r39's own checks in 26 minutes and
+ended ``16 passed, 0 failed``.

@@ -87,8 +87,9 @@ The records are `runs/r27_report_write_margins.rst` to
 `runs/r42_partition_hold_buffers.rst`. The trials r33, r34, r37, r40 and
 r41 are on branches that are not merged.
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 25
-minutes on a clean clone at 68899d5, beside r35's own checks.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 26
+minutes on a clean clone at 0be9bf2, with r42's hold repair, beside r39's
+own checks. Later commits change only records and documents.
 
 The following table gives each target against the latest figure, from
 r39 at 15f86f5 unless a row names another run. Rows that name r24 were
