@@ -22,7 +22,11 @@ what covers each.
 **Both levels are signed off from one `make signoff THREADS=8` on a clean
 clone** at 15f86f5 (run r39, `runs/r39_release_clean.rst`): SIGNOFF PASS
 uora_ant (28 checks) and SIGNOFF PASS uora_top (29 checks), each with its
-run record. Flat timing, the final-layout checks, scan shift, the scan-port proofs and the turnaround count pass on the same run, each also failing on its bad input, the hand-off views are built, and `make signoff` ended `17 passed, 2 failed` after 6 h 40 min, the two failures being the correlations. Requirement 8 is not met at either level, so the
+run record. Flat timing, the final-layout checks, scan shift, the
+scan-port proofs and the turnaround count pass on the same run, each also
+failing on its bad input, the hand-off views are built, and `make signoff`
+ended `17 passed, 2 failed` after 6 h 40 min, the two failures being the
+correlations. Requirement 8 is not met at either level, so the
 exit criteria are not all met. r35 (e29f5e6) had signed off both levels
 before, and release 1.1 (b133ba4, run r24) the partition only.
 
@@ -58,7 +62,11 @@ nets. Three trials followed r39:
   against r39's +28.9 ps, and was stopped by memory in its ECO.
 - r42 (`runs/r42_partition_hold_buffers.rst`): the partition's hold
   repair with buffers only, the HB cells kept out, at every stage and in
-  the ECO. It met requirement 8 at the partition, 0 / 0 / 0 ends over with worst losses of 64.9 / 45.4 / 12.4 ps and layer R and C within 2.00%, and was signed off (SIGNOFF PASS, 28 passed) for 1,058 more cells (+0.6% of cell area). It is merged, so main's partition is r42's. The top has not been built on it, and flat timing has not been run with it.
+  the ECO. It met requirement 8 at the partition, 0 / 0 / 0 ends over with
+  worst losses of 64.9 / 45.4 / 12.4 ps and layer R and C within 2.00%,
+  and was signed off (SIGNOFF PASS, 28 passed) for 1,058 more cells (+0.6%
+  of cell area). It is merged, so main's partition is r42's. The top has
+  not been built on it, and flat timing has not been run with it.
 
 Since release 1.1, main also carries these changes:
 
