@@ -4,8 +4,9 @@
 
 ``make signoff THREADS=8`` on a clean clone of 15f86f5, started at 07:49
 with ``make synth-top THREADS=4`` beside it in the same checkout, as in
-r35. Development runs r40 to r42, and r37 for its first hour, shared the machine with it. It is the
-first run whose stages list the setup slack of every constrained endpoint
+r35. Development runs r40 to r42, and r37 for its first hour, shared the
+machine with it. It is the first run whose stages list the setup slack of
+every constrained endpoint
 (6,427 in the partition, 11,132 at the top), so that the correlation
 reads each end's loss exactly. Both levels were signed off, the partition
 after 6,375 s and the top after 14,449 s. The project's own checks and the
