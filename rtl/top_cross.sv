@@ -8,6 +8,7 @@ module top_cross
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     ring_rst_n,
 
   // Configuration from the ring domain
   input  logic                     cfg_req,
@@ -36,6 +37,7 @@ module top_cross
   // --------------------------------------------------------------------------
 
   logic cfg_req_sync;
+  logic ring_rst_sync;
   logic cfg_capture;
 
   sync_bit u_cfg_req_sync (
@@ -44,7 +46,18 @@ module top_cross
     .q   (cfg_req_sync)
   );
 
-  assign cfg_capture = cfg_req_sync && !cfg_ack;
+  sync_bit u_ring_rst_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_rst_sync)
+  );
+
+  // No capture while the ring reset pin reads low. The ring side has then
+  // cleared its request before this copy rises, so the first capture after
+  // both resets carries the reset values and never the registers' state from
+  // before the ring reset acted. A transfer open meanwhile is acknowledged
+  // and dropped.
+  assign cfg_capture = cfg_req_sync && !cfg_ack && ring_rst_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

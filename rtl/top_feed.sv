@@ -19,7 +19,7 @@ module top_feed
   output logic                    tone_valid_q,
   output logic                    first_tone,
   output logic                    all_tones,
-  output logic                    active
+  output logic                    captured
 );
 
   localparam logic [10:0] CAPTURE_TONES = 11'(2 * TONES);
@@ -46,17 +46,17 @@ module top_feed
     end
   end
 
-  assign active = smp_valid_q | tone_valid_q;
-
   // --------------------------------------------------------------------------
   // Tone count
   // --------------------------------------------------------------------------
+
+  assign captured = !clear && tone_valid_q && tone_count != CAPTURE_TONES;
 
   always_comb begin
     tone_count_next = tone_count;
     if (clear)
       tone_count_next = '0;
-    else if (tone_valid_q && tone_count != CAPTURE_TONES)
+    else if (captured)
       tone_count_next = tone_count + 11'd1;
   end
 

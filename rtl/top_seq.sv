@@ -24,7 +24,8 @@ module top_seq
   // Antenna feeds
   input  logic [7:0]      first_tone,
   input  logic [7:0]      all_tones,
-  input  logic [7:0]      active,
+  input  logic [7:0]      tone_captured,
+  input  logic [7:0]      sample_valid,
   output logic            start,
 
   // Corrections
@@ -79,7 +80,11 @@ module top_seq
   // previous detection is never seen after the arm command.
   logic        all_first_q;
   logic        all_tones_q;
-  logic        active_q;
+  logic        any_first_q;
+  logic        captured_q;
+  logic        sampled_q;
+  logic [11:0] sample_cycles;
+  logic        sample_restart;
   logic [15:0] idle_count;
   logic        timed_out;
 
@@ -87,16 +92,32 @@ module top_seq
     if (!rst_n || start) begin
       all_first_q <= 1'b0;
       all_tones_q <= 1'b0;
-      active_q    <= 1'b0;
+      any_first_q <= 1'b0;
+      captured_q  <= 1'b0;
+      sampled_q   <= 1'b0;
     end else begin
       all_first_q <= &first_tone;
       all_tones_q <= &all_tones;
-      active_q    <= |active;
+      any_first_q <= |first_tone;
+      captured_q  <= |tone_captured;
+      sampled_q   <= |sample_valid;
     end
   end
 
+  // Only input that can still complete the detection restarts the count.
+  // Samples stop counting at the first tone on any antenna, since an antenna
+  // without tones holds the STF request, and after 4,095 cycles with samples.
+  assign sample_restart = sampled_q && !any_first_q && sample_cycles != '1;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || start || active_q)
+    if (!rst_n || start)
+      sample_cycles <= '0;
+    else if (sample_restart)
+      sample_cycles <= sample_cycles + 12'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || captured_q || sample_restart)
       idle_count <= '0;
     else if (idle_count != '1)
       idle_count <= idle_count + 16'd1;

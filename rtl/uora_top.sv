@@ -95,7 +95,7 @@ module uora_top
   logic [7:0]                   feed_tone_valid;
   logic [7:0]                   feed_first_tone;
   logic [7:0]                   feed_all_tones;
-  logic [7:0]                   feed_active;
+  logic [7:0]                   feed_captured;
   logic                         start;
 
   assign port_smp_data[0]   = ant0_smp_data;
@@ -148,7 +148,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[0]),
     .first_tone   (feed_first_tone[0]),
     .all_tones    (feed_all_tones[0]),
-    .active       (feed_active[0])
+    .captured     (feed_captured[0])
   );
 
   top_feed u_feed1 (
@@ -165,7 +165,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[1]),
     .first_tone   (feed_first_tone[1]),
     .all_tones    (feed_all_tones[1]),
-    .active       (feed_active[1])
+    .captured     (feed_captured[1])
   );
 
   top_feed u_feed2 (
@@ -182,7 +182,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[2]),
     .first_tone   (feed_first_tone[2]),
     .all_tones    (feed_all_tones[2]),
-    .active       (feed_active[2])
+    .captured     (feed_captured[2])
   );
 
   top_feed u_feed3 (
@@ -199,7 +199,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[3]),
     .first_tone   (feed_first_tone[3]),
     .all_tones    (feed_all_tones[3]),
-    .active       (feed_active[3])
+    .captured     (feed_captured[3])
   );
 
   top_feed u_feed4 (
@@ -216,7 +216,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[4]),
     .first_tone   (feed_first_tone[4]),
     .all_tones    (feed_all_tones[4]),
-    .active       (feed_active[4])
+    .captured     (feed_captured[4])
   );
 
   top_feed u_feed5 (
@@ -233,7 +233,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[5]),
     .first_tone   (feed_first_tone[5]),
     .all_tones    (feed_all_tones[5]),
-    .active       (feed_active[5])
+    .captured     (feed_captured[5])
   );
 
   top_feed u_feed6 (
@@ -250,7 +250,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[6]),
     .first_tone   (feed_first_tone[6]),
     .all_tones    (feed_all_tones[6]),
-    .active       (feed_active[6])
+    .captured     (feed_captured[6])
   );
 
   top_feed u_feed7 (
@@ -267,7 +267,7 @@ module uora_top
     .tone_valid_q (feed_tone_valid[7]),
     .first_tone   (feed_first_tone[7]),
     .all_tones    (feed_all_tones[7]),
-    .active       (feed_active[7])
+    .captured     (feed_captured[7])
   );
 
   // --------------------------------------------------------------------------
@@ -347,6 +347,7 @@ module uora_top
   top_cross u_cross (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
     .cfg_req        (cfg_req),
     .cfg_hold       (cfg_hold),
     .cfg_ack        (cfg_ack),
@@ -439,7 +440,8 @@ module uora_top
     .open_next       (open_next),
     .first_tone      (feed_first_tone),
     .all_tones       (feed_all_tones),
-    .active          (feed_active),
+    .tone_captured   (feed_captured),
+    .sample_valid    (feed_smp_valid),
     .start           (start),
     .stf_done        (stf_done),
     .ready           (slot_ready),
