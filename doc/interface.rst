@@ -41,7 +41,9 @@ Port                         Dir   Width   Function
 All numbers are two's complement unless a field is called unsigned. Samples
 and tones carry no reset value and are read only in a cycle with their valid
 high. Samples arrive at most once every four cycles on each antenna. Tones may
-arrive in every cycle.
+arrive in every cycle. ``trig_valid`` and ``trig_data`` may change in any
+cycle in which ``trig_ready`` is low, and a take uses the descriptor that
+``trig_data`` holds in that cycle.
 
 ``scan_en`` and ``test_mode`` must be held low in functional operation and
 high while the chains shift. In functional operation every ``scan_in`` bit is
@@ -164,8 +166,11 @@ one error report and the status bit ``desc_error``, and starts no detection.
 Resource units
 --------------
 
-Tone index ``t`` numbers the 996 used tones of the 80 MHz HE-LTF in subcarrier
-order. Subcarrier ``k`` is ``t - 500`` for ``t`` up to 497 and ``t - 495``
+The block takes the 2x HE-LTF with its 1.6 us guard interval, so an HE-LTF
+symbol lasts 8 us. The FFT delivers all 996 tones on the 78.125 kHz grid,
+interpolating those between the subcarriers that the 2x HE-LTF fills. Tone
+index ``t`` numbers these tones in subcarrier order. Subcarrier ``k`` is
+``t - 500`` for ``t`` up to 497 and ``t - 495``
 from 498 on. The RU index gives the unit's one or two subcarrier ranges as in
 the following table (IEEE Std 802.11ax-2021, subclause 27.3.2.2, 80 MHz). RUs
 19 to 36, 45 to 52 and 57 to 60 mirror those below them: RU ``r`` covers the
@@ -206,7 +211,8 @@ Bits        Field       Meaning
 47:41       ru          RU index
 40          reserved    0
 39:38       class       0 idle, 1 single, 2 collided
-37:32       level       Index of the highest set bit of the power sum
+37:32       level       Index of the highest set bit of the power sum, 0 for
+                        a zero sum
 31:16       timing      Timing estimate, binary angle per subcarrier
 15:0        freq        Frequency estimate, binary angle per symbol
 =========== =========== ==================================================
@@ -245,8 +251,11 @@ Code           Meaning
 
 A frame is six bytes: header, register address (7 bits), three data bytes
 and the end code. The value goes out most significant first, bits 15:9 in the
-first data byte, 8:2 in the second and 1:0 in the low bits of the third. A
-read frame carries zero data. The node forwards every byte with a latency of
+first data byte, 8:2 in the second and 1:0 in the low bits of the third.
+Bits 6:2 of the third data byte are ignored in a write and zero in a read. A
+read frame carries zero data, and a read of an unknown address returns zero
+data. A header always opens a new frame. The node forwards every byte with
+a latency of
 two ``ring_clk`` cycles. When the header carries its own node number, the
 node replaces a read frame's data bytes with the register value, and
 replaces the end code of a read or a write with ``0x82``, or with ``0x83`` for
@@ -277,21 +286,30 @@ Address Name            Type  Reset      Fields
 ======= =============== ===== ========== ===================================
 
 Unused bits of a writable register read as zero. ``STATUS`` bits are sticky
-and clear where a write carries a one. ``STF_FOUND``, ``STF_ARRIVAL`` and
-``DET_COUNT`` hold the values of the last detection that passed its STF
-phase or ended.
+and clear where a write carries a one. Since the last ring reset,
+``STF_FOUND`` and ``STF_ARRIVAL`` hold the values of the last detection that
+ended its STF phase, and each detection whose unit reports were all
+written sets ``done`` and adds one to ``DET_COUNT``. A malformed descriptor
+or a timeout sets only its own bit. A ``TIMEOUT`` of 0 times out every detection
+at once.
 
 Configuration and status crossing
 ---------------------------------
 
-The ring side republishes the six configuration registers continuously. Each
-transfer holds the data, raises a request, waits for the core's acknowledge,
-drops the request and waits for the acknowledge to fall. The core keeps the
-last configuration received. It copies that configuration into a working set
-in the cycle after it takes a descriptor, so a register write during a
-detection takes effect at the next trigger. Status crosses back by the same handshake. Events
-that occur during a transfer are kept as pending bits in the core and sent
-with the next one, so no event is lost.
+The ring side republishes the six configuration registers continuously, in
+a loop of 8 ``ring_clk`` cycles. Each transfer holds the data, raises a
+request, waits for the core's acknowledge, drops the request and waits for
+the acknowledge to fall. The core keeps the last configuration received, and
+takes none while ``ring_rst_n`` is low. It copies that configuration into a
+working set in the cycle after it takes a descriptor, so a register write
+during a detection takes effect at the next trigger. A write reaches the
+core within 10 ``ring_clk`` cycles of the edge that samples its end code, and
+every descriptor taken after that uses it.
+
+Status crosses back by the same handshake. Events that occur during a
+transfer are kept as pending bits in the core and sent with the next one, so
+no event is lost. A core reset drops the events that have not yet been
+sent.
 
 Reset
 =====
@@ -323,8 +341,10 @@ gives the ports during a reset and in the first cycles after it.
 ================ ============================================ ==============================================
 Port             During ``rst_n`` reset                       After ``rst_n`` rises
 ================ ============================================ ==============================================
-``trig_ready``   Low from the 4th edge                        Low until a configuration transfer completes,
-                                                              at least 4 and typically about 30 cycles
+``trig_ready``   Low from the 4th edge                        Low until the core takes a configuration that
+                                                              the ring side sent after its own reset. With
+                                                              the ring side running, at least 4 and
+                                                              typically about 30 cycles
 ``rpt_valid``    Low from the 4th edge, and the report FIFO   Low until the next report
                  is emptied at the 5th
 samples, tones   Ignored from the 5th edge                    Ignored until a descriptor arms the partitions
@@ -337,8 +357,10 @@ progress. After ``ring_rst_n`` rises the node ignores every byte up to the
 next header. Counting the ``ring_clk`` edges that sample ``ring_rst_n`` high
 from 1, a frame whose header is sampled at the 1st to 4th edge is lost but
 never taken for another, and a frame whose header is sampled at the 5th edge
-or later is taken. The core keeps its last configuration and working set
-through a ring reset, and receives the reset values with the next transfer.
+or later is taken. ``ring_out`` carries the idle code in place of each byte
+sampled at the 1st to 4th edge. The core keeps its last configuration and
+working set through a ring reset, and receives the reset values with the
+next transfer.
 
 Requests that meet
 ==================
@@ -363,11 +385,14 @@ Write to a read-only or unknown address         Refused with ``0x83``, no regist
 ``rpt_ready`` low                               Reports wait in the FIFO; with too few free entries
                                                 the sequencer waits before starting the next unit
                                                 pair, never inside a pass
-Too few tones                                   After ``timeout * 16`` cycles with no sample or tone
-                                                on any antenna, one timeout report, ``timeout`` set,
-                                                and the block returns to idle. The count runs from
-                                                the descriptor transfer until every antenna has
-                                                delivered 1,992 tones, and stops during the passes
+Too few tones                                   After ``timeout * 16`` cycles without a restart of the
+                                                count, one timeout report, ``timeout`` set, and the
+                                                block returns to idle. The count starts two cycles
+                                                after the descriptor transfer and restarts on every
+                                                tone that the detection captures and, until the first
+                                                tone on any antenna, on each of the first 4,095 cycles
+                                                with a sample on any antenna. It stops once every
+                                                antenna has delivered 1,992 tones
 No STF plateau on an antenna                    That antenna adds nothing to the coarse offset
 No STF plateau on any antenna                   Coarse frequency offset 0, ``stf_none`` set, and the
                                                 detection goes on

@@ -9,8 +9,8 @@ Design
 
 Imatra-UORA detects stations on the random-access resource units that an
 802.11ax trigger frame offers. For each unit it reports idle, single or
-collided, with the station's timing and frequency offset, before the
-acknowledgment leaves. The block takes eight receive antennas. Each antenna
+collided (stations whose frequency offsets differ widely), with the
+station's timing and frequency offset, before the acknowledgment leaves. The block takes eight receive antennas. Each antenna
 has a hardened partition, ``uora_ant``, placed eight times as ``u_ant0`` to
 ``u_ant7``. The top level, ``uora_top``, combines the partitions' sums,
 computes the corrections and classifies the units. Ports, formats and
@@ -44,8 +44,9 @@ HE-STF autocorrelation
 ----------------------
 
 A partition's STF window opens with the arm command and closes at its first
-tone or at the STF request, whichever comes first. Samples outside the window
-are ignored. The samples in the window are numbered ``n = 0, 1, ...`` and the
+tone or at the STF request, whichever comes first. A sample in the cycle of
+the antenna's first tone is still inside the window. Samples outside the
+window are ignored. The samples in the window are numbered ``n = 0, 1, ...`` and the
 count saturates at 4,095. A sample ``x(n)`` has 14-bit parts, and ``x(m)`` is
 taken as zero for ``m < 0``. After each sample the partition holds the
 following running sums, which are exact:
@@ -183,6 +184,12 @@ collided     otherwise
 The report carries the final ``T`` and ``F`` (zero for an idle unit) and the
 index of the highest set bit of ``P``.
 
+Only a difference in frequency offset separates two stations. At the
+default ``single_thr``, two stations of equal power read collided only when
+their offsets differ by more than about a quarter turn per symbol, so a
+collision of stations that pre-correct their offset as IEEE Std
+802.11ax-2021 requires reads single.
+
 Sequencing
 ==========
 
@@ -212,7 +219,9 @@ Cycle     Event
 
 The top's sequencer runs the units in pairs (A, B), units 0 and 1 first, and
 an odd last unit alone. A pair runs its passes in the order A1, B1, A2, B2,
-A3, B3, and the next pair starts as soon as the last command of B3 is issued.
+A3, B3, and the next pair starts as soon as the last command of B3 is
+issued, except that each of its units waits, as a pass does, until the
+previous unit in its slot has had its last update.
 A pass issues one tone command every ``CYCLES_PER_TONE`` cycles, range by
 range in rising tone order. The sequencer inserts bubbles where a unit's
 correction from its previous pass is not yet in the broadcast register. A
@@ -902,8 +911,9 @@ cycles as the chain has flops, inverted when that count is odd.
 No chain ends on a synchronizer's first stage, because that flop's output
 would then reach a port outside the synchronizer in the functional mode. Where
 a chain would end on one, the stitch moves the chain's last other flop to the
-end. The top has six synchronizers (the two reset synchronizers and four
-crossing bits), and the partition has none.
+end. The top has seven synchronizers (the two reset synchronizers, four
+crossing bits and the copy of ``ring_rst_n`` in ``clk``), and the partition
+has none.
 
 Each partition has two clock gates, for the pass and STF units, each an
 ``ICGx1_ASAP7_75t_L`` behind ``clock_gate`` with ``test_mode`` on its test

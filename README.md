@@ -2,8 +2,9 @@
 
 Imatra-UORA is an eight-antenna OFDMA uplink random-access detector for an
 802.11ax access point. After a trigger frame that offers random-access
-resource units, it reports each unit as idle, single or collided, with the
-station's timing and frequency offset. Eight hardened `uora_ant` partitions
+resource units, it reports each unit as idle, single or collided (stations
+whose frequency offsets differ widely), with the station's timing and
+frequency offset. Eight hardened `uora_ant` partitions
 each autocorrelate their antenna's HE-STF, capture both HE-LTF symbols into
 four 256x64 SRAMs and accumulate delay-lag, symbol-lag and power sums for
 each unit. The `uora_top` top combines the sums, closes a three-pass timing
