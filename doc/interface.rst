@@ -342,8 +342,9 @@ gives the ports during a reset and in the first cycles after it.
 Port             During ``rst_n`` reset                       After ``rst_n`` rises
 ================ ============================================ ==============================================
 ``trig_ready``   Low from the 4th edge                        Low until the core takes a configuration that
-                                                              the ring side sent after its own reset. With
-                                                              the ring side running, at least 4 and
+                                                              the ring side sent after its own reset, when
+                                                              ``ring_rst_n`` fell before ``rst_n`` rose.
+                                                              With the ring side running, at least 4 and
                                                               typically about 30 cycles
 ``rpt_valid``    Low from the 4th edge, and the report FIFO   Low until the next report
                  is emptied at the 5th
@@ -360,7 +361,9 @@ never taken for another, and a frame whose header is sampled at the 5th edge
 or later is taken. ``ring_out`` carries the idle code in place of each byte
 sampled at the 1st to 4th edge. The core keeps its last configuration and
 working set through a ring reset, and receives the reset values with the
-next transfer.
+next transfer. When the two resets overlap, the first detection after them
+uses the reset values, whichever reset is released first. A ring reset
+asserted after ``rst_n`` has risen acts as a ring reset alone.
 
 Requests that meet
 ==================
