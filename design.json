@@ -59,7 +59,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_sweep",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -56,6 +56,7 @@ module ring_host (
 
   int unsigned reset_edge;
   int          reset_length;
+  realtime     reset_acted_at;
 
   int          position;
   bit          mine;
@@ -80,8 +81,9 @@ module ring_host (
     pushed       = 0;
     popped       = 0;
     busy         = 1'b0;
-    reset_edge   = 0;
-    reset_length = 0;
+    reset_edge     = 0;
+    reset_length   = 0;
+    reset_acted_at = 0.0;
     position     = 0;
     mine         = 1'b0;
     write_frame  = 1'b0;
@@ -139,6 +141,8 @@ module ring_host (
     end
     if (low_count >= 6)
       judge = 1'b1;
+    if (low_count == RESET_EDGE)
+      reset_acted_at = $realtime;
 
     // node parse of the byte sampled now
     // The node may still act on a byte while its reset is in the synchronizer.
@@ -230,6 +234,15 @@ module ring_host (
   endtask
 
   task automatic release_reset();
+    ring_rst_n <= 1'b1;
+  endtask
+
+  // Asserted at once, between edges, and released after length edges have sampled it.
+  task automatic reset_now(int length);
+    ring_rst_n = 1'b0;
+    do
+      @(tick);
+    while (low_count < length);
     ring_rst_n <= 1'b1;
   endtask
 

@@ -48,6 +48,19 @@ module uora_tb;
   // Short timeout used to probe which configuration the core holds.
   localparam logic [15:0] PROBE_TIMEOUT = 16'h0004;
 
+  // A tone pause that the reset TIMEOUT (4,096 cycles) outlasts and that
+  // exceeds every TIMEOUT the both_resets test writes (at most 512 cycles).
+  localparam int TONE_PAUSE = 700;
+
+  // Cycles with a sample that restart the timeout before the first tone.
+  localparam int SAMPLE_RESTARTS = 4095;
+
+  // Input that goes on after a detection is short of tones
+  localparam int SHORT_SAMPLES  = 0;
+  localparam int SHORT_EXTRA    = 1;
+  localparam int SHORT_SILENT   = 2;
+  localparam int SHORT_NO_TONES = 3;
+
   function automatic logic [15:0] reset_value(int register);
     case (register)
       1:       return 16'h520c;
@@ -163,10 +176,13 @@ module uora_tb;
   end
 
   // Odd phase so the two clock edges drift through each other.
+  localparam real RING_START_NS = 3.37;
+  localparam real RING_HALF_NS  = 5.0;
+
   initial begin
     ring_clk = 1'b0;
-    #3.37;
-    forever #5.0 ring_clk = ~ring_clk;
+    #RING_START_NS;
+    forever #RING_HALF_NS ring_clk = ~ring_clk;
   end
 
   // ==========================================================================
@@ -200,6 +216,7 @@ module uora_tb;
   bit          judge_core;
   bit          sampled_trig_ready;
   int          ready_rise_cycle;
+  realtime     ready_rise_time;
   int          errors;
   string       test_name;
   logic [31:0] prng;
@@ -245,6 +262,8 @@ module uora_tb;
   bit          traffic_on;
   bit          traffic_done;
   int          traffic_reads;
+
+  realtime     resets_asserted_at;
 
   bit          watch_on;
   bit          watch_done;
@@ -373,8 +392,10 @@ module uora_tb;
     end
     if (core_low >= 6)
       judge_core = 1'b1;
-    if (trig_ready && !sampled_trig_ready)
+    if (trig_ready && !sampled_trig_ready) begin
       ready_rise_cycle = cycle;
+      ready_rise_time  = $realtime;
+    end
     sampled_trig_ready = trig_ready;
     if (trig_valid && !last_trig_valid)
       valid_rise_cycle = cycle;
@@ -1125,6 +1146,150 @@ module uora_tb;
     clear_status();
   endtask
 
+  // Samples on every antenna, then tones with the given antenna stopping after
+  // count tones, then the input of the mode until a report or the deadline.
+  // last_restart is the cycle of the last input that restarts the timeout.
+  task automatic feed_short_of_tones(input trigger_t t, input int serial, input int mode,
+                                     input int antenna, input int count, input int samples,
+                                     output int last_restart);
+    int           next  [ANTENNAS];
+    int           limit [ANTENNAS];
+    int           step;
+    int           deadline;
+    bit           tones_left;
+    logic [255:0] row;
+
+    wait_until_cycle(take_cycle_of[serial] + 8);
+    last_restart = int'(cycle);
+
+    // STF samples
+    for (int n = 0; n < samples; n++) begin
+      row = stim[t.stim_at + n % t.samples];
+      for (int a = 0; a < ANTENNAS; a++)
+        smp_data[a] <= row[32*a +: 28];
+      smp_valid <= '1;
+      @(core_tick);
+      last_restart = int'(cycle);
+      smp_valid <= '0;
+      wait_core(3);
+    end
+
+    // tones, one antenna short
+    for (int a = 0; a < ANTENNAS; a++) begin
+      next[a]  = 0;
+      limit[a] = a == antenna ? count : TONE_ROWS;
+    end
+    tones_left = mode != SHORT_NO_TONES;
+    step       = 0;
+    while (tones_left) begin
+      tones_left = 1'b0;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (next[a] < limit[a]) begin
+          row = stim[t.stim_at + t.samples + next[a]];
+          tone_data[a]  <= row[32*a +: 32];
+          tone_valid[a] <= 1'b1;
+          next[a]++;
+        end else begin
+          tone_valid[a] <= 1'b0;
+        end
+        if (next[a] < limit[a])
+          tones_left = 1'b1;
+      end
+      if (mode == SHORT_SILENT) begin
+        smp_data[antenna]  <= 28'(random32());
+        smp_valid[antenna] <= step % 4 == 0;
+      end
+      @(core_tick);
+      step++;
+    end
+    if (mode != SHORT_NO_TONES)
+      last_restart = int'(cycle);
+
+    // input that must not restart the count
+    deadline = last_restart + timeout_cycles(t) + 64 + 200;
+    step     = 0;
+    while (accepted_of[serial] == 0 && !aborted_of[serial] && int'(cycle) < deadline) begin
+      smp_valid  <= '0;
+      tone_valid <= '0;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        smp_data[a]  <= 28'(random32());
+        tone_data[a] <= random32();
+      end
+      case (mode)
+        SHORT_SAMPLES, SHORT_NO_TONES: smp_valid <= step % 4 == 0 ? '1 : '0;
+        SHORT_EXTRA:                   tone_valid <= ~(ANTENNAS'(1) << antenna);
+        default:                       smp_valid[antenna] <= step % 4 == 0;
+      endcase
+      @(core_tick);
+      step++;
+    end
+    idle_feeds();
+  endtask
+
+  // A one-unit detection short of tones on one antenna, or on all of them,
+  // while other input goes on. Each must end in one timeout report, timed from
+  // the last input that restarts the count, and a normal detection follows.
+  task automatic test_short_of_tones();
+    trigger_t   plan [$];
+    trigger_t   t;
+    int         serial;
+    int         antenna;
+    int         count;
+    int         samples;
+    int         last;
+    int         delay;
+    int         expected;
+    logic [7:0] tag;
+    string      name [4];
+    string      what;
+
+    name = '{"samples after the tones", "tones past 1,992", "one antenna with samples only",
+             "samples only"};
+    load_case("short", plan);
+    for (int mode = SHORT_SAMPLES; mode <= SHORT_NO_TONES; mode++) begin
+      write_setting(5, PROBE_TIMEOUT);
+      ring.wait_cycles(SETTLE);
+
+      tag          = 8'(8'he0 + mode);
+      t            = plan[0];
+      t.descriptor = descriptor(0, 1, 0, 0, tag);
+      t.reports    = 1;
+      t.expect_at  = -1;
+      t.own_report = timeout_report(tag);
+      t.kind       = KIND_TIMEOUT;
+      for (int r = 1; r <= 5; r++)
+        t.settings[r] = shadow[r];
+      antenna  = int'(random32() % ANTENNAS);
+      count    = mode == SHORT_SILENT ? 0 : 500 + int'(random32() % 1001);
+      samples  = mode == SHORT_NO_TONES ? SAMPLE_RESTARTS : 128;
+      expected = timeout_cycles(t);
+      case (mode)
+        SHORT_NO_TONES: what = name[mode];
+        SHORT_SILENT:   what = $sformatf("%s (antenna %0d)", name[mode], antenna);
+        default:        what = $sformatf("%s (antenna %0d stops after %0d tones)", name[mode], antenna, count);
+      endcase
+
+      offer(t, serial);
+      feed_short_of_tones(t, serial, mode, antenna, count, samples, last);
+      if (accepted_of[serial] == 0) begin
+        fail($sformatf("%s: no timeout report within %0d cycles of the last input that restarts the count",
+                       what, int'(cycle) - last));
+        core_reset(6);
+        wait_trig_ready();
+        clear_status();
+      end else begin
+        delay = first_accept_of[serial] - last;
+        $display("%s: timeout report %0d cycles after the last restart", what, delay);
+        if (delay < expected - 16 || delay > expected + 64)
+          fail($sformatf("%s: timeout report %0d cycles after the last input that restarts the count, expected %0d",
+                         what, delay, expected));
+        check_registers(t, serial, 1'b0);
+      end
+
+      run_plan(plan);
+    end
+  endtask
+
   task automatic test_errors();
     int          serial;
     logic [15:0] value;
@@ -1149,6 +1314,7 @@ module uora_tb;
     ring.expect_reg(REG_STATUS, 16'h0000, "(after clearing the burst)");
 
     test_class_edges();
+    test_short_of_tones();
   endtask
 
   task automatic test_registers();
@@ -1600,6 +1766,183 @@ module uora_tb;
     run_plan(plan);
   endtask
 
+  // Both resets asserted in one instant at a random phase of the two clocks,
+  // each released once its minimum length has been sampled. Returns at the
+  // release of rst_n, while ring_rst_n may still be low.
+  task automatic reset_both_now();
+    real first_edge;
+    real now;
+    real phase;
+
+    // Start between two clk edges and move off a ring_clk edge, so neither
+    // reset races an edge that samples it.
+    @(core_tick);
+    #(0.01 + (period_ns - 0.15) * real'(random32() % 1000) / 1000.0);
+    first_edge = RING_START_NS + RING_HALF_NS;
+    now        = $realtime;
+    phase      = now - first_edge - 2.0 * RING_HALF_NS * $floor((now - first_edge) / (2.0 * RING_HALF_NS));
+    if (phase < 0.05 || phase > 2.0 * RING_HALF_NS - 0.05)
+      #0.1;
+    resets_asserted_at = $realtime;
+    rst_n = 1'b0;
+    fork
+      ring.reset_now(6);
+    join_none
+    do
+      @(core_tick);
+    while (core_low < 6);
+    rst_n <= 1'b1;
+    set_shadow_to_reset();
+  endtask
+
+  // Random values away from the reset ones. IDLE_THR of 0x0200 or more makes
+  // a weak station idle, and TIMEOUT stays below TONE_PAUSE.
+  task automatic write_random_config();
+    logic [15:0] value [1:5];
+
+    value[1] = 16'(random32()) & field_mask(1);
+    if (value[1] == reset_value(1))
+      value[1] ^= 16'h0400;
+    value[2] = 16'(random32());
+    if (value[2] == reset_value(2))
+      value[2] ^= 16'h0100;
+    value[3] = 16'h0200 + 16'(random32() % 16'hfe00);
+    value[4] = 16'(random32() % 256);
+    if (value[4] == reset_value(4))
+      value[4] ^= 16'h0001;
+    value[5] = 16'(4 + random32() % 29);
+    for (int r = 1; r <= 5; r++)
+      write_setting(r, value[r]);
+    ring.wait_cycles(SETTLE);
+  endtask
+
+  // The descriptor is offered before trig_ready can rise. The tones pause for
+  // TONE_PAUSE cycles, so a TIMEOUT left from before the resets gives a
+  // timeout report in place of the unit reports.
+  task automatic check_first_detection(trigger_t t, int iteration);
+    int          serial;
+    int          split;
+    int          released;
+    int unsigned start;
+    realtime     rise;
+
+    released = int'(cycle);
+    offer(t, serial);
+    rise = ready_rise_time - period_ns;
+    $display("both resets %0d: descriptor taken %0d cycles after rst_n rose", iteration, take_cycle_of[serial] - released);
+    if (ring.reset_acted_at <= resets_asserted_at || ring.reset_acted_at >= rise)
+      fail($sformatf("both resets %0d: trig_ready rose %0.1f ns after the resets were asserted, before the ring reset acted",
+                     iteration, rise - resets_asserted_at));
+
+    wait_until_cycle(take_cycle_of[serial] + 8);
+    feed_samples(t);
+    split = 100 + int'(random32() % 1700);
+    feed_tones(t, 0, split, serial);
+    wait_core(TONE_PAUSE);
+    feed_tones(t, split, t.tones, serial);
+
+    start = cycle;
+    while (accepted_of[serial] < expected_of[serial] && !aborted_of[serial] && cycle - start < 6000)
+      @(core_tick);
+    if (accepted_of[serial] < expected_of[serial]) begin
+      fail($sformatf("both resets %0d: %0d of %0d reports of the first detection", iteration,
+                     accepted_of[serial], expected_of[serial]));
+      core_reset(6);
+      wait_trig_ready();
+      clear_status();
+    end else begin
+      check_registers(t, serial, 1'b0);
+    end
+    for (int r = 1; r <= 5; r++)
+      ring.expect_reg(7'(r), reset_value(r), $sformatf("(both resets %0d)", iteration));
+  endtask
+
+  // Both resets together at their minimum lengths, at power-up and from states
+  // in mid-run: idle, in each phase of a detection and during a ring write.
+  // The first detection after them must run on the reset values.
+  task automatic test_both_resets();
+    trigger_t    plan [$];
+    trigger_t    running;
+    trigger_t    first;
+    trigger_t    cut;
+    int          serial;
+    int          state;
+    int          register;
+    logic [15:0] value;
+    logic [7:0]  back [$];
+    string       name [5];
+
+    name = '{"idle", "in the samples", "in the tones", "in the passes", "during a ring write"};
+
+    // power-up
+    resets_asserted_at = 0.0;
+    fork
+      ring.reset_now(6);
+    join_none
+    do
+      @(core_tick);
+    while (core_low < 6);
+    rst_n <= 1'b1;
+    load_case("mix_26", plan);
+    check_first_detection(plan[0], 0);
+
+    load_case("config", plan);
+    running = plan[0];
+    first   = plan[1];
+    for (int i = 1; i <= 22; i++) begin
+      state = i % 5;
+
+      // configuration before the resets
+      if (state >= 1 && state <= 3) begin
+        running.settings[5] = 16'(4 + random32() % 29);
+        ensure_config(running);
+      end else begin
+        write_random_config();
+      end
+
+      case (state)
+        0: wait_core(int'(random32() % 300));
+        1: begin
+          offer(running, serial);
+          wait_until_cycle(take_cycle_of[serial] + 8);
+          cut         = running;
+          cut.samples = 1 + int'(random32() % (running.samples - 1));
+          feed_samples(cut);
+        end
+        2: begin
+          offer(running, serial);
+          wait_until_cycle(take_cycle_of[serial] + 8);
+          feed_samples(running);
+          feed_tones(running, 0, 1 + int'(random32() % (TONE_ROWS - 1)), serial);
+        end
+        3: begin
+          offer(running, serial);
+          feed(running, serial);
+          wait_core(int'(random32() % 600));
+        end
+        default: ;
+      endcase
+      $display("both resets %0d: asserted %s", i, name[state]);
+
+      if (state == 4) begin
+        register = 1 + int'(random32() % 5);
+        value    = (reset_value(register) ^ 16'h0005) & field_mask(register);
+        fork
+          ring.send({8'he0, 8'(register), 8'(value[15:9]), 8'(value[8:2]), 8'(value[1:0]), 8'h81}, back);
+          begin
+            ring.wait_cycles(int'(random32() % 8));
+            reset_both_now();
+            check_first_detection(first, i);
+          end
+        join
+      end else begin
+        wait_core(int'(random32() % 4));
+        reset_both_now();
+        check_first_detection(first, i);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -1614,6 +1957,7 @@ module uora_tb;
     judge_core          = 1'b0;
     sampled_trig_ready  = 1'b0;
     ready_rise_cycle    = 0;
+    ready_rise_time     = 0.0;
     next_serial         = 0;
     pending_serial      = -1;
     taken_count         = 0;
@@ -1638,6 +1982,7 @@ module uora_tb;
     traffic_on          = 1'b0;
     traffic_done        = 1'b1;
     traffic_reads       = 0;
+    resets_asserted_at  = 0.0;
     expect_queue        = {};
     expect_serial       = {};
 
@@ -1660,13 +2005,15 @@ module uora_tb;
     set_shadow_to_reset();
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    // both resets from the start
-    ring.wait_cycles(8);
-    ring.release_reset();
-    wait_core(4);
-    rst_n <= 1'b1;
-    wait_trig_ready();
-    ring.wait_cycles(5);
+    // Both resets from the start. The both_resets test releases them itself.
+    if (test_name != "both_resets") begin
+      ring.wait_cycles(8);
+      ring.release_reset();
+      wait_core(4);
+      rst_n <= 1'b1;
+      wait_trig_ready();
+      ring.wait_cycles(5);
+    end
 
     case (test_name)
       "workload":    test_workload();
@@ -1678,6 +2025,7 @@ module uora_tb;
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
       "reset_sweep": test_reset_sweep();
+      "both_resets": test_both_resets();
       default:       stop($sformatf("unknown test %s", test_name));
     endcase
 
