@@ -20,6 +20,22 @@ what covers each.
 
 ## Status
 
+**The top's RTL changed after r39**, in two functional mends. The core
+takes no configuration while `ring_rst_n` reads low, so when both resets
+overlap the first detection uses the registers' reset values; before, it
+could take the ring side's power-up or pre-reset values. The timeout count
+restarts only on input that can still complete a detection (captured
+tones, and samples before the first tone for at most 4,095 sample cycles),
+so a detection short of tones ends in a timeout report whatever samples or
+surplus tones keep arriving; before, it could wait until `rst_n`. The
+rules are in `doc/interface.rst` (Reset, Requests that meet). The bench's
+new run `test=both_resets` (23 start states) and four new cases in
+`test=errors` fail on the previous RTL and pass on this one, and
+sign-off's bench, coverage and mutant checks pass on it (99.8% lines,
+99.2% branches, 28 of 30 and 19 of 20 mutants with the same two
+equivalent survivors). The figures below are r39's, on the previous RTL;
+the top has not yet been laid out and signed off with the mends.
+
 **Both levels are signed off from one `make signoff THREADS=8` on a clean
 clone** at 15f86f5 (run r39, `runs/r39_release_clean.rst`): SIGNOFF PASS
 uora_ant (28 checks) and SIGNOFF PASS uora_top (29 checks), each with its
