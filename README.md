@@ -161,11 +161,10 @@ b133ba4) among them, are listed in `runs/README.rst`.
 
 Also open:
 
-- The bench's register check accepts `done` and `stf_none` beside
-  `timeout` after a timeout report, and `done` beside `desc_error` after
-  an error report, so a timeout or an error that also set `done` would
-  pass it, although the interface specification says that each sets only
-  its own bit.
+- The bench's register check accepts `done` beside `timeout` after a
+  timeout report and beside `desc_error` after an error report, so a
+  timeout or an error that also set `done` would pass it, although the
+  interface specification says that each sets only its own bit.
 - The HE-LTF sign table is a pseudo-random stand-in for the standard's
   sequence (`doc/plan.rst`), so the block does not yet strip the real
   HE-LTF, and it must be replaced before use on air.
