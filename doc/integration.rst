@@ -501,7 +501,8 @@ Scan
 Every flop is a scan flop, every clock gate opens with ``test_mode``, and
 the chains are stitched by location after global placement. The top has 54
 chains, listed in the following table with their lengths as traced in r24's
-final netlists, which are the same as in r20. Chain ``6p + i`` of the top is
+final netlists, except for the top's ``clk`` chains, whose lengths are
+those stitched in r43's placement after the RTL added 19 flops to them. Chain ``6p + i`` of the top is
 chain ``i`` of ``u_antp`` and passes through the top without a register.
 
 ============================== ============ ====== ======== =============================
@@ -512,15 +513,14 @@ Top chains                     Clock        Flops  Output   Pins
                                                             ``u_antp``
 ``6p+1``, ``6p+3``, ``6p+5``   ``clk``      496    true     as above
 (``u_antp`` chains 1, 3, 5)
-48 to 51                       ``clk``      936    true     south edge, channel between
+48 to 52                       ``clk``      940    true     south edge, channel between
                                                             ``u_ant3`` and ``u_ant5``
-52                             ``clk``      937    inverted as above
 53                             ``ring_clk`` 239    inverted as above
 ============================== ============ ====== ======== =============================
 
 Each flop passes QN to the next scan input, so every stage inverts the
 shifted bit, and a chain with an odd count of flops returns its input
-inverted. The longest chain needs 937 shift cycles. The shift mode runs
+inverted. The longest chain needs 940 shift cycles. The shift mode runs
 ``clk`` and ``ring_clk`` at 100 MHz with ``scan_en`` and ``test_mode`` high.
 No chain ends on a synchronizer stage that feeds another stage, so no such
 flop reaches a scan output. ``make scan-sim`` shifts a pattern through every

@@ -105,9 +105,11 @@ r37    uora_top     global route   +75.7        0          not read  not read   
 r38    uora_ant     final (trim)   +24.4 (so)   0          +6.6 (so) n/a          0         7,682.1 (53.08%), SRAM clock buffers, SIGNOFF PASS
 r39    uora_ant     final (trim)   +24.4 (so)   0          +6.6 (so) n/a          0         7,682.1 (53.08%), release, equals r38, SIGNOFF PASS
 r39    uora_top     final (trim)   +12.0 (so)   0          +7.6 (so) n/a          0         6,311.7 (68.34%), release, complete stage lists, SIGNOFF PASS
-r40    uora_ant     final (trim)   +32.0 (so)   0          +11.5 (so) n/a         0         7,818.7 (53.74%), hold margin 20 ps, slew over
+r40    uora_ant     final (trim)   +32.0 (so)   0          +11.5(so) n/a          0         7,818.7 (53.74%), hold margin 20 ps, slew over
 r41    uora_top     detailed route +71.4        0          not read  not read     n/a       (68.33%), margins 170 / 120 / 75 ps, stopped in the ECO
 r42    uora_ant     final (trim)   +24.8 (so)   0          +9.8 (so) n/a          0         7,729.2 (53.30%), hold repair without HB cells, SIGNOFF PASS
+r43    uora_ant     final (trim)   +24.8 (so)   0          +9.8 (so) n/a          0         7,729.2 (53.30%), functional mends, equals r42, SIGNOFF PASS
+r43    uora_top     detailed route -29.1        -35.8      not read  0            0         6,196.6 (68.29%), functional mends, room flags miss setup
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
@@ -164,3 +166,6 @@ beside r35's own checks in 25 minutes and ended ``16 passed, 0 failed``.
 A clone at 0be9bf2, with complete stage lists and the partition's hold
 repair without HB cells, ran it beside r39's own checks in 26 minutes and
 ended ``16 passed, 0 failed``.
+A clone at fe181d4, with the top's two functional mends and their bench
+tests, ran it beside r43's partition in 34 minutes and ended ``16 passed,
+0 failed``.

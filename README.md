@@ -20,24 +20,38 @@ what covers each.
 
 ## Status
 
-**The top's RTL changed after r39**, in two functional mends. The core
+**The top's RTL changed after r39, and the top is not signed off at
+main's head.** Two functional mends went into the top (be0ef02). The core
 takes no configuration while `ring_rst_n` reads low, so when both resets
 overlap the first detection uses the registers' reset values; before, it
-could take the ring side's power-up or pre-reset values. The timeout count
-restarts only on input that can still complete a detection (captured
-tones, and samples before the first tone for at most 4,095 sample cycles),
-so a detection short of tones ends in a timeout report whatever samples or
-surplus tones keep arriving; before, it could wait until `rst_n`. The
-rules are in `doc/interface.rst` (Reset, Requests that meet). The bench's
-new run `test=both_resets` (23 start states) and four new cases in
-`test=errors` fail on the previous RTL and pass on this one, and
-sign-off's bench, coverage and mutant checks pass on it (99.8% lines,
+could take the ring side's power-up or pre-reset values. The timeout
+count restarts only on input that can still complete a detection
+(captured tones, and samples before the first tone for at most 4,095
+sample cycles), so a detection short of tones ends in a timeout report
+whatever samples or surplus tones keep arriving; before, it could wait
+until `rst_n`. The rules are in `doc/interface.rst` (Reset, Requests that
+meet). The bench's new run `test=both_resets` (23 start states) and four
+new cases in `test=errors` fail on the previous RTL and pass on this one.
+Sign-off's bench, coverage and mutant checks pass on it (99.8% lines,
 99.2% branches, 28 of 30 and 19 of 20 mutants with the same two
-equivalent survivors). The figures below are r39's, on the previous RTL;
-the top has not yet been laid out and signed off with the mends.
+equivalent survivors), and so does `make turnaround` (18 cycles).
 
-**Both levels are signed off from one `make signoff THREADS=8` on a clean
-clone** at 15f86f5 (run r39, `runs/r39_release_clean.rst`): SIGNOFF PASS
+Run r43 (`runs/r43_release_mends.rst`) rebuilt both levels on the mends
+in one clean clone, by the steps' own make targets and not as one `make
+signoff`. The partition, whose netlist did not change, rebuilt r42's
+layout and ended SIGNOFF PASS (28 checks), with its own checks passing,
+correlation included, so requirement 8 is met at the partition. The top's
+layout misses setup after detailed routing, -29.1 ps at SS on the report
+FIFO's room flag `report_room_one` (and -6.7 ps on `report_room_two`),
+the loop through the sequencer's unit count that is listed below as
+open. Its ECO, trim, sign-off and own checks had not finished when this
+was written, so the top at main's head has no sign-off verdict. The
+figures below are r39's unless a row names r43, and r39's top is of the
+previous RTL.
+
+**On the previous RTL, both levels were signed off from one `make signoff
+THREADS=8` on a clean clone** at 15f86f5 (run r39,
+`runs/r39_release_clean.rst`): SIGNOFF PASS
 uora_ant (28 checks) and SIGNOFF PASS uora_top (29 checks), each with its
 run record. Flat timing, the final-layout checks, scan shift, the
 scan-port proofs and the turnaround count pass on the same run, each also
@@ -58,11 +72,11 @@ SS and left 48 to 92 ps of hold where a few ps were missing.
 
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r39; r38 and r35 the same) | nothing |
-| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r39; r35 the same) | nothing; setup +12.0 ps at SS and hold +7.6 ps at FF |
-| requirement 8, partition | FAIL (r39); met by r42 at main's head, a partition-only run | r39: layer R and C pass; 26 / 22 / 12 ends over the 70 / 50 / 20 ps margins, worst 262.0 / 184.8 / 192.6 ps, all of them input port registers (`tone_value`, `stf_pmin`, `sample_data`) behind HB4xp67 hold cells added after the stage |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r43 at fe181d4; r42 the same; r39, r38 and r35 on the earlier hold repair) | nothing |
+| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r39, previous RTL); not run at main's head | r43's top misses setup after detailed routing (-29.1 ps at SS on `report_room_one`); its sign-off had not run when this was written |
+| requirement 8, partition | PASS (r43 at fe181d4, `make correlate-ant`; r42 the same); FAIL in r39 on the earlier hold repair | r43: layer R and C pass; 0 / 0 / 0 ends over the 70 / 50 / 20 ps margins, worst 64.9 / 45.4 / 12.4 ps |
 | requirement 8, top | FAIL (r39) | layer R and C pass (M5 C +2.43%, M7 C +4.71% on 22 nets); 69 / 24 / 25 ends over the 115 / 95 / 65 ps margins, worst 175.0 / 113.6 / 81.3 ps: `u_desc.intake`, behind an HB4xp67 of 105 ps on `trig_valid` and clocked at 453.2 ps against the 539.7 ps that its port budget counts from, and the slow-corner CORDIC's stages 4 to 6, behind hold buffers such as a BUFx2 of 81.5 ps on 9.9 fF |
-| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r39), each check also failing on its bad input | nothing |
+| flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r39), each check also failing on its bad input; r43: the partition's final layout, scan shift and scan-port proofs and the turnaround pass, each with its bad input, and the top's were not run | nothing on r43's partition |
 
 Since r39, main carries r42's change to the partition's hold repair
 (below), and two changes to its checks: the margin check bounds an end
@@ -109,42 +123,44 @@ Since release 1.1, main also carries these changes:
   the top's one hold end from -2.1 to +6.2 ps.
 
 The records are `runs/r27_report_write_margins.rst` to
-`runs/r42_partition_hold_buffers.rst`. The trials r33, r34, r37, r40 and
+`runs/r43_release_mends.rst`. The trials r33, r34, r37, r40 and
 r41 are on branches that are not merged.
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 26
-minutes on a clean clone at 0be9bf2, with r42's hold repair, beside r39's
-own checks. Later commits change only records and documents.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 34
+minutes on a clean clone at fe181d4, the mends' commit, beside r43.
+Later commits change only records and documents.
 
 The following table gives each target against the latest figure, from
-r39 at 15f86f5 unless a row names another run. Rows that name r24 were
-last measured on release 1.1 (b133ba4).
+r39 at 15f86f5 unless a row names another run. The top's figures of r39
+are of the RTL before the mends, and its layout at main's head (r43) is
+not signed off. Rows that name r24 were last measured on release 1.1
+(b133ba4).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r39) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r39) |
-| Partition, placed slow-corner setup slack | -59 ps or better | +70.3 ps, TNS 0 (r39) |
-| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r39) |
-| Partition, routed, extracted setup and hold, every mode and corner | met | setup +24.4 ps (SS), +221.7 ps (TT), +249.2 ps (FF); hold +20.0 ps (SS), +16.2 ps (TT), +6.6 ps (FF) (r39) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included (r43 at fe181d4) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included (r39, previous RTL); not run on r43, whose detailed route reads -29.1 ps |
+| Partition, placed slow-corner setup slack | -59 ps or better | +70.3 ps, TNS 0 (r43) |
+| Top, placed slow-corner setup slack | -59 ps or better | +116.9 ps, TNS 0 (r39); +87.3 ps (r43) |
+| Partition, routed, extracted setup and hold, every mode and corner | met | setup +24.8 ps (SS), +226.2 ps (TT), +252.2 ps (FF); hold +16.5 ps (SS), +14.6 ps (TT), +9.8 ps (FF) (r43) |
 | Top, routed, extracted setup and hold, every mode and corner | met | setup +12.0 ps (SS), +184.6 ps (TT), +234.2 ps (FF); hold +23.8 ps (SS), +15.3 ps (TT), +7.6 ps (FF) (r39) |
 | Flat timing across both levels (sta, both netlists and SPEFs) | met | setup +12.0 ps (SS), +250.5 ps (FF); hold +17.8 ps (SS), +4.6 ps (FF); both modes (r39) |
 | Slew at SS | 320 ps | no pin over at either level (r39) |
-| Clock-pin slew at TT | 60 ps | partition 52.3 ps, top 50.4 ps (r39) |
-| Port registers' skew to the mean at SS | 58.8 ps | partition 31.4 ps, top 30.8 ps (r39) |
-| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r39) |
-| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r39) |
-| Partition cells | 28,000 planned | 61,092 synthesized, 63,147 routed (r39) |
+| Clock-pin slew at TT | 60 ps | partition 37.3 ps (r43), top 50.4 ps (r39) |
+| Port registers' skew to the mean at SS | 58.8 ps | partition 32.8 ps (r43), top 30.8 ps (r39) |
+| Detection time, last tone to last report | 3,200 cycles | 3,077 cycles (bench `test=workload`, r43 at fe181d4) |
+| Correction turnaround | 18 cycles | 18 cycles (`make turnaround`, r43 at fe181d4) |
+| Partition cells | 28,000 planned | 61,092 synthesized, 64,205 routed (r43) |
 | Top cells | 14,000 planned | 39,303 synthesized, 44,737 routed (r39) |
-| SLVT share of cells | 32% a level | partition 11.2%, top 4.7%, routed (r39) |
-| Partition utilization | 52% | 53.08% routed (r39) |
+| SLVT share of cells | 32% a level | partition 11.0% (r43), top 4.7% (r39), routed |
+| Partition utilization | 52% | 53.30% routed (r43) |
 | Channels between partitions | 12 um | 10.15 um (unchanged floorplan) |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30%, top 1.35% on VSS (r39) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.56 mW at TT) |
-| Power at TT on the bench's workload | none | partition 35.56 mW, top 296.4 mW with the partitions (r39) (estimates) |
-| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 4.53% on M2 to M5, M6 and M7 carry too little wire to judge (r39), within 2.00% (r42); top within 4.71% on M2 to M7, M5 C +2.43% and M7 C +4.71% on 22 nets (r39) |
-| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 70 / 50 / 20 ps: 26 / 22 / 12 ends over, worst 262.0 / 184.8 / 192.6 ps (r39); top 115 / 95 / 65 ps: 69 / 24 / 25 ends over, worst 175.0 / 113.6 / 81.3 ps (r39); the first run with every endpoint in the stage lists |
-| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions (r39) |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels (sign-off's checks in r39); partition 100% lines, 99.3% branches, every mutant killed; top 99.8% lines, 98.8% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.30% (r43), top 1.35% on VSS (r39) (estimates: each SRAM counts its typical Liberty power, and the top charges each partition its own sign-off power, 35.56 mW at TT) |
+| Power at TT on the bench's workload | none | partition 35.58 mW (r43), top 296.4 mW with the partitions (r39) (estimates) |
+| Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 2.00% on M2 to M5, M6 and M7 carry too little wire to judge (r43, r42); top within 4.71% on M2 to M7, M5 C +2.43% and M7 C +4.71% on 22 nets (r39) |
+| Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 70 / 50 / 20 ps: 0 / 0 / 0 ends over, worst 64.9 / 45.4 / 12.4 ps (r43, r42); top 115 / 95 / 65 ps: 69 / 24 / 25 ends over, worst 175.0 / 113.6 / 81.3 ps (r39); the first run with every endpoint in the stage lists |
+| Scan shift through every chain, final netlists | all chains shift | partition 6 of 6 (r43), top 54 of 54 with the partitions (r39) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels at fe181d4 (the partition's in r43's sign-off, the top's by `signoff --only design,bench,coverage,mutants` and in CI); partition 100% lines, 100% branches, every mutant killed; top 99.8% lines, 99.2% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
@@ -217,6 +233,12 @@ Also open:
   wires (up to 38 ps). The room flags carry no unit's name after
   synthesis, so the tree hangs them on column 3 while `u_seq`, which
   loads them, is on the centre branch (94.8 ps of the 161.3 ps).
+  In r43, at main's head, the loop misses setup after detailed routing:
+  -29.1 ps at SS from `a_count[2]` to `report_room_one` and -6.7 ps to
+  `report_room_two`. Placement repair stopped at +87.3 ps against its
+  115 ps margin, and the routed path carries 1,088 ps of data, all in
+  SLVT cells, with three repeater chains on long wires, so the trim cannot
+  mend it. This is what keeps the top at main's head from sign-off.
 - Hold buffers at the top land far from their pins: 220 of r30's 630 sit
   more than 20 um from their driver, and 447 feed scan inputs, since the
   chains cross leaf clusters. A CORDIC flop's output net grew from 2 to
