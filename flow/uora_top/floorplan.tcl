@@ -264,11 +264,19 @@ set ring_frame [list $core_margin [expr {$keepout + $macro_halo}] \
 lappend regions [list ring $ring_frame [list 0 [expr {($keepout + $spine_y0) / 2.0}]] \
   {u_ring.* u_regs.* u_ring_reset.* ring_* reg_* cfg_hold* status_*} $region_density]
 
-# Descriptor and report units in the north-east strip, from the spine up
+# Descriptor and report units in the north-east strip, from the spine up.
+# The report FIFO's room flags are named after the top-level nets that they
+# drive (report_room_*), so they are listed by name. Left out, the placer
+# put them in the centre beside the sequencer that reads them, and the path
+# from the descriptor's unit count ran from the strip to the sequencer, back
+# to the reservation count in the strip and out to the flags again: three
+# crossings of the spine, 1,088 ps of data and -29.1 ps after detailed
+# routing in r43. Held in the strip, each path of the loop crosses twice.
 set north_row_end [expr {$north_row_x + 3 * $partition_pitch + $partition_width}]
 set mac_frame [list [expr {$north_row_end + $macro_halo}] [expr {$spine_y1 + 1.0}] $core_x1 $core_y1]
 lappend regions [list mac $mac_frame [list $core_x1 $spine_y1] \
-  {u_desc.* u_report.* rpt_* trig_* tag* a_ru* b_ru* a_count* unit_total* decode_done* error_code*} \
+  {u_desc.* u_report.* report_room* rpt_* trig_* tag* a_ru* b_ru* a_count* unit_total* decode_done*
+   error_code*} \
   $region_density]
 
 set claimed [dict create]
