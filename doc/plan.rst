@@ -714,16 +714,14 @@ Spine
 The spine holds every register between the top and the partitions and the
 correction loop's centre units: the sequencer, the angle unit with both
 CORDICs, the correction, the classification and the final combine. At the
-floorplan the centre units hold 1,806 registers and 25,149 logic cells, or
-3,374.2 um2. They are placed with their logic between the midlines of
-columns 1 and 2 at a density of 0.6, which needs 5,624 um2. The span between
-the register boxes of columns 1 and 2 there is about 114 um wide (207.9 to
-322.4 um), so the centre needs about 49 um of height. The spine is set to
-64 um. The regions keep 1 um from each partition edge, which leaves a
-placeable frame of 62 um (y = 197.29 to 259.29 um) in which the centre
-region is 90.7 um wide. The ten-stage CORDICs of ``e05b23a`` add 112 um2
-of cells in synthesis, which raises the centre's need to about 51 um of
-height, still inside the frame.
+floorplan of runs r44 and r45 the centre units hold 2,096 registers and
+23,662 logic cells, or 3,305.4 um2. They are placed with their logic
+between the midlines of columns 1 and 2 at a density of 0.6, which needs
+5,509 um2. The span between the register boxes of columns 1 and 2 there is
+about 114 um wide (207.9 to 322.4 um), so the centre needs about 48 um of
+height. The spine is set to 64 um. The regions keep 1 um from each
+partition edge, which leaves a placeable frame of 62 um (y = 197.29 to
+259.29 um) in which the centre region is 88.9 um wide.
 
 The top's trial placement with a 32 um spine missed by 460.6 ps. Apart from
 the descriptor's input path, since fixed in the RTL, the CORDIC stages
@@ -735,23 +733,36 @@ them back to the previous registers, and is placed about its anchor at the
 region's density. Column ``c`` holds the feed registers of its two
 partitions, its column combine and its broadcast registers. The pair
 regions hold the combines of columns 0 and 1 and of columns 2 and 3. The
-regions of the floorplan are given in the following table, in the order in
-which they take their cells.
+regions of the floorplan of runs r44 and r45 are given in the following
+table, in the order in which they take their cells.
 
 ========== ===================================== ======= ========= ====== ==========
 Region     Anchor (um)                           Density Registers Logic  Area (um2)
                                                                    cells
 ========== ===================================== ======= ========= ====== ==========
-column0    x = 82.4 in the spine                 0.5     406       875    248.1
-column1    x = 204.2 in the spine                0.5     376       715    225.1
-column2    x = 326.1 in the spine                0.5     376       731    226.9
-column3    x = 447.9 in the spine                0.5     376       718    226.2
-pair0      x = 143.3 in the spine                0.5     154       622    137.4
-pair1      x = 387.0 in the spine                0.5     154       635    139.7
-centre     x = 265.1 in the spine                0.6     1,806     25,149 3,374.2
-ring       west edge above the keep-out          0.5     264       950    182.9
-mac        north-east strip, next to the spine   0.5     618       3,150  536.6
+column0    x = 82.4 in the spine                 0.5     406       964    255.8
+column1    x = 204.2 in the spine                0.5     376       785    233.0
+column2    x = 326.1 in the spine                0.5     376       773    231.9
+column3    x = 447.9 in the spine                0.5     376       789    233.0
+pair0      x = 143.3 in the spine                0.5     154       693    145.1
+pair1      x = 387.0 in the spine                0.5     154       673    142.4
+centre     x = 265.1 in the spine                0.6     2,096     23,662 3,305.4
+ring       west edge above the keep-out          0.5     264       933    181.7
+mac        north-east strip, next to the spine   0.5     620       3,139  538.8
 ========== ===================================== ======= ========= ====== ==========
+
+Synthesis names an output register of a unit after the top-level net that
+it drives, so the regions list such registers by those names too. The mac
+region takes the report FIFO's room flags ``report_room_one`` and
+``report_room_two`` in this way, beside the reservation count that they are
+computed from. Each path of the room-flag loop then makes two trips
+between the strip and the centre: from the flags, or from the descriptor's
+registers, to the sequencer, and from the sequencer's pair reservation back
+to the count. In r43 no pattern matched the flags, the placer put them in
+the centre beside the sequencer, the path from the descriptor's unit count
+made three trips, and it missed setup by 29.1 ps after detailed routing. With the
+flags in the strip it read +85.9 ps at global route in r44, against
++25.3 ps in r43.
 
 Pins
 ----

@@ -37,17 +37,26 @@ Sign-off's bench, coverage and mutant checks pass on it (99.8% lines,
 equivalent survivors), and so does `make turnaround` (18 cycles).
 
 Run r43 (`runs/r43_release_mends.rst`) rebuilt both levels on the mends
-in one clean clone, by the steps' own make targets and not as one `make
-signoff`. The partition, whose netlist did not change, rebuilt r42's
-layout and ended SIGNOFF PASS (28 checks), with its own checks passing,
-correlation included, so requirement 8 is met at the partition. The top's
-layout misses setup after detailed routing, -29.1 ps at SS on the report
-FIFO's room flag `report_room_one` (and -6.7 ps on `report_room_two`),
-the loop through the sequencer's unit count that is listed below as
-open. Its ECO, trim, sign-off and own checks had not finished when this
-was written, so the top at main's head has no sign-off verdict. The
-figures below are r39's unless a row names r43, and r39's top is of the
-previous RTL.
+in one clean clone. The partition, whose netlist did not change, rebuilt
+r42's layout and ended SIGNOFF PASS (28 checks), with its own checks
+passing, correlation included, so requirement 8 is met at the partition.
+The top's layout missed setup after detailed routing, -29.1 ps at SS on the
+report FIFO's room flag `report_room_one`: no region held the flags, and
+the path from the descriptor's unit count ran three times between the
+north-east strip and the sequencer in the centre.
+
+Since 4eda2ac the top's floorplan holds the room flags in the north-east
+strip beside the reservation count (`doc/plan.rst`, Spine). Run r44
+(`runs/r44_top_room_flags.rst`) laid the top out on it: the room flags
+read +54.1 ps after detailed routing, and the worst setup end +36.5 ps
+(`u_correct.freq[18]`), with TNS 0, overflow 0 and DRC 0. Run r45
+(`runs/r45_release_room_flags.rst`) rebuilds both levels at 4eda2ac in a
+clean clone: its partition ended SIGNOFF PASS (28 checks) with r43's
+figures and views, and its own checks pass, each with its bad input; its
+top equals r44's through global route. **The top at main's head has no
+sign-off verdict yet**: the ECO, final database and sign-off of r44 and
+r45 had not finished when this was written. The figures below are r39's
+unless a row names a later run, and r39's top is of the previous RTL.
 
 **On the previous RTL, both levels were signed off from one `make signoff
 THREADS=8` on a clean clone** at 15f86f5 (run r39,
@@ -72,8 +81,8 @@ SS and left 48 to 92 ps of hold where a few ps were missing.
 
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
-| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r43 at fe181d4; r42 the same; r39, r38 and r35 on the earlier hold repair) | nothing |
-| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r39, previous RTL); not run at main's head | r43's top misses setup after detailed routing (-29.1 ps at SS on `report_room_one`); its sign-off had not run when this was written |
+| `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r45 at 4eda2ac, clean clone; r43 and r42 the same; r39, r38 and r35 on the earlier hold repair) | nothing |
+| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r39, previous RTL); not yet run at main's head | r44's top at 4eda2ac meets setup after detailed routing (+36.5 ps at SS, extracted); its ECO and sign-off had not finished when this was written |
 | requirement 8, partition | PASS (r43 at fe181d4, `make correlate-ant`; r42 the same); FAIL in r39 on the earlier hold repair | r43: layer R and C pass; 0 / 0 / 0 ends over the 70 / 50 / 20 ps margins, worst 64.9 / 45.4 / 12.4 ps |
 | requirement 8, top | FAIL (r39) | layer R and C pass (M5 C +2.43%, M7 C +4.71% on 22 nets); 69 / 24 / 25 ends over the 115 / 95 / 65 ps margins, worst 175.0 / 113.6 / 81.3 ps: `u_desc.intake`, behind an HB4xp67 of 105 ps on `trig_valid` and clocked at 453.2 ps against the 539.7 ps that its port budget counts from, and the slow-corner CORDIC's stages 4 to 6, behind hold buffers such as a BUFx2 of 81.5 ps on 9.9 fF |
 | flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r39), each check also failing on its bad input; r43: the partition's final layout, scan shift and scan-port proofs and the turnaround pass, each with its bad input, and the top's were not run | nothing on r43's partition |
@@ -233,12 +242,11 @@ Also open:
   wires (up to 38 ps). The room flags carry no unit's name after
   synthesis, so the tree hangs them on column 3 while `u_seq`, which
   loads them, is on the centre branch (94.8 ps of the 161.3 ps).
-  In r43, at main's head, the loop misses setup after detailed routing:
-  -29.1 ps at SS from `a_count[2]` to `report_room_one` and -6.7 ps to
-  `report_room_two`. Placement repair stopped at +87.3 ps against its
-  115 ps margin, and the routed path carries 1,088 ps of data, all in
-  SLVT cells, with three repeater chains on long wires, so the trim cannot
-  mend it. This is what keeps the top at main's head from sign-off.
+  In r43 the loop missed setup after detailed routing (-29.1 ps at SS
+  from `a_count[2]` to `report_room_one`), with the flags placed in the
+  centre. Held in the north-east strip since 4eda2ac, they read +54.1 ps
+  after detailed routing in r44, and the loop still runs twice between
+  the strip and the centre.
 - Hold buffers at the top land far from their pins: 220 of r30's 630 sit
   more than 20 um from their driver, and 447 feed scan inputs, since the
   chains cross leaf clusters. A CORDIC flop's output net grew from 2 to
