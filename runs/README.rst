@@ -175,3 +175,6 @@ ended ``16 passed, 0 failed``.
 A clone at fe181d4, with the top's two functional mends and their bench
 tests, ran it beside r43's partition in 34 minutes and ended ``16 passed,
 0 failed``.
+A clone at 4eda2ac, with the top's room flags held in the north-east
+strip, ran it with an empty HOME beside r44's ECO and r45's detailed route
+in 41 minutes and ended ``16 passed, 0 failed``.

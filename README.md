@@ -135,9 +135,10 @@ The records are `runs/r27_report_write_margins.rst` to
 `runs/r43_release_mends.rst`. The trials r33, r34, r37, r40 and
 r41 are on branches that are not merged.
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 34
-minutes on a clean clone at fe181d4, the mends' commit, beside r43.
-Later commits change only records and documents.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 41
+minutes on a clean clone at 4eda2ac, the room flags' commit, with an
+empty HOME, beside r44 and r45. Later commits change only records and
+documents.
 
 The following table gives each target against the latest figure, from
 r39 at 15f86f5 unless a row names another run. The top's figures of r39
