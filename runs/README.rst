@@ -113,9 +113,10 @@ r43    uora_top     detailed route -29.1        -35.8      not read  0          
 r44    uora_top     placement      +89.2        0          not run   n/a          n/a       5,964.6 (68.20%), room flags in the north-east strip
 r44    uora_top     clock tree     +51.5        0          not run   n/a          n/a       6,140.9 (68.27%), room flags in the north-east strip
 r44    uora_top     global route   +33.3        0          +4.0      0            n/a       6,216.3 (68.30%), room flags in the north-east strip
-r44    uora_top     detailed route +36.5        0          -17.2     n/a          0         6,216.3 (68.30%), room flags in the north-east strip
+r44    uora_top     detailed route +36.5        0          -17.2     n/a          0         6,216.3 (68.30%), room flags in the north-east strip, stopped in the ECO
 r45    uora_ant     final (trim)   +24.8 (so)   0          +9.8 (so) n/a          0         7,729.2 (53.30%), clean clone at 4eda2ac, equals r43, SIGNOFF PASS
 r45    uora_top     global route   +33.3        0          +4.0      0            n/a       6,216.3 (68.30%), clean clone at 4eda2ac, equals r44
+r45    uora_top     detailed route +36.5        0          not read  n/a          0         6,216.3 (68.30%), clean clone at 4eda2ac, equals r44
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

@@ -61,5 +61,9 @@ and 33.3 ps. After detailed routing it reads +56.0 ps, and the worst end is
 Not run or not finished
 =======================
 
-The ECO, trim, final database, GDS and the top's sign-off of r44 had not
-finished when this record was written.
+r44's ECO added 516 cells (410 hold buffers and 106 slew buffers) and
+routed 1,014 nets again. Its detailed route took 59 minutes for the first
+pass over the die with four threads (7,159 violations left) and was
+stopped by hand at 09:00 in the second, since r45 had reached the same
+routed database with eight threads and had started its own ECO. r44 has
+no trim, final database, GDS or sign-off.

@@ -53,12 +53,15 @@ Top
    4_cts:       WNS 51.5 ps, TNS 0, 43,061 cells
    5_1_grt:     WNS 33.3 ps, TNS 0, 43,639 cells
 
-These equal r44's (``runs/r44_top_room_flags.rst``).
+   5_2_route:   WNS 36.5 ps, TNS 0, 43,639 cells, DRC 0
+
+These equal r44's (``runs/r44_top_room_flags.rst``). Detailed routing
+ended at 08:42, and the ECO started at 08:45.
 
 Not run or not finished
 =======================
 
-The top's detailed route, ECO, trim, final database and GDS, its sign-off
+The top's ECO, trim, final database and GDS, its sign-off
 and its own checks (flat timing, correlation, final layout, scan shift,
 scan-port proof) and the hand-off views had not finished when this record
 was written.
