@@ -53,9 +53,9 @@ read +54.1 ps after detailed routing, and the worst setup end +36.5 ps
 (`runs/r45_release_room_flags.rst`) rebuilds both levels at 4eda2ac in a
 clean clone: its partition ended SIGNOFF PASS (28 checks) with r43's
 figures and views, and its own checks pass, each with its bad input; its
-top equals r44's through global route. **The top at main's head has no
-sign-off verdict yet**: the ECO, final database and sign-off of r44 and
-r45 had not finished when this was written. The figures below are r39's
+top equals r44's through detailed routing. **The top at main's head has
+no sign-off verdict yet**: r44 was stopped in its ECO, and r45's ECO,
+final database and sign-off had not finished when this was written. The figures below are r39's
 unless a row names a later run, and r39's top is of the previous RTL.
 
 **On the previous RTL, both levels were signed off from one `make signoff
