@@ -302,9 +302,9 @@ request, waits for the core's acknowledge, drops the request and waits for
 the acknowledge to fall. The core keeps the last configuration received, and
 takes none while ``ring_rst_n`` is low. It copies that configuration into a
 working set in the cycle after it takes a descriptor, so a register write
-during a detection takes effect at the next trigger. A write reaches the
-core within 10 ``ring_clk`` cycles of the edge that samples its end code, and
-every descriptor taken after that uses it.
+during a detection takes effect at the next trigger. At the rated clocks, a
+write reaches the core within 10 ``ring_clk`` cycles of the edge that samples
+its end code, and every descriptor taken after that uses it.
 
 Status crosses back by the same handshake. Events that occur during a
 transfer are kept as pending bits in the core and sent with the next one, so

@@ -758,11 +758,9 @@ region takes the report FIFO's room flags ``report_room_one`` and
 computed from. Each path of the room-flag loop then makes two trips
 between the strip and the centre: from the flags, or from the descriptor's
 registers, to the sequencer, and from the sequencer's pair reservation back
-to the count. In r43 no pattern matched the flags, the placer put them in
-the centre beside the sequencer, the path from the descriptor's unit count
-made three trips, and it missed setup by 29.1 ps after detailed routing. With the
-flags in the strip it read +85.9 ps at global route in r44, against
-+25.3 ps in r43.
+to the count. A flag that no pattern takes is placed in the centre beside
+the sequencer, and the path from the descriptor's unit count then makes
+three trips.
 
 Pins
 ----
