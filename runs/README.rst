@@ -117,6 +117,7 @@ r44    uora_top     detailed route +36.5        0          -17.2     n/a        
 r45    uora_ant     final (trim)   +24.8 (so)   0          +9.8 (so) n/a          0         7,729.2 (53.30%), clean clone at 4eda2ac, equals r43, SIGNOFF PASS
 r45    uora_top     global route   +33.3        0          +4.0      0            n/a       6,216.3 (68.30%), clean clone at 4eda2ac, equals r44
 r45    uora_top     detailed route +36.5        0          not read  n/a          0         6,216.3 (68.30%), clean clone at 4eda2ac, equals r44
+r45    uora_top     final (trim)   +3.8 (so)    0          +5.4 (so) n/a          0         6,261.6 (68.32%), clean clone at 4eda2ac, SIGNOFF PASS (--record)
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the
@@ -179,3 +180,6 @@ tests, ran it beside r43's partition in 34 minutes and ended ``16 passed,
 A clone at 4eda2ac, with the top's room flags held in the north-east
 strip, ran it with an empty HOME beside r44's ECO and r45's detailed route
 in 41 minutes and ended ``16 passed, 0 failed``.
+A clone at e0b034c, which changes documents and removes the top's slack
+pending row, ran it with an empty HOME beside r45's top sign-off in 35
+minutes and ended ``16 passed, 0 failed``.
