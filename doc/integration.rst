@@ -500,10 +500,9 @@ Scan
 
 Every flop is a scan flop, every clock gate opens with ``test_mode``, and
 the chains are stitched by location after global placement. The top has 54
-chains, listed in the following table with their lengths as traced in r24's
-final netlists, except for the top's ``clk`` chains, whose lengths are
-those stitched in r43's placement after the RTL added 19 flops to them. Chain ``6p + i`` of the top is
-chain ``i`` of ``u_antp`` and passes through the top without a register.
+chains, listed in the following table with their lengths as traced in the
+final netlists of run r45. Chain ``6p + i`` of the top is chain ``i`` of
+``u_antp`` and passes through the top without a register.
 
 ============================== ============ ====== ======== =============================
 Top chains                     Clock        Flops  Output   Pins
@@ -525,14 +524,13 @@ inverted. The longest chain needs 940 shift cycles. The shift mode runs
 No chain ends on a synchronizer stage that feeds another stage, so no such
 flop reaches a scan output. ``make scan-sim`` shifts a pattern through every
 chain of the final netlists, simulated with the kit's cell models, and checks
-each chain's length and inversion. In r24 it passed 6 of 6 partition chains
+each chain's length and inversion. In r45 it passed 6 of 6 partition chains
 and 54 of 54 chains of the top with the partitions, and it rejected its bad
 input.
 
-In r11 chains 48 to 52 held 880 or 881 flops. The ten-stage CORDICs raise
-the top's own flops to 4,920, and chains 49 and 51 now return their input
-true instead of inverted. The top's chains are walked in 4 um bands, which
-sets the order of the flops within a chain but not the pins at its ends.
+The top's own 4,939 flops fill chains 48 to 52 with 940 each and chain 53
+with 239. The top's chains are walked in 4 um bands, which sets the order
+of the flops within a chain but not the pins at its ends.
 
 Keep-out
 ========
