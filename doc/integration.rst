@@ -604,9 +604,8 @@ The slow and typical models of both levels are built at an input slew of
 which times hold, at zero slew. 320 ps is the kit's slew limit, so a setup
 arc at a data pin holds for any slew within it. The 76 ps was the slew of
 the top's tree at the partitions' clock pins in r11 (66 to 76 ps at SS). In
-r24 it is 67.3 to 85.8 ps at SS (67.3 to 86.0 ps in r20) and over 76 ps at
-``u_ant1``, ``u_ant2``, ``u_ant3``, ``u_ant5`` and ``u_ant7``, so there the
-partition's arcs from its clock pin assume an edge up to 10 ps faster than
+r45 it is 68.1 to 79.6 ps at SS and over 76 ps at ``u_ant1`` only, so there
+the partition's arcs from its clock pin assume an edge 3.6 ps faster than
 the top delivers. Every data input pin of every model also carries a
 ``max_transition`` of 320 ps, which the r11 models lack, so that the chip's
 timing checks the slew that it drives into the block. r24's models carry it

@@ -170,3 +170,9 @@ difference CORDIC's stage 3 outputs (up to 149.8 ps) and
 stage 3 outputs lose up to 102.7 ps. The endpoint
 ``g_stage[3].u_stage.x_out[21]``, sign-off's worst, reads 115.1 ps at
 placement and 3.8 ps after extraction.
+
+The slew that the top's tree delivers to the partitions' clock pins at SS
+was read once in OpenSTA, outside the project's checks, on the sign-off
+netlist and SS SPEF with the partition's slow view and the top's
+functional constraints: 68.1 to 79.6 ps, over the 76 ps at which the
+partition views are built at ``u_ant1`` (79.6 ps).

@@ -112,10 +112,11 @@ Also open:
   gave a different placement database with equal figures (r32). The cause
   was not traced. r45's floorplan, placement and clock-tree databases are
   byte-identical to r44's.
-- The top's tree delivers 69.8 to 88.3 ps of slew at SS to the partitions'
-  clock pins (r35), over 76 ps at four of them, while the partition views
-  are built at 76 ps; sign-off's 60 ps clock-pin check does not look at
-  those pins (`doc/integration.rst`).
+- The top's tree delivers 68.1 to 79.6 ps of slew at SS to the partitions'
+  clock pins (r45, read once in OpenSTA on the sign-off netlist and SPEF),
+  over 76 ps at `u_ant1`, while the partition views are built at 76 ps;
+  sign-off's 60 ps clock-pin check does not look at those pins
+  (`doc/integration.rst`).
 - The partition's `u_pass.stage_unit_first[8]` clears 320 sum bits through
   a synthesis chain of 16 buffers, which is where its slot registers lose
   slack from placement to extraction. Removing the synthesis buffers (r23)
