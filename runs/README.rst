@@ -117,7 +117,7 @@ r44    uora_top     detailed route +36.5        0          -17.2     n/a        
 r45    uora_ant     final (trim)   +24.8 (so)   0          +9.8 (so) n/a          0         7,729.2 (53.30%), clean clone at 4eda2ac, equals r43, SIGNOFF PASS
 r45    uora_top     global route   +33.3        0          +4.0      0            n/a       6,216.3 (68.30%), clean clone at 4eda2ac, equals r44
 r45    uora_top     detailed route +36.5        0          not read  n/a          0         6,216.3 (68.30%), clean clone at 4eda2ac, equals r44
-r45    uora_top     final (trim)   +3.8 (so)    0          +5.4 (so) n/a          0         6,261.6 (68.32%), clean clone at 4eda2ac, SIGNOFF PASS (--record)
+r45    uora_top     final (trim)   +3.8 (so)    0          +5.4 (so) n/a          0         6,261.6 (68.32%), clean clone at 4eda2ac, SIGNOFF PASS
 ====== ============ ============== ============ ========== ========= ============ ========= =====================
 
 The overflow of r02, r04 and r06 comes from a global route run on the

@@ -17,7 +17,7 @@ their own make targets, not as one ``make signoff``:
    06:06  SIGNOFF PASS uora_ant             end of make signoff-ant, 10,388 s
    10:10  make signoff-top THREADS=8        SIGNOFF FAIL uora_top (records), 8,200 s
    15:57  signoff run --record -j 8         same build, SIGNOFF PASS uora_top, 8,116 s
-   18:18  signoff run -j 8                  same build at f490501, record compared
+   18:18  signoff run -j 8                  same build at f490501, SIGNOFF PASS uora_top, 8,610 s
 
 The partition's own checks ran in a second clone on a copy of the
 partition's build, beside the top's layout:
@@ -97,9 +97,15 @@ sign-off run again on the same build with ``--record``
    SIGNOFF PASS uora_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Every other check passed as in the first run, with the same figures but the bench's simulation time. The figures went into
-``runs/signoff.csv`` (f490501), and a third run on the same build at
-f490501, which compares them, started at 18:18. The figures of both
-runs:
+``runs/signoff.csv`` (f490501). A third run on the same build at f490501
+(18:18 to 20:41, 8,610 s with eight threads) compared them:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS uora_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The figures of the three runs:
 
 =========================== =========================================================
 Figure                      r45

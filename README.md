@@ -22,11 +22,10 @@ what covers each.
 
 **Both levels are signed off at 4eda2ac** by run r45
 (`runs/r45_release_room_flags.rst`), built in a clean clone with an empty
-build folder: SIGNOFF PASS uora_ant (28 checks, run record compared) and
-SIGNOFF PASS uora_top (28 checks). The top's pass is a run with
-`--record`, which wrote r45's figures to `runs/signoff.csv` and did not
-compare them; a top run that compares them has not finished at the time
-of writing. Main's later commits change records and documents only.
+build folder: SIGNOFF PASS uora_ant (28 checks) and SIGNOFF PASS
+uora_top (29 checks), each with its run record compared with
+`runs/signoff.csv`. Main's later commits change records and documents
+only.
 
 On r45's layouts the project's own checks pass, each also failing on its
 bad input: flat timing across both levels in both modes, the final-layout
@@ -40,7 +39,7 @@ the steps).
 | Level or check | Verdict, run | What failed, and why |
 |---|---|---|
 | `uora_ant` sign-off | SIGNOFF PASS, 28 passed (r45) | nothing |
-| `uora_top` sign-off | SIGNOFF PASS, 28 passed (r45, with `--record`) | nothing failed; the run record was written, not compared |
+| `uora_top` sign-off | SIGNOFF PASS, 29 passed (r45) | nothing |
 | requirement 8, partition | PASS (r45, `make correlate-ant`) | nothing: layer R and C within 2.00%; 0 / 0 / 0 ends over the 70 / 50 / 20 ps margins, worst 64.9 / 45.4 / 12.4 ps |
 | requirement 8, top | FAIL (r45, `make correlate-top`) | M7 C -8.43% on 26 nets (0.44% of the wire; the other layers within 1.86%); 31 / 35 / 22 ends over the 115 / 95 / 65 ps margins, worst 155.0 / 118.9 / 102.7 ps, mostly the difference CORDIC's stage 3 and `u_class.single_limit`, and `u_seq.next_unit[4]` and `feed_smp_data[123]` at placement |
 | flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r45), each check but the views also failing on its bad input | nothing |
@@ -54,7 +53,7 @@ The following table gives each target against r45's figure at 4eda2ac.
 | Target | Limit | Measured (r45) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record included |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, run record written by `--record` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, run record included |
 | Partition, placed slow-corner setup slack | -59 ps or better | +70.3 ps, TNS 0 |
 | Top, placed slow-corner setup slack | -59 ps or better | +89.2 ps, TNS 0 |
 | Partition, routed, extracted setup and hold, every mode and corner | met | setup +24.8 ps (SS), +226.2 ps (TT), +252.2 ps (FF); hold +16.5 ps (SS), +14.6 ps (TT), +9.8 ps (FF) |
