@@ -24,8 +24,9 @@ what covers each.
 (`runs/r45_release_room_flags.rst`), built in a clean clone with an empty
 build folder: SIGNOFF PASS uora_ant (28 checks) and SIGNOFF PASS
 uora_top (29 checks), each with its run record compared with
-`runs/signoff.csv`. Main's later commits change records and documents
-only.
+`runs/signoff.csv`. The top's sign-off ran on that build at f490501,
+whose changes since 4eda2ac, like main's later ones, touch only records,
+documents and the pending list.
 
 On r45's layouts the project's own checks pass, each also failing on its
 bad input: flat timing across both levels in both modes, the final-layout
