@@ -28,13 +28,13 @@ uora_top (29 checks), each with its run record compared with
 whose changes since 4eda2ac, like main's later ones, touch only records,
 documents and the pending list.
 
-On r45's layouts the project's own checks pass, each also failing on its
-bad input: flat timing across both levels in both modes, the final-layout
+On r45's layouts the project's own checks pass, each but the views also
+failing on its bad input: flat timing across both levels in both modes, the final-layout
 checks, scan shift through every chain, the scan-port proofs, the
 correction turnaround and the partition's correlation. The hand-off views
 are built. **Requirement 8 is not met at the top** (`make correlate-top`),
 so the exit criteria are not all met. r45 ran by make targets in two
-clones of the same commit, not as one `make signoff` (its record lists
+clones, not as one `make signoff` from a clean checkout (its record lists
 the steps).
 
 | Level or check | Verdict, run | What failed, and why |
