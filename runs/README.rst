@@ -183,3 +183,6 @@ in 41 minutes and ended ``16 passed, 0 failed``.
 A clone at e0b034c, which changes documents and removes the top's slack
 pending row, ran it with an empty HOME beside r45's top sign-off in 35
 minutes and ended ``16 passed, 0 failed``.
+A clone at 0fb043c, with the top's sign-off record, ran it with an empty
+HOME on an otherwise idle machine in 38 minutes and ended ``16 passed, 0
+failed``.

@@ -45,9 +45,9 @@ the steps).
 | requirement 8, top | FAIL (r45, `make correlate-top`) | M7 C -8.43% on 26 nets (0.44% of the wire; the other layers within 1.86%); 31 / 35 / 22 ends over the 115 / 95 / 65 ps margins, worst 155.0 / 118.9 / 102.7 ps, mostly the difference CORDIC's stage 3 and `u_class.single_limit`, and `u_seq.next_unit[4]` and `feed_smp_data[123]` at placement |
 | flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r45), each check but the views also failing on its bad input | nothing |
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 35
-minutes on a clean clone at e0b034c with an empty HOME, beside r45's top
-sign-off. Later commits change records and documents only.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 38
+minutes on a clean clone at 0fb043c with an empty HOME, as it had at
+e0b034c. Later commits change documents only.
 
 The following table gives each target against r45's figure at 4eda2ac.
 
