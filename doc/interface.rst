@@ -395,7 +395,13 @@ Too few tones                                   After ``timeout * 16`` cycles wi
                                                 tone that the detection captures and, until the first
                                                 tone on any antenna, on each of the first 4,095 cycles
                                                 with a sample on any antenna. It stops once every
-                                                antenna has delivered 1,992 tones
+                                                antenna has delivered 1,992 tones. With no report
+                                                waiting, the timeout report is offered on
+                                                ``rpt_valid`` exactly ``timeout * 16 + 7`` cycles
+                                                after the descriptor transfer when nothing restarts
+                                                the count, and ``timeout * 16 + 5`` cycles after
+                                                the cycle of the last tone or sample that restarts
+                                                it
 No STF plateau on an antenna                    That antenna adds nothing to the coarse offset
 No STF plateau on any antenna                   Coarse frequency offset 0, ``stf_none`` set, and the
                                                 detection goes on

@@ -48,6 +48,12 @@ module uora_tb;
   // Short timeout used to probe which configuration the core holds.
   localparam logic [15:0] PROBE_TIMEOUT = 16'h0004;
 
+  // With no report waiting, a timeout report is offered 16 * TIMEOUT + 7 cycles
+  // after the descriptor transfer when nothing restarts the count, and
+  // 16 * TIMEOUT + 5 cycles after the last tone or sample that restarts it.
+  localparam int TIMEOUT_AFTER_TAKE    = 7;
+  localparam int TIMEOUT_AFTER_RESTART = 5;
+
   // A tone pause that the reset TIMEOUT (4,096 cycles) outlasts and that
   // exceeds every TIMEOUT the both_resets test writes (at most 512 cycles).
   localparam int TONE_PAUSE = 700;
@@ -229,6 +235,7 @@ module uora_tb;
   bit          measure_of    [int];
   int          take_cycle_of [int];
   int          first_accept_of [int];
+  int          first_offer_of  [int];
   int          last_accept_of  [int];
   int          last_tone_of    [int];
   int          next_serial;
@@ -426,6 +433,11 @@ module uora_tb;
       if (ready_since_take < 0)
         ready_since_take = cycle;
     end
+
+    // first cycle in which a detection's first report is offered
+    if (judge_core && core_low == 0 && rpt_valid && expect_serial.size() > 0
+        && accepted_of[expect_serial[0]] == 0 && !first_offer_of.exists(expect_serial[0]))
+      first_offer_of[expect_serial[0]] = cycle;
 
     // report transfer
     if (judge_core && rpt_valid && rpt_ready) begin
@@ -991,7 +1003,8 @@ module uora_tb;
     set_shadow_to_reset();
   endtask
 
-  // Timeout report due about expected cycles after the descriptor transfer.
+  // Timeout report due exactly expected + TIMEOUT_AFTER_TAKE cycles after the
+  // descriptor transfer.
   task automatic probe_timeout(logic [7:0] tag, int expected, int ru = 0);
     trigger_t t;
     int       serial;
@@ -1002,9 +1015,10 @@ module uora_tb;
     wait_reports(serial);
     if (aborted_of[serial])
       return;
-    delay = first_accept_of[serial] - take_cycle_of[serial];
-    if (delay < expected - 16 || delay > expected + 48)
-      fail($sformatf("timeout report %0d cycles after the descriptor, expected about %0d", delay, expected));
+    delay = first_offer_of[serial] - take_cycle_of[serial];
+    if (delay != expected + TIMEOUT_AFTER_TAKE)
+      fail($sformatf("timeout report offered %0d cycles after the descriptor, expected %0d",
+                     delay, expected + TIMEOUT_AFTER_TAKE));
   endtask
 
   // No timeout may come within the window. The probe is then dropped by a core reset.
@@ -1278,11 +1292,11 @@ module uora_tb;
         wait_trig_ready();
         clear_status();
       end else begin
-        delay = first_accept_of[serial] - last;
-        $display("%s: timeout report %0d cycles after the last restart", what, delay);
-        if (delay < expected - 16 || delay > expected + 64)
-          fail($sformatf("%s: timeout report %0d cycles after the last input that restarts the count, expected %0d",
-                         what, delay, expected));
+        delay = first_offer_of[serial] - last;
+        $display("%s: timeout report offered %0d cycles after the last restart", what, delay);
+        if (delay != expected + TIMEOUT_AFTER_RESTART)
+          fail($sformatf("%s: timeout report offered %0d cycles after the last input that restarts the count, expected %0d",
+                         what, delay, expected + TIMEOUT_AFTER_RESTART));
         check_registers(t, serial, 1'b0);
       end
 
