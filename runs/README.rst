@@ -186,3 +186,19 @@ minutes and ended ``16 passed, 0 failed``.
 A clone at 0fb043c, with the top's sign-off record, ran it with an empty
 HOME on an otherwise idle machine in 38 minutes and ended ``16 passed, 0
 failed``.
+A clone at 09a41c7, whose bench checks the timeout report's offer to the
+cycle, ran it with an empty HOME on an otherwise idle machine in 19
+minutes and ended ``16 passed, 0 failed``. Sign-off's figures in it equal
+r45's: top 99.8% lines, 99.2% branches, 28 of 30 and 19 of 20 mutants
+with survivors 26, 28 and 92; partition 100%, 100% and every mutant
+killed.
+
+The bench at 09a41c7 was also built once by hand, with Verilator by the
+commands of sign-off's bench item, on a copy of the RTL whose timeout
+compare in ``rtl/top_seq.sv`` reads ``idle_count > {timeout, 4'd0}`` in
+place of ``>=``. Five of the twelve runs fail on it: ``test=config``,
+``test=core_reset`` and both ``test=reset_sweep`` runs see the probe's
+timeout report 72 cycles after the descriptor against 71, and
+``test=errors`` sees it 70 cycles after the last restarting tone or sample
+against 69. On the RTL as it stands all twelve pass. The copy is not
+kept.

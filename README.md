@@ -25,8 +25,13 @@ what covers each.
 build folder: SIGNOFF PASS uora_ant (28 checks) and SIGNOFF PASS
 uora_top (29 checks), each with its run record compared with
 `runs/signoff.csv`. The top's sign-off ran on that build at f490501,
-whose changes since 4eda2ac, like main's later ones, touch only records,
-documents and the pending list.
+whose changes since 4eda2ac touch only records, documents and the pending
+list. Main's later commits change records and documents, and the bench,
+which since 09a41c7 checks the timeout report's offer to the cycle. The
+RTL, constraints and flow are those of 4eda2ac. With the present bench,
+sign-off's bench, coverage and mutants pass at both levels in CI; its
+gate-level runs (gatesim) have not run with it, since they need r45's
+netlists, which are not on this machine.
 
 On r45's layouts the project's own checks pass, each but the views also
 failing on its bad input: flat timing across both levels in both modes, the final-layout
@@ -45,9 +50,9 @@ the steps).
 | requirement 8, top | FAIL (r45, `make correlate-top`) | M7 C -8.43% on 26 nets (0.44% of the wire; the other layers within 1.86%); 31 / 35 / 22 ends over the 115 / 95 / 65 ps margins, worst 155.0 / 118.9 / 102.7 ps, mostly the difference CORDIC's stage 3 and `u_class.single_limit`, and `u_seq.next_unit[4]` and `feed_smp_data[123]` at placement |
 | flat timing, final layout, turnaround, scan shift, scan-port proofs, hand-off views | PASS (r45), each check but the views also failing on its bad input | nothing |
 
-CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 38
-minutes on a clean clone at 0fb043c with an empty HOME, as it had at
-e0b034c. Later commits change documents only.
+CI (`.ci/run`, which calls `make ci`) ended `16 passed, 0 failed` in 19
+minutes on a clean clone at 09a41c7 with an empty HOME, as it had at
+0fb043c and e0b034c. Later commits change records and documents only.
 
 The following table gives each target against r45's figure at 4eda2ac.
 
@@ -75,7 +80,7 @@ The following table gives each target against r45's figure at 4eda2ac.
 | Requirement 8, R and C | median error within 5%, M2 to M7 | partition within 2.00% on M2 to M5, M6 carries too little wire to judge; top M7 C -8.43% on 26 nets, the rest within 1.86% |
 | Requirement 8, stage margins | no end of the 1,000 worst loses more | partition 70 / 50 / 20 ps: 0 / 0 / 0 ends over; top 115 / 95 / 65 ps: 31 / 35 / 22 ends over, worst 155.0 / 118.9 / 102.7 ps |
 | Scan shift through every chain, final netlists | all chains shift | partition 6 of 6, top 54 of 54 with the partitions |
-| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels in sign-off; partition 100% lines, 100% branches, every mutant killed; top 99.8% lines, 99.2% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
+| Bench, coverage, mutants | every run passes, 90%, 26 of 30 and 14 of 20 | pass at both levels in sign-off (r45), and with the present bench in CI at 09a41c7 with the same figures; partition 100% lines, 100% branches, every mutant killed; top 99.8% lines, 99.2% branches, 28 of 30 and 19 of 20 mutants, the survivors equivalent (`doc/plan.rst`, Mutation survivors; `make mutant-proofs` for two of them) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates,
 and so are the top's, which time the partitions by their Liberty views. The
